@@ -1,0 +1,157 @@
+========================
+Rovuma-BSE design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed against the Rovuma-BSE requirements before design work, by
+reviewers who had no part in it. They worked concrete cases through the plan and
+recomputed its budgets, and rows DR-1 to DR-12 are the faults they showed. A
+second reading of the plan against the requirements gave rows R2-1 to R2-5. The
+plan was fixed as the table states. Section numbers refer to the Rovuma-BSE
+specification (spec) and the Rovuma-BSE interface (interface). Tests are runs of
+the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - R0 = 40,000 read as a signed 16-bit operand becomes negative, so a
+       discharge current raises V by 625 mV. Curve differences and abs(I) of
+       a full-scale current wrap.
+     - High
+     - 25 x 17 and 17 x 17 signed multipliers, unsigned fields zero-extended,
+       17-bit differences, cell current and abs(I) saturated (spec 6, 7.2)
+     - test=fullscale
+   * - DR-2
+     - At 1C a step moves the 28-bit charge by 0.37 LSB, which rounds to 0
+       below 1.34C. The RC, hysteresis and temperature increments also fall
+       below half an LSB.
+     - High
+     - Guard bits in the slot words, global coefficients with shifts, dither
+       (R2-1), slowest rates and limitations stated (spec 3, 12)
+     - test=slowrates
+   * - DR-3
+     - One masked sum per cycle puts the last word of a slot row into its
+       accumulator 11 cycles after the result register, beyond the six allowed.
+     - High
+     - One masked adder tree per string, last word after 5 cycles (spec 8)
+     - RTL assertion on the reduction latency in bse_exchange, test=workload
+   * - DR-4
+     - A strobe after the sixth word of a bitmap packet gives half the cells
+       the new bits and half the old.
+     - Medium
+     - Staging copy committed in one cycle on tlast, the step latches only
+       committed copies, a commit in the sample cycle goes first (interface
+       8.6, 8.7)
+     - test=strobe_commit
+   * - DR-5
+     - A whole-word host write of kq restores a temperature read many steps
+       earlier, and the heating since then is lost.
+     - Medium
+     - Owner bit masks on every write, host writes masked to kq and sn while
+       running (interface 6)
+     - test=config
+   * - DR-6
+     - A core reset alone withdraws host_out_tvalid before acceptance, and a cut
+       host packet resumes with a data word parsed as a header. The raw reset
+       reaches clk_fab registers asynchronously.
+     - High
+     - Each reset crosses into the other domain through a synchronizer, pin
+       registers follow their own domain, a presented beat is held, a cut
+       response ends with ABORT, a cut packet is discarded (interface 9)
+     - test=reset_core, test=reset_fab, test=reset_both
+   * - DR-7
+     - An asynchronous reset inside the setup and hold window of a write turns
+       address 74 into 64 or 10 and overwrites another slot.
+     - High
+     - No reset on the SRAM pin registers, enables cleared at a clock edge
+       (with R2-5), outcome of a reset in mid-sweep specified (interface 9.2)
+     - test=reset_core
+   * - DR-8
+     - The rule for the lane count can pick five lanes once a lane passes about
+       4,090 cells, and 384 cells at five lanes would write into the curve
+       table.
+     - High
+     - None to the rule, which the requirements set at trial synthesis. A lane
+       keeps 64 slots at any LANES, the choice is made on trial placements,
+       and the throughput limit follows 64 x LANES (spec 1)
+     - runs/, record Trial synthesis and lane count, test=workload
+   * - DR-9
+     - With dac_tready low from cycle 150 to 720 the tlast beat is dropped, and
+       the next step's beats join the old frame 64 channels off.
+     - Medium
+     - After the first dropped voltage beat the rest of the step's voltage
+       beats are dropped, entries are kept for the totals, whose flags mark
+       the truncated frame (interface 8.9)
+     - test=backpressure
+   * - DR-10
+     - Five radix-2 divisions take 170 cycles, so the step needs 724 cycles
+       and more with the reduction and the total beats.
+     - High
+     - Radix-4 divider, solve within 100 cycles, total beats in the budget,
+       660 cycles in all (spec 9, 10)
+     - test=workload, test=strings4
+   * - DR-11
+     - At 30% less cell area the spine shrinks to 133 um, too narrow for the
+       vertical buses of the corner lanes, the clock trunk and power.
+     - Medium
+     - Spine of at least 250 um, checked at RTL freeze, with a stated fallback
+       (spec 15.2)
+     - Floorplan check script (spine width), congestion of the trial and frozen
+       outlines in runs/
+   * - DR-12
+     - A_DIN and A_BM need 1.05 to 1.22 ns of hold at the slow corner, and one
+       delay cell leaves 768 SRAM pins 0.20 ns short.
+     - Medium
+     - Two delay cells on each A_DIN and A_BM pin, in the estimate and along the
+       pin edge, early SRAM clocks allowed (spec 15.2, 17, 18)
+     - Sign-off timing report, hold at the SRAM pins at both corners, in runs/
+   * - R2-1
+     - Rounded at the guard bits, the temperature moves only above 1.5 C/s,
+       a 10 s RC branch 100 mV from its target never moves, and a hysteresis
+       30 mV from its bound moves only below about 50 ms.
+     - High
+     - Dither from the bit-reversed step number below the stored LSB, the same
+       in RTL and model (spec 5). Charge, RC branch and temperature follow
+       rates down to 2^-16 of their stored LSB a step. The hysteresis rate
+       factor is kept in Q23, so time constants up to 41.9 s at the applied
+       current are followed; slower ones are a listed limitation (spec 12.4, 12.6)
+     - test=slowrates, the model's long-run rate check (make model-rates)
+   * - R2-2
+     - A bleed subtracted from a discharge-positive current charges a resting
+       cell and raises its voltage, so balanced cells drift apart.
+     - High
+     - The bleed adds to the string current, saturated to 24 bits (spec 6)
+     - test=fullscale, test=workload
+   * - R2-3
+     - Discarding host beats through the next tlast after every reset throws
+       away the first complete packet after power-up or after a core reset
+       between packets.
+     - High
+     - Packet-open flag in clk_fab, cleared only by rst_fab_n, and a discard
+       after a core reset only while it is set (interface 9.2, 9.5)
+     - test=reset_core, test=reset_fab
+   * - R2-4
+     - One reserved FIFO entry holds only the first total beat, so the beat
+       with dac_tlast is lost or stalls the step.
+     - Medium
+     - Two entries kept for the totals, and a whole frame dropped and counted
+       when fewer than two are free at the step start (interface 8.9)
+     - test=backpressure
+   * - R2-5
+     - A core reset just before an edge clears the registers that feed the SRAM
+       pin registers while the enable is still set, so the SRAM writes a mixed
+       address and data word.
+     - High
+     - Fully synchronous core reset, with the SRAM enables cleared one edge
+       before any register that feeds the SRAM pins changes (spec 13)
+     - test=reset_core (reset in each cycle of the window, then a readback of
+       every slot)

@@ -1,0 +1,712 @@
+======================
+Rovuma-BSE interface
+======================
+
+1 Ports
+=======
+
+Rovuma-BSE has the ports below. Every input and output is registered next to its
+pin, with no logic before an input's register or after an output's register, and
+a tready input feeds only a skid buffer. Budgets are the external delays of the
+Rovuma-BSE requirements, Targets, and count from the mean clock arrival at the
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 13 9 12 32
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+     - Function
+   * - clk_core
+     - in
+     - 1
+     -
+     - South
+     -
+     - Core clock, 6.944 ns in func, 40 ns in shift
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     - South
+     -
+     - Core reset, active low
+   * - clk_fab
+     - in
+     - 1
+     -
+     - West
+     -
+     - Fabric clock, 10 ns in func, 40 ns in shift, asynchronous to clk_core
+   * - rst_fab_n
+     - in
+     - 1
+     - async
+     - West
+     -
+     - Fabric reset, active low
+   * - host_in_tdata
+     - in
+     - 32
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Host packet word
+   * - host_in_tvalid
+     - in
+     - 1
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Host beat valid
+   * - host_in_tlast
+     - in
+     - 1
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Last beat of a host packet
+   * - host_in_tready
+     - out
+     - 1
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Block accepts a host beat
+   * - host_out_tdata
+     - out
+     - 32
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Response word
+   * - host_out_tvalid
+     - out
+     - 1
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Response beat valid
+   * - host_out_tlast
+     - out
+     - 1
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Last beat of a response
+   * - host_out_tready
+     - in
+     - 1
+     - clk_fab
+     - West
+     - 4.5 ns
+     - Host accepts a response beat
+   * - step_strobe
+     - in
+     - 1
+     - clk_core
+     - West
+     - 3.5 ns
+     - Step strobe from the timebase
+   * - dac_tdata
+     - out
+     - 64
+     - clk_core
+     - East
+     - 2.8 ns
+     - DAC frame beat
+   * - dac_tvalid
+     - out
+     - 1
+     - clk_core
+     - East
+     - 2.8 ns
+     - DAC beat valid
+   * - dac_tlast
+     - out
+     - 1
+     - clk_core
+     - East
+     - 2.8 ns
+     - Last beat of a DAC frame
+   * - dac_tready
+     - in
+     - 1
+     - clk_core
+     - East
+     - 2.8 ns
+     - DAC channel sequencer accepts a beat
+   * - scan_en
+     - in
+     - 1
+     - test
+     - South
+     - shift only
+     - Scan enable, also the clock gates' test enable
+   * - scan_mode
+     - in
+     - 1
+     - test
+     - South
+     - shift only
+     - Scan mode, bypasses the reset synchronizers
+   * - scan_in
+     - in
+     - 8
+     - test
+     - South
+     - shift only
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - test
+     - South
+     - shift only
+     - Scan chain outputs
+
+2 AXI4-Stream rules
+===================
+
+The host ports and the DAC port are AXI4-Stream links without tkeep, tstrb, tid,
+tdest or tuser, so every beat is a full word. A beat is transferred at a rising
+edge of the port's clock at which tvalid and tready are both 1. A packet is the
+beats up to and including the one with tlast.
+
+The block keeps the rules below as a master (host_out\_ and dac\_).
+
+- Once tvalid is 1, tvalid, tdata and tlast stay unchanged until the beat is
+  accepted. The only exceptions are rst_fab_n, which clears host_out_tvalid at
+  once, and rst_core_n, which clears dac_tvalid (section 9).
+- tvalid never waits for tready, and no output depends on tready within a cycle.
+- Beats of one packet are never interleaved with beats of another.
+
+As a slave (host_in\_) the block may raise host_in_tready before host_in_tvalid
+and may lower it without a transfer. It expects the host to keep the master
+rules above. host_in_tready is 0 while either domain is in reset, so no port
+accepts a transfer while the logic behind it is in reset.
+
+3 Host packets
+==============
+
+Host packets are sequences of 32-bit words on host_in. The first word of a
+packet is its header, with the fields below. Bits not listed are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Use
+   * - 31:28
+     - op
+     - Operation code
+   * - 26:24
+     - lane
+     - Lane of a MEM_WRITE or MEM_READ, ignored otherwise
+   * - 15:8
+     - address
+     - Register address, or SRAM word address 0 to 255
+
+The operations are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 40 24
+
+   * - op
+     - Name
+     - Beats
+     - Words after the header
+     - Response
+   * - 0x1
+     - REG_WRITE
+     - 2
+     - data
+     - none
+   * - 0x2
+     - REG_READ
+     - 1
+     -
+     - header, data
+   * - 0x3
+     - MEM_WRITE
+     - 3
+     - data[31:0], data[63:32]
+     - none
+   * - 0x4
+     - MEM_READ
+     - 1
+     -
+     - header, data[31:0], data[63:32]
+   * - 0x5
+     - LOAD
+     - 2
+     - load current in bits 23:0 (signed, 100 uA), bits 31:24 ignored
+     - none
+   * - 0x6
+     - BITMAP
+     - 1 + 2 x LANES
+     - words j = 0 to 2 x LANES - 1, bit i of word j is the balancing bit of
+       cell 32j + i
+     - none
+
+A packet is acted on only when its tlast beat arrives at the expected count, and
+then as a whole. Writes, LOAD and BITMAP are applied in the cycle in which the
+tlast beat is consumed. LOAD and BITMAP are assembled in a staging copy and
+committed to the committed copy in that one cycle. Packets are handled strictly
+in order, one at a time.
+
+A packet is malformed in the cases below. It is then discarded through its tlast
+beat and PACKET_ERRORS increments (saturating). A malformed REG_READ or MEM_READ
+gets a one-beat ERROR response after its tlast beat has been consumed, and other
+malformed packets get no response.
+
+- The op is not one of 0x1 to 0x6.
+- tlast comes before the expected beat, or the expected last beat has tlast 0.
+- The lane of a MEM_WRITE or MEM_READ is LANES or more.
+- A REG_WRITE addresses an undefined or read-only register.
+- A REG_READ addresses an undefined register.
+
+4 Responses
+===========
+
+Responses are sent on host_out in the order of their requests. The response
+header has the fields below, and all other bits are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - op
+     - op of the request
+   * - 26:24
+     - lane
+     - lane of the request
+   * - 23:20
+     - status
+     - 0 OK, 1 ERROR, 2 ABORT
+   * - 15:8
+     - address
+     - address of the request
+
+The responses are listed below. The last beat of every response has tlast 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Response
+     - Beats
+     - Words
+   * - REG_READ
+     - 2
+     - header (status OK), register value
+   * - MEM_READ
+     - 3
+     - header (status OK), data[31:0], data[63:32]
+   * - ERROR
+     - 1
+     - header with status ERROR
+   * - ABORT
+     - 1
+     - 32'hF2000000 (op 0xF, status ABORT, lane and address 0)
+
+5 Registers
+===========
+
+The registers have 8-bit addresses and 32-bit data. Unlisted bits read 0 and are
+ignored on writes, and every field resets to 0 unless given otherwise. Only a
+core reset resets them. The signed and unsigned formats are those of the Rovuma-BSE
+specification, section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - CONTROL
+     - RW
+     - [0] run. [1] clear, which on a write of 1 clears OVERRUN_COUNT,
+       DROPPED_FRAMES, PACKET_ERRORS and STATUS.dac_overflow, and reads 0
+   * - 0x01
+     - STATUS
+     - RO
+     - [0] busy (step in progress), [1] dac_overflow (sticky), [2] run
+   * - 0x02
+     - OVERRUN_COUNT
+     - RO
+     - [15:0] strobes ignored because a step was in progress, saturating
+   * - 0x03
+     - DROPPED_FRAMES
+     - RO
+     - [15:0] DAC frames dropped whole, saturating
+   * - 0x04
+     - PACKET_ERRORS
+     - RO
+     - [15:0] malformed packets, saturating
+   * - 0x05
+     - STEP_COUNT
+     - RO
+     - [15:0] steps started since the core reset, wrapping
+   * - 0x06
+     - INFO
+     - RO
+     - [3:0] LANES, [15:8] version 8'h01
+   * - 0x10
+     - AMBIENT
+     - RW
+     - [11:0] ambient temperature, signed, 1/16 C
+   * - 0x11
+     - RC
+     - RW
+     - [15:0] rc_factor, [20:16] rc_shift
+   * - 0x12
+     - HYST
+     - RW
+     - [15:0] hyst_rate, [20:16] hyst_shift
+   * - 0x13
+     - HEAT
+     - RW
+     - [15:0] heat_coef, [20:16] heat_shift
+   * - 0x14
+     - COOL
+     - RW
+     - [15:0] cool_coef, [20:16] cool_shift
+   * - 0x15
+     - COUPLE
+     - RW
+     - [15:0] couple_coef, [20:16] couple_shift
+   * - 0x16
+     - CHARGE
+     - RW
+     - [4:0] charge_shift
+   * - 0x17
+     - BLEED
+     - RW
+     - [15:0] bleed current, unsigned, 100 uA
+   * - 0x18
+     - BIN0
+     - RW
+     - [11:0] th0, signed, 1/16 C
+   * - 0x19
+     - BIN1
+     - RW
+     - [11:0] th1, signed, 1/16 C
+   * - 0x1A
+     - BIN2
+     - RW
+     - [11:0] th2, signed, 1/16 C
+   * - 0x1B
+     - STRINGS
+     - RW
+     - [2:0] active string count, values above 4 act as 4
+   * - 0x20 + l (l < LANES)
+     - ADJ_l
+     - RW
+     - [2:0] left neighbour lane, [6:4] right neighbour lane, both reset to l.
+       A value of LANES or more acts as l
+   * - 0x30
+     - LOAD_CURRENT
+     - RO
+     - [23:0] committed load current
+   * - 0x31 to 0x34
+     - STRING_CURRENT0 to 3
+     - RO
+     - [23:0] broadcast string currents of the current step
+   * - 0x38 to 0x3B
+     - VSUM0 to 3
+     - RO
+     - [31:0] voltage sum of string s (section 8.11)
+   * - 0x3C to 0x3F
+     - RSUM0 to 3
+     - RO
+     - [31:0] resistance sum of string s (section 8.11)
+
+Writing CONTROL.run = 0 stops the engine at the end of the current step, so a
+step in progress completes. A core reset also clears the committed and staged
+load current and bitmap, VSUM, RSUM and the string currents.
+
+6 Host access to the SRAM
+=========================
+
+MEM_WRITE and MEM_READ reach the SRAM of the lane in the header, at the word
+address in the header. The word map is given in the Rovuma-BSE specification,
+section 4. A MEM_WRITE carries the bit mask below, which depends on CONTROL.run
+at the time the write is performed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Address
+     - run = 1
+     - run = 0
+   * - 2s (state word)
+     - Dropped, no SRAM write, not an error
+     - Full mask
+   * - 2s + 1 (second word)
+     - Bits 61:44 only (kq and sn)
+     - Full mask
+   * - 128 to 255 (curve table)
+     - Full mask
+     - Full mask
+
+A MEM_READ returns the whole word. The engine writes word 2s with the full mask
+and word 2s+1 under mask bits 43:0, so the host's bits 61:44 and the engine's
+bits 43:0 never overlap.
+
+7 Step strobe
+=============
+
+step_strobe is registered at its pin in clk_core. The sequencer detects a rising
+edge in the cycle after the pin register captures a 1 that follows a 0. This is
+the strobe's sample cycle. Edge detection runs in every cycle whatever the run
+bit, so a strobe that is already high when run is set does not start a step. The
+strobe must stay high for at least one clk_core cycle and low for at least one
+cycle before its next rising edge.
+
+The outcome of a rising edge depends on the state in its sample cycle, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - State in the sample cycle
+     - Outcome
+   * - Core reset active
+     - Ignored, not counted
+   * - run = 0
+     - Ignored, not counted, also while a step completes
+   * - run = 1, step in progress
+     - OVERRUN_COUNT increments (saturating), otherwise ignored
+   * - run = 1, no step in progress
+     - A step starts
+
+A step is in progress (STATUS.busy = 1) from the sample cycle of its strobe
+through the cycle in which its second total beat is written into the DAC FIFO,
+or would be written when its frame is dropped. A rising edge detected in the
+cycle after that starts the next step. A REG_WRITE to CONTROL whose tlast beat is
+consumed in the sample cycle takes effect after it, so the edge is judged by the
+old run bit. The step schedule and the step_cycles figure are given in the
+Rovuma-BSE specification, section 10.
+
+8 Shared resources and ordering
+===============================
+
+Requests can meet on one address or resource in the cases below. Each case gives
+the outcome, or states that the order is free.
+
+8.1 Host and engine on one SRAM word
+------------------------------------
+
+While run = 1 the masks of section 6 keep the host off the state fields. A
+MEM_WRITE of kq or sn takes effect the next time the engine reads the slot's
+second word. A MEM_READ returns the state as last written back. While running,
+words 2s and 2s+1 are read by separate packets, so they can come from different
+steps.
+
+While run = 0 host writes are full mask. After run is cleared the step in
+progress still completes, and a full-mask write to a slot of that step is
+ordered by slot as in section 8.3. A slot already written back in that step keeps
+the host's value, and a slot read later integrates it. To write states the host
+waits for STATUS.busy = 0.
+
+8.2 A slot in flight
+--------------------
+
+A slot is in flight from the read of its words until its write-back. A host
+access to either word of a slot in flight waits until the slot has been written
+back and is then performed in a later host cycle of the lane. A host write is
+therefore never lost under a write-back, and a readback returns the written-back
+state. Curve entries are never in flight, so accesses to them do not wait.
+
+8.3 Curve-table write during a sweep
+------------------------------------
+
+A curve write takes effect in its own lane for the cells whose curve reads come
+after the write, and earlier cells of the same step use the old entry. Cells are
+read in slot order, so the split is by slot. The two curve reads of one cell are
+in consecutive cycles without a host cycle between them, so one cell never sees
+one write in part. An update of several entries, or of the copies in several
+lanes, can be seen in part by one step. The host writes the curve tables with
+run = 0 and STATUS.busy = 0 to avoid this.
+
+8.4 Configuration write during a step
+-------------------------------------
+
+The coefficient registers (0x10 to 0x1B and ADJ_l) feed the lanes, the solver
+and the exchange network directly. A write applied while a step is in progress
+can be seen by part of that step, and each operation of each cell of that step
+can use the old or the new value, so the order is free within that step. Every
+step that starts after the write's tlast beat has been consumed uses the new
+value.
+
+8.5 Strobe during a busy step, with run = 0, or in reset
+--------------------------------------------------------
+
+A strobe during a busy step is counted in OVERRUN_COUNT and otherwise ignored,
+and the step in progress is not disturbed. A strobe with run = 0, or while the
+core domain is in reset, is ignored and not counted (section 7). A fab reset
+alone has no effect on strobes.
+
+8.6 Packet commit in the strobe's sample cycle
+----------------------------------------------
+
+The step latches the committed load current and bitmap in the cycle after its
+sample cycle. A LOAD or BITMAP packet whose tlast beat is consumed in the sample
+cycle is committed first, so that step uses it. A step never uses part of a
+packet. Because packets cross an asynchronous FIFO, the port timing fixes the
+commit cycle only to within a few core cycles, so at the ports a packet that ends
+near the strobe applies to that step or to the next, and never in part.
+
+8.7 LOAD or BITMAP packet still arriving at the strobe
+------------------------------------------------------
+
+A LOAD or BITMAP packet whose tlast beat has not been consumed by the sample cycle
+is not committed, and the step uses the previous committed copy. The packet
+applies from the next step after its commit. A malformed LOAD or BITMAP is never
+committed.
+
+8.8 Responses and back-pressure on host_out
+-------------------------------------------
+
+A read whose response does not fit into the transmit FIFO waits, and every later
+packet waits behind it, LOAD and BITMAP included. The receive FIFO then fills and
+host_in_tready falls. No beat is lost, so the host must accept responses to keep
+its load current and bitmap packets flowing.
+
+8.9 Full DAC FIFO
+-----------------
+
+The DAC output FIFO has 16 entries. The output register and skid buffer at the
+pins are not counted. Two entries are kept for the total beats, with the rules
+below.
+
+- At the latch of a step, if fewer than two entries are free, the whole frame of
+  that step is dropped. No beat of it is sent, DROPPED_FRAMES increments
+  (saturating), and STATUS.dac_overflow is not changed. The step itself runs and
+  updates the cells as usual.
+- Otherwise a voltage beat is written only while more than two entries are free.
+  The first voltage beat that finds two or fewer free is dropped, and so is every
+  later voltage beat of that step, even if room frees up. STATUS.dac_overflow is
+  then set and stays set until cleared.
+- The two total beats of a frame that was not dropped whole are always written.
+  In a truncated frame, bit 26 is set in all four totals.
+
+Every frame that is sent therefore ends with total beat B and dac_tlast, and a
+truncated frame holds a prefix of its voltage beats in cell order. With
+dac_tready held high no beat is ever dropped.
+
+8.10 Status counters and clear
+------------------------------
+
+When a CONTROL write with clear = 1 is applied in the same cycle as an event that
+would increment a counter or set STATUS.dac_overflow, the clear wins and that
+event is not recorded. The
+counters saturate at 65,535. STEP_COUNT wraps and is cleared only by a core
+reset. A CONTROL write with run and clear both 1 does both.
+
+8.11 Register reads of changing values
+--------------------------------------
+
+A REG_READ returns the register's value in the cycle in which the response is
+formed. An event in that same cycle may or may not be included, so that order is
+free. VSUM and RSUM read the string accumulators. They hold the sums of the last
+completed sweep while no step is in progress and during the latch, solve and
+broadcast phases, and running sums during a sweep. STRING_CURRENT0 to 3 change
+in the broadcast phase of each step.
+
+9 Resets
+========
+
+9.1 Minimum length
+------------------
+
+Either reset must be held low for at least four cycles of clk_core and four
+cycles of clk_fab, with both clocks running, which is 40 ns in func. A raw reset
+is captured by the first flop of its synchronizer within one cycle of the clock,
+passes two flops there and, in clk_core, one more. Four cycles of each clock
+cover the capture, those stages and the overlap in which both sides of each host
+FIFO are in reset together. Both resets may be asserted at any time, alone or
+together, and released in any order.
+
+9.2 Core reset alone
+--------------------
+
+rst_core_n acts on the core domain synchronously, within five clk_core edges
+after it falls. SRAM accesses stop one edge before the other core registers are
+reset, so every SRAM access is either whole or absent. A core reset has the
+effects below.
+
+- The engine stops, the run bit is cleared, and every register of section 5
+  returns to its reset value. STEP_COUNT restarts at 0.
+- SRAM contents are kept. A step in progress is abandoned. Slots written back
+  before the reset hold the new step's state and later slots the previous
+  step's. One slot can hold a new state word with the old second word.
+- The DAC port goes idle (dac_tvalid 0) and its FIFO is cleared. A frame in
+  progress is cut without dac_tlast.
+- Both host FIFOs are cleared, so packets not yet parsed and responses not yet
+  presented at the pins are lost. host_in_tready is 0 while the reset is seen in
+  clk_fab.
+- A host_out beat already presented stays unchanged until accepted. If the last
+  beat presented had tlast 0, the block sends one ABORT beat after it, before any
+  later response.
+- If a host_in packet was open at the reset (a beat with tlast 0 accepted, its
+  tlast not yet), the beats after the reset are accepted and discarded through
+  the next tlast. A packet that starts after the reset is never discarded.
+
+The host then rewrites the configuration registers and sets run. The first step
+after the reset has step number 0 and no active string (Rovuma-BSE
+specification, section 9).
+
+9.3 Fab reset alone
+-------------------
+
+rst_fab_n clears the host pin registers at once, so host_out_tvalid and
+host_in_tready go to 0. It has the effects below.
+
+- Both host FIFOs are cleared, and the packet parser and the response generator
+  are reset. A packet in progress is lost, and a staged LOAD or BITMAP is not
+  committed. A packet whose tlast beat was accepted before the reset may or may
+  not have been applied, so the host reads back or repeats it.
+- A response in progress is lost without an ABORT beat.
+- The packet-open flag is cleared. The host must start a new packet after the
+  reset.
+- The configuration registers, the committed load current and bitmap, the SRAM
+  and the engine are not affected, and steps and DAC frames continue.
+
+9.4 Both resets together
+------------------------
+
+With both resets low, or one asserted while the other is low, the effects of
+sections 9.2 and 9.3 both apply. The packet-open flag is cleared by the fab
+reset, so no beat is discarded after the release. The host link is usable only
+after both resets are released.
+
+9.5 First access after a reset
+------------------------------
+
+host_in_tready rises within eight clk_fab cycles after the later of the two
+releases. A beat presented in the first cycle after a release is held by the
+host until host_in_tready rises and is then accepted. The first complete packet
+after the release is parsed, except for the discard of section 9.2 after a core
+reset that cut a packet. Register reads after a core reset return the reset
+values. A strobe in the first cycle after a core reset is ignored, because run
+is 0, and the first DAC frame after a core reset belongs to the first step after
+run is set.

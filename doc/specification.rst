@@ -1,0 +1,1105 @@
+=========================
+Rovuma-BSE specification
+=========================
+
+1 Design
+========
+
+Rovuma-BSE is the battery-cell string emulation engine of a battery-management
+hardware-in-the-loop tester chip. It is hardened on IHP SG13G2 as one flat
+macro, rovuma_bse, with a 144 MHz core clock (clk_core, 6.944 ns) and a 100 MHz
+fabric clock (clk_fab) that is asynchronous to it. In every 5 us step (720 core
+cycles) the engine updates 384 cell slots in six lanes, splits the load current
+between the parallel strings, and streams the cell voltages and string totals to
+the DAC channel sequencer. The 384 slots cover an 800 V pack of two parallel
+192-cell strings (Rovuma-BSE requirements, Function).
+
+The lane count LANES is a parameter of rovuma_bse, planned at 6 and accepted
+from 4 to 7. Every lane holds 64 slots and owns one SRAM, so the block emulates
+64 x LANES cells. LANES is set at trial synthesis to the value whose placed cell
+count comes nearest 31,000, judged on trial placements at the candidate values.
+A lane never holds more than 64 slots, so a smaller LANES emulates a smaller pack
+and never reaches into the curve table. Figures below are given at six lanes.
+
+The signoff level, the top module and the limits file share the name
+rovuma_bse. There are no partitions. Ports, registers, packets and the ordering
+rules seen at the ports are specified in the Rovuma-BSE interface.
+
+2 Units
+=======
+
+The block contains the units below. Module names carry the prefix bse\_, one
+module per file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 40 12
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+     - Cells (estimate)
+   * - Host link
+     - bse_host_link
+     - clk_fab, clk_core
+     - AXI4-Stream pin registers and skid buffers, two asynchronous FIFOs of
+       16 words, reset crossing, packet-open flag and abort beat
+     - 2,000
+   * - Packet decoder
+     - bse_decoder
+     - clk_core
+     - Packet parsing, configuration and status registers, readback
+       responses, staged and committed load current and balancing bitmap
+     - 2,500
+   * - Sequencer
+     - bse_sequencer
+     - clk_core
+     - Strobe edge detection, step phases, window, slot and cycle counters,
+       overrun count, step number
+     - 300
+   * - Lane (LANES copies)
+     - bse_lane
+     - clk_core
+     - SRAM access schedule, curve interpolation, cell state update, result
+       register
+     - 4,000 each
+   * - Exchange network
+     - bse_exchange
+     - clk_core
+     - Temperature permutation, masked reduction into string sums, string
+       accumulators
+     - 1,500
+   * - String solver
+     - bse_solver
+     - clk_core
+     - Current split between the parallel strings, broadcast register
+     - 1,200
+   * - DAC stream
+     - bse_dac_stream
+     - clk_core
+     - Voltage gearbox, output FIFO, AXI4-Stream master, string totals
+     - 1,000
+   * - Wrappers
+     - bse_sram, bse_clock_gate, bse_sync, bse_reset_sync
+     -
+     - SRAM macro, sg13g2_slgcp_1 clock gate, two-flop synchronizer, reset
+       synchronizer with scan bypass
+     -
+
+The estimate totals about 32,500 cells at six lanes, close to the 31,000 of the
+Rovuma-BSE requirements.
+
+3 Data formats
+==============
+
+The formats of the Rovuma-BSE requirements, Function, and the stored formats
+derived from them are listed below. All values are integers in the units given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 12 44
+
+   * - Quantity
+     - Bits
+     - Sign
+     - Unit
+   * - Voltage (OCV, H, terminal voltage V)
+     - 16
+     - unsigned
+     - 100 uV
+   * - Current (load, string, cell)
+     - 24
+     - signed
+     - 100 uA, positive for discharge
+   * - Bleed current
+     - 16
+     - unsigned
+     - 100 uA
+   * - Resistance (R0, R1)
+     - 16
+     - unsigned
+     - 2^-20 ohm (0.954 uohm, full scale 62.5 mohm)
+   * - Charge Q28
+     - 28
+     - unsigned
+     - 2^-28 of rated capacity
+   * - Temperature T12
+     - 12
+     - signed
+     - 1/16 C
+   * - Stored charge Qx
+     - 40
+     - unsigned
+     - 2^-40 of rated capacity (Q28 and 12 guard bits)
+   * - Stored RC-branch voltage Vx
+     - 24
+     - signed
+     - 100 uV / 256 = 0.391 uV (16 bits and 8 guard bits)
+   * - Stored hysteresis Hx
+     - 20
+     - signed
+     - 100 uV / 16 = 6.25 uV (16 bits and 4 guard bits)
+   * - Stored temperature Tx
+     - 24
+     - signed
+     - 2^-16 C (12 bits and 12 guard bits)
+   * - Capacity coefficient kq
+     - 16
+     - unsigned
+     - increment of Qx per current code, scaled by charge_shift (section 12.2)
+
+A current code times a resistance code is 10^-4 x 2^-20 V. A shift by 20 puts
+the product on the 100 uV grid, and a shift by 12 puts it on the Vx grid.
+
+4 Memory map
+============
+
+Each lane owns one RM_IHPSG13_1P_256x64_c2_bm_bist (256 words of 64 bits, bit
+mask per bit). Its BIST inputs are tied to 0 and A_DLY is tied to 1 inside
+bse_sram. The word map is the same in every lane. Cell n of the pack lives in
+lane n mod LANES at slot n div LANES, so the lanes retire LANES consecutive
+cells at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 14 34 12 12
+
+   * - Address
+     - Bits
+     - Field
+     - Format
+     - Engine
+     - Host
+   * - 2s (s = 0 to 63)
+     - 39:0
+     - Qx
+     - unsigned 40, charge
+     - writes
+     - writes while stopped
+   * - 2s
+     - 63:40
+     - Vx
+     - signed 24, RC-branch voltage
+     - writes
+     - writes while stopped
+   * - 2s + 1
+     - 19:0
+     - Hx
+     - signed 20, hysteresis
+     - writes
+     - writes while stopped
+   * - 2s + 1
+     - 43:20
+     - Tx
+     - signed 24, temperature
+     - writes
+     - writes while stopped
+   * - 2s + 1
+     - 59:44
+     - kq
+     - unsigned 16, capacity coefficient
+     - reads only
+     - writes
+   * - 2s + 1
+     - 61:60
+     - sn
+     - string number 0 to 3
+     - reads only
+     - writes
+   * - 2s + 1
+     - 63:62
+     - reserved
+     - kept as written
+     - never
+     - writes while stopped
+   * - 128 + 32b + k
+     - 15:0
+     - OCV
+     - unsigned 16, 100 uV
+     - reads only
+     - writes
+   * - 128 + 32b + k
+     - 31:16
+     - R0
+     - unsigned 16, 2^-20 ohm
+     - reads only
+     - writes
+   * - 128 + 32b + k
+     - 47:32
+     - R1
+     - unsigned 16, 2^-20 ohm
+     - reads only
+     - writes
+   * - 128 + 32b + k
+     - 63:48
+     - H
+     - unsigned 16, 100 uV
+     - reads only
+     - writes
+
+The curve entries are indexed by temperature bin b (0 to 3) and breakpoint k
+(0 to 31). Breakpoint k sits at a charge of k/32 of rated capacity, and above
+31/32 the curves hold the value of entry 31. The table is replicated in every
+lane because each lane reads it for every cell. The host writes each lane's copy
+with its own packet.
+
+Every write carries the bit mask of its owner's fields. The engine writes word
+2s with the full mask and word 2s+1 with mask bits 43:0 only. Host writes are
+masked as given in the Rovuma-BSE interface, section 6, so that the host never
+overwrites a state that the engine is integrating. SRAM contents are undefined
+at power-up and are kept through every reset, so the host must write every slot
+and curve entry before it first sets the run bit.
+
+The global coefficients are configuration registers in bse_decoder (Rovuma-BSE
+interface, section 5). The cells share one curve table, so these coefficients are
+global too, and kq is the only parameter of a cell.
+
+5 Rounding and saturation
+=========================
+
+Every product is rounded to nearest with ties away from zero and then saturated
+to its destination format, and so is every sum that can leave its format. The
+operators below are used in sections 6 and 9. Intermediate values are exact
+integers of unbounded width, and only the operators named here bound them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Operator
+     - Definition
+   * - rnd(x, s)
+     - x if s = 0, otherwise sign(x) x floor((abs(x) + 2^(s-1)) / 2^s)
+   * - satN(x)
+     - x clamped to the signed range [-2^(N-1), 2^(N-1) - 1]
+   * - satuN(x)
+     - x clamped to [0, 2^N - 1]
+   * - floor16(x)
+     - floor(x / 2^16), an arithmetic shift right by 16
+   * - bitreverse16(n)
+     - the 16 bits of n in reverse order (bit 0 becomes bit 15)
+
+Shift amounts s are 5-bit register fields, 0 to 31. X[a:b] of a signed value is
+its bits a down to b read as a signed number, which is floor(X / 2^b).
+
+Slow states are updated with a dither. Each step has a number n, the value of
+STEP_COUNT before the step increments it, so the first step after a core reset
+has n = 0 and the count wraps at 16 bits. The step's dither is
+d = bitreverse16(n), the same for every cell of the step. Every state increment
+e in section 6 is an integer in units of 2^-16 of the stored state's LSB, and the
+state moves by floor16(e + d). Products are still rounded to nearest, and only
+this last truncation to the stored LSB is dithered.
+
+6 Cell update
+=============
+
+Each cell is updated from its old words (Qx, Vx, Hx, Tx, kq, sn), the lane's copy
+of the string currents I_s, the cell's bit b of the step's latched bitmap, and
+the configuration registers. The RTL, the reference model and the testbench all
+follow these equations bit for bit.
+
+1. Cell current. Discharge is positive, so the bleed adds to the string current.
+
+   ::
+
+     Istr = I_s[sn]
+     I    = sat24(Istr + (b ? bleed : 0))
+     aI   = min(abs(I), 2^23 - 1)
+
+2. Curve lookup. The bin is the number of thresholds at or below the
+   temperature, with signed compares.
+
+   ::
+
+     Q28 = Qx[39:12]     k = Q28[27:23]     f = Q28[22:11]  (12 bits, unsigned)
+     T12 = Tx[23:12]
+     bin = (T12 >= th0) + (T12 >= th1) + (T12 >= th2)
+     lo  = word 128 + 32 x bin + k
+     hi  = word 128 + 32 x bin + min(k + 1, 31)
+
+3. Interpolation, for F in OCV, R0, R1 and H.
+
+   ::
+
+     dF = hi.F - lo.F                       (17-bit signed)
+     F  = satu16(lo.F + rnd(dF x f, 12))
+
+4. Charge.
+
+   ::
+
+     e   = rnd(I x kq, charge_shift)
+     Qx' = satu40(Qx - floor16(e + d))
+
+5. RC branch.
+
+   ::
+
+     u   = sat24(rnd(I x R1, 12))
+     dv  = u - Vx                           (25-bit signed)
+     e   = rnd(dv x rc_factor, rc_shift)
+     Vx' = sat24(Vx + floor16(e + d))
+
+6. Hysteresis. The factor m is in units of 2^-23 (8,388,608 is 1.0), and the
+   distance dh is saturated to 17 bits.
+
+   ::
+
+     m      = min(2^23, rnd(aI x hyst_rate, hyst_shift))
+     target = -(H x 16) if I > 0,  +(H x 16) if I < 0,  Hx if I = 0
+     dh     = sat17(target - Hx)
+     e      = rnd(m x dh, 7)
+     Hx'    = sat20(Hx + floor16(e + d))
+
+7. Terminal voltage. It uses the old hysteresis and the new RC-branch voltage.
+
+   ::
+
+     IR0 = rnd(I x R0, 20)
+     V   = satu16(OCV + Hx[19:4] - Vx'[23:8] - IR0)
+
+8. Temperature. TL16 and TR16 are the T16 values of the same slot in the left
+   and right neighbour lanes given by the adjacency map, taken from the old words
+   of this step.
+
+   ::
+
+     IR0s      = sat17(IR0)
+     W         = sat25(rnd(I x IR0s, 12))
+     e_heat    = rnd(W x heat_coef, heat_shift)
+     T16       = Tx[23:8]                   (signed 16, 1/256 C)
+     ambient16 = ambient x 16
+     e_cool    = rnd(sat17(T16 - ambient16) x cool_coef, cool_shift)
+     e_coup    = rnd(sat17(TL16 + TR16 - 2 x T16) x couple_coef, couple_shift)
+     Tx'       = sat24(Tx + floor16(e_heat - e_cool + e_coup + d))
+
+9. Results. The lane exports V, the interpolated R0 and sn to the exchange
+   network, writes Qx' and Vx' back to word 2s, and writes Hx' and Tx' back to
+   word 2s+1 under mask bits 43:0.
+
+7 Lane
+======
+
+7.1 SRAM schedule
+-----------------
+
+A free-running 3-bit window counter divides time into windows of eight cycles,
+also while no step is in progress. Every cell gets one window of SRAM cycles, as
+shown below. Several cells are in flight in one lane, because the curve reads of
+a cell depend on its state and parameter words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Window cycle
+     - Access
+   * - 0, 1
+     - Read the state word and the second word of slot s
+   * - 2, 3
+     - Read the lower and upper curve entries of an earlier slot
+   * - 4, 5
+     - Write back word 2s and the state fields of word 2s+1 of an earlier slot
+   * - 6
+     - Host access (SRAM write or readback)
+   * - 7
+     - Host access
+
+In window cycle 0 of sweep slot s every lane reads its slot s, so all lanes run
+in lockstep. A slot is in flight from its read in cycle 0 until its write-back.
+A host access to a word of a slot in flight waits until that slot has been
+written back (Rovuma-BSE interface, section 8.2).
+
+7.2 Multipliers
+---------------
+
+The fourteen products of section 6 are shared between two two-stage multipliers
+in each lane, each with eight issue cycles per cell. Unsigned fields are
+zero-extended and curve differences are 17 bits, so no operand wraps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - Multiplier
+     - Operands
+     - Products
+   * - Lane multiplier
+     - 25 x 17 signed
+     - I x kq, I x R1, dv x rc_factor, aI x hyst_rate, m x dh, I x R0,
+       I x IR0s, W x heat_coef
+   * - Interpolation multiplier
+     - 17 x 17 signed
+     - dF x f for OCV, R0, R1 and H, the cooling product and the coupling
+       product
+
+The lane multiplier is fully used and the interpolation multiplier has two free
+issue cycles per cell.
+
+8 Exchange network
+==================
+
+The exchange network takes the LANES results of a slot row into a spine input
+register. Each of the four strings has its own masked adder tree, which sums the
+voltages of the row's cells with sn equal to that string in one cycle and their
+resistances in the next. Each tree feeds its string's accumulator, which adds one
+reduced word per cycle in a single-cycle loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Rule
+   * - Vacc_s
+     - Vacc_s + sum of V over the row's cells with sn = s, 32-bit unsigned,
+       saturating at 2^32 - 1
+   * - Racc_s
+     - Racc_s + sum of R0 over those cells, 32-bit unsigned, saturating
+   * - Clear
+     - At the start of every sweep
+   * - Latency
+     - The last word of a row reaches its accumulator at most 6 cycles after
+       the lanes' result register (planned at 5: result register, spine input
+       register, 6:3 stage, 3:1 stage, accumulator)
+
+After the sweep the accumulators hold VSUM_s and RSUM_s of that step, which the
+next step's solve uses. The same network returns to each lane the T16 values of
+its two neighbour lanes in the same slot row, as the adjacency registers select.
+A thermal group is therefore one slot row. The neighbour values reach the lane
+exactly two cycles after the lane presents its own.
+
+9 String solver
+===============
+
+The solver treats the active strings as parallel branches, each with an
+open-circuit sum E_s = V_s + I_s x R_s and a series resistance R_s, where I_s is
+the string current that produced V_s. It runs at every step start on VSUM_s and
+RSUM_s of the previous completed sweep (0 after a core reset), the previous
+broadcast currents Iprev_s (0 after a core reset), the latched load current
+Iload and the STRINGS register.
+
+::
+
+  R_s      = min(RSUM_s, 2^24 - 1)
+  V_s      = min(VSUM_s, 2^24 - 1)
+  active_s = (s < min(STRINGS, 4)) and (R_s != 0)
+  G_s      = min(2^32 - 1, floor(2^40 / R_s))
+  E_s      = V_s + rnd(Iprev_s x R_s, 20)
+  N        = sum over active s of E_s x G_s  -  Iload x 2^20
+  D        = sum over active s of G_s
+  Vb       = sat32(sign(N) x floor((2 x abs(N) + D) / (2 x D)))
+  I_s      = active_s ? sat24(rnd((E_s - Vb) x G_s, 20)) : 0
+
+If no string is active, every I_s is 0. G_s is in units of 2^-20 S, and Vb in
+100 uV. The solver has one multiplier and one sequential divider that retires two
+quotient bits a cycle. Four strings take five divisions (four conductances and
+the bus voltage) of at most 16 cycles each, so the solve fits its 100 cycles.
+The string currents go to a broadcast register in the spine (STRING_CURRENT0 to
+3) and from there to a copy register in every lane.
+
+The first step after a core reset has no active string, because its sums are 0,
+so every cell of that step carries its bleed current alone.
+
+10 Step schedule
+================
+
+A step starts on a rising edge of step_strobe under the conditions of the
+Rovuma-BSE interface, section 7. The sequencer latches the committed load current
+and balancing bitmap and fixes the step number, runs the solver, broadcasts the
+string currents, sweeps the 64 slots in all lanes in lockstep, waits for the
+last results to reach the accumulators, and sends the two string-total beats.
+The cycle budget of one step is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Phase
+     - Cycles
+     - Cumulative
+   * - Strobe sample, latch of load current, bitmap and step number
+     - 2
+     - 2
+   * - Solve for up to four strings
+     - 100 at most
+     - 102
+   * - Broadcast to the lanes
+     - 2
+     - 104
+   * - Sweep, 64 slots of 8 cycles
+     - 512
+     - 616
+   * - Lane pipeline drain
+     - 32 at most
+     - 648
+   * - Reduction into the accumulators
+     - 6 at most
+     - 654
+   * - String-total beats to the DAC port
+     - 6 at most
+     - 660
+
+The step needs at most 660 of its 720 cycles, which leaves a margin of at least
+60 cycles (8.3%). The window counter runs freely, so the sweep begins at the
+first window cycle 0 after the broadcast, up to 7 cycles later. The solve's
+allowance of 100 cycles includes that wait.
+
+The step time is measured at the ports as step_cycles, the number of clk_core
+cycles from the edge at which the step_strobe pin register captures the rising
+strobe to the edge at which the step's last DAC beat is accepted with dac_tready
+held high. It must not exceed 720. The throughput figure slots_per_step is the
+number of cell voltages delivered in one step, the smallest over a run, and must
+be 64 x LANES (384 at six lanes). The testbench's sustained workload run prints
+both figures.
+
+11 DAC frame
+============
+
+Each step sends one frame on the dac\_ port, a 64-bit AXI4-Stream on clk_core.
+The beats of a frame are listed below, in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Beat
+     - Content
+   * - m = 0 to 16 x LANES - 1
+     - Cell voltages V of cells 4m (bits 15:0), 4m+1 (31:16), 4m+2 (47:32)
+       and 4m+3 (63:48)
+   * - Total beat A
+     - total_0 in bits 31:0, total_1 in bits 63:32
+   * - Total beat B
+     - total_2 in bits 31:0, total_3 in bits 63:32, with dac_tlast
+
+A frame has 16 x LANES + 2 beats (98 at six lanes), and dac_tlast is set on
+total beat B only. Each 32-bit total has the fields below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 23:0
+     - min(VSUM_s, 2^24 - 1)
+   * - 24
+     - String s was active in this step's solve
+   * - 25
+     - VSUM_s saturated (VSUM_s >= 2^24)
+   * - 26
+     - Frame truncated (a voltage beat of this step was dropped)
+   * - 31:27
+     - 0
+
+The output FIFO has 16 entries, two of which are kept for the total beats. The
+engine cannot stop within a step, so a voltage beat that finds no room is
+dropped instead of waiting. The drop and frame rules are given in the Rovuma-BSE
+interface, section 8.9.
+
+12 Slow-state resolution
+========================
+
+12.1 What the dither gives
+--------------------------
+
+A 5 us step moves the slow states by very little. The guard bits of section 3
+hold the increments that the 128 bits of a slot allow, and the dither of section
+5 carries the part of an increment below the stored LSB. Over any 65,536
+consecutive steps (0.328 s) without a core reset between them, the dither takes
+every value from 0 to 65,535 once. A constant increment e then moves the state
+by exactly e stored LSB over that period, an average of e / 2^16 a step. The
+slowest rate that each state follows on average is therefore one unit of e,
+2^-16 of its stored LSB per step, and every rate is followed in multiples of
+that unit.
+
+Two errors remain. In one step the move differs from e / 2^16 by less than one
+stored LSB. Over a run of n consecutive steps at a constant increment, the sum
+of the moves differs from n x e / 2^16 by less than 5.45 stored LSB (worst at
+e mod 2^16 = 21,845), and by 0 when n is a multiple of 65,536. The bound was
+found by evaluating the dither sequence for every value of e mod 2^16 and every
+run length. It is below one LSB of every format of the Rovuma-BSE requirements
+and is the tolerance against the exact sum of the increments.
+
+The slowest average rates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - State
+     - Stored LSB
+     - Slowest average rate (2^-16 LSB per step)
+   * - Charge Qx
+     - 2^-40 of capacity
+     - 2^-56 of capacity per step (0.5 uA on a 50 Ah cell, below the 100 uA
+       current code)
+   * - RC-branch voltage Vx
+     - 0.391 uV
+     - 1.19 uV/s
+   * - Hysteresis Hx
+     - 6.25 uV
+     - 19.1 uV/s, but see section 12.4
+   * - Temperature Tx
+     - 2^-16 C
+     - 4.66e-5 C/s (0.168 C/h)
+
+The sections below derive, for each state, the smallest rate that moves it at
+all, with the dither and with the guard bits alone. The column for the guard bits
+alone assumes each step's increment rounded to nearest at the stored LSB, which
+moves the state only at half an LSB a step. It shows what the dither adds and is
+not a mode of the block.
+
+12.2 Charge
+-----------
+
+A step at a C-rate r moves the charge by r x 5 us / 3600 s of capacity, which is
+1,527 r stored LSB (0.373 r of a Q28 LSB). With capacity C in Ah, a current code
+must move Qx by 10,008 / C units of 2^-16 LSB, so
+
+::
+
+  kq / 2^charge_shift = 10,008 / C
+
+For a 50 Ah cell this is 200.16, for example kq = 51,241 with charge_shift = 8.
+At that shift kq keeps at least 15 significant bits for cells from 39.1 Ah to
+78.2 Ah, so a pack with a spread of capacities shares one shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - 50 Ah cell
+     - Smallest current that moves Qx
+     - C-rate
+   * - Q28 alone (no guard bits)
+     - 67 A
+     - 1.34C
+   * - Guard bits alone
+     - 16.4 mA (164 codes)
+     - 3.3e-4 C
+   * - With the dither
+     - 100 uA (1 code, e = 200)
+     - 2e-6 C
+
+With the dither every nonzero current code moves the charge on average. The
+rounding of e costs at most 0.5 unit a step, which is 0.25% of the increment at
+one code and less at larger currents. The charge is limited by the 100 uA
+current code and the 16-bit kq, not by its stored width.
+
+12.3 RC-branch voltage
+----------------------
+
+The per-step factor of the RC branch is a = rc_factor / 2^(rc_shift + 16), and
+its time constant is tau = 5 us / a. A 10 s branch takes, for example,
+rc_factor = 34,360 with rc_shift = 20. The state moves at all only while
+abs(dv) x rc_factor / 2^rc_shift is at least 0.5, so at a distance D from its
+target the longest time constant that still moves it is
+
+::
+
+  with the dither      tau_max = 5 us x 2^17 x D / 0.391 uV = 1.68e6 s/V x D
+  guard bits alone     tau_max = 5 us x 2 x D / 0.391 uV    = 25.6 s/V x D
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Distance D
+     - With the dither
+     - Guard bits alone
+     - 16 bits alone
+   * - 100 mV
+     - 167,772 s (46.6 h)
+     - 2.56 s
+     - 10 ms
+   * - 10 mV
+     - 16,777 s
+     - 0.256 s
+     - 1 ms
+   * - 1 mV
+     - 1,678 s
+     - 25.6 ms
+     - 0.1 ms
+   * - 100 uV
+     - 168 s
+     - 2.56 ms
+     - 10 us
+
+A 10 s branch therefore follows its target to within 6.0 uV with the dither. With
+the guard bits alone it would not move at all within 391 mV of its target.
+
+12.4 Hysteresis
+---------------
+
+The hysteresis moves by the fraction m / 2^23 of its distance to the bound in
+each step, and m is an integer from 0 to 2^23. With the dither e = rnd(m x dh, 7)
+is nonzero once m x dh reaches 64, so at m = 1 the state moves at every distance
+of 64 stored LSB (0.4 mV) or more. The smallest nonzero m gives a per-step
+fraction of 2^-23, a time constant of 2^23 steps (41.9 s) at the current in
+question. Small m are coarse: a time constant of 10 s at 1C needs m = 4.19 and
+gets m = 4 (10.5 s), so the relative resolution of the constant is 1/m.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 38 37
+
+   * - Distance to the bound
+     - Longest time constant, with the dither
+     - Longest time constant, guard bits alone
+   * - 30 mV
+     - 41.9 s (m = 1)
+     - 48 ms (m = 874)
+   * - 1 mV
+     - 41.9 s (m = 1)
+     - 1.6 ms (m = 26,214)
+
+A current whose aI x hyst_rate / 2^hyst_shift is below 0.5 gives m = 0 and the
+hysteresis holds its value. A hysteresis that relaxes more slowly than 41.9 s
+at the applied current cannot be represented, and distances beyond 0.41 V
+(65,535 stored LSB) act as 0.41 V.
+
+12.5 Temperature
+----------------
+
+The temperature follows every average rate of 2^-32 C per step (4.66e-5 C/s)
+or more with the dither. With the guard bits alone it would need 2^-17 C per
+step (1.53 C/s), and with the 12-bit format alone 1/32 C per step. A cell heating
+at 1 C per minute gives e = 358 per step and follows it exactly on average.
+
+For a cell of heat capacity C_th in J/K the heating coefficient is
+heat_coef / 2^heat_shift = 0.880 / C_th, because W is in units of 40.96 uW. The
+cooling and coupling terms see the temperature at 1/256 C (T16), so differences
+below 1/256 C do not drive them. At a temperature difference dT the longest
+cooling time constant that still moves the state is
+
+::
+
+  with the dither      tau_max = 5 us x 2^25 x 256 x dT = 42,950 s/C x dT
+  guard bits alone     tau_max = 5 us x 2^17 x dT       = 0.655 s/C x dT
+
+12.6 Limitations
+----------------
+
+The formats of the Rovuma-BSE requirements, the 128 bits of a slot and the
+17-bit operand of the lane multiplier set the limits below. They are limitations
+of these formats, not rounding errors of the block.
+
+- A rate whose increment e rounds to 0, below half of 2^-16 stored LSB a step,
+  averages to zero. Rates above it are followed in multiples of 2^-16 stored LSB
+  a step.
+- The dither adds an error of up to one stored LSB in a single step and less
+  than 5.45 stored LSB over any run at a constant increment.
+- The charge resolves currents of one 100 uA code and kq to 16 bits.
+- The hysteresis factor has a resolution of 2^-23 per step, so the hysteresis
+  relaxes with a time constant of at most 41.9 s at the applied current, or not
+  at all, and its distance to the bound is taken to at most 0.41 V.
+- The cooling and coupling terms do not see temperature differences below
+  1/256 C.
+
+13 Clocks and resets
+====================
+
+The block has two clocks and two resets, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Port
+     - Kind
+     - Period or use
+   * - clk_core
+     - Clock
+     - 6.944 ns in func, 40 ns in shift
+   * - clk_fab
+     - Clock
+     - 10 ns in func, 40 ns in shift, asynchronous to clk_core
+   * - rst_core_n
+     - Reset, active low
+     - Asynchronous input, fully synchronous reset of the core domain
+   * - rst_fab_n
+     - Reset, active low
+     - Asynchronous assertion, release through bse_reset_sync in clk_fab
+
+The only crossings are the two host FIFOs, whose Gray-coded pointers pass through
+bse_sync, and the two resets. The reset signals derived from the ports are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Signal
+     - Clock
+     - Source and use
+   * - core_rst_early_n
+     - clk_core
+     - rst_core_n through bse_sync. Forces the SRAM enable pin registers (men,
+       wen, ren) to 0
+   * - core_rst_n
+     - clk_core
+     - core_rst_early_n delayed by one cycle. Synchronous reset of every other
+       core register that needs one
+   * - link_rst_n
+     - clk_core
+     - core_rst_n and rst_fab_n seen through bse_sync. Resets the core sides of
+       both FIFOs, the packet parser and the response generator
+   * - fab_rst_n
+     - clk_fab
+     - rst_fab_n through bse_reset_sync. Resets the host pin registers and the
+       packet-open flag
+   * - core_seen_fab_n
+     - clk_fab
+     - rst_core_n through bse_reset_sync. With fab_rst_n, resets the fab sides
+       of both FIFOs
+
+No core register has an asynchronous reset. The SRAM enables are cleared one
+edge before any register that feeds an SRAM pin changes, so an access is either
+whole or absent. The SRAM pin registers (address, data, mask, enables) have no
+reset of their own, and datapath registers that need no reset have none. The
+outcome of each reset at the ports and its minimum length are given in the
+Rovuma-BSE interface, section 9.
+
+14 Modes and scan
+=================
+
+The block has two modes, func and shift. In func, scan_mode and scan_en are 0.
+In shift both are 1, both clocks run at 25 MHz (40 ns), and the eight chains
+shift from scan_in[7:0] to scan_out[7:0].
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1), and the flops are stitched into
+eight chains of nearly equal length, about 940 flops each at the estimate, by
+location after the first global placement. The RTL ties scan_out to 0, and the
+chains exist only in the layout. Where a chain passes from one clock to the
+other it goes through a lockup latch, and no chain ends on the first stage of a
+synchronizer. scan_en is driven through a buffer tree.
+
+Register banks with an enable, eight bits wide or more, are clocked through
+bse_clock_gate (sg13g2_slgcp_1) with its test enable on scan_en, so every gated
+clock runs during shift. bse_reset_sync passes its raw reset input to its output
+while scan_mode is 1, and the tester holds both resets high during shift, so
+shift never resets a flop. The core reset acts through the flops' data inputs,
+so it has no effect during shift either.
+
+15 Floorplan
+============
+
+15.1 Outline
+------------
+
+The outline is a rectangle of width 1.3 times its height at 46% starting
+utilization, where utilization is the scan netlist's cell area plus the six
+SRAMs over the core. The die and the core coincide, because the block has no
+power ring and its supply pins are straps. The estimate below sets the trial
+outline, which is recomputed from the measured area at RTL freeze and then
+fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - SRAM macros (784.48 x 118.78 um)
+     - 6
+     - 559,080
+   * - Scan flip-flops (sg13g2_sdfrbpq_1, 63.5 um2)
+     - 7,500
+     - 476,000
+   * - Other cells (about 11 um2, SRAM hold buffers included)
+     - 23,500
+     - 258,500
+   * - Total
+     -
+     - 1,293,600
+   * - Core at 46%
+     -
+     - 2,812,174
+
+With W = 1.3 H the core is 1,912.0 x 1,470.8 um.
+
+15.2 Tiles and spine
+--------------------
+
+The lanes sit in two columns of three tiles, lanes 0 to 2 on the west and 3 to
+5 on the east, from north to south, with a central spine between the columns.
+Each tile has its SRAM strip at the top, pin edge facing south into the lane's
+logic band below it. The macro's signal pins are on its south edge in R0. The
+west column uses R0 and the east column MY, so both columns keep their pins
+south, and each lane's datapath sits at the spine end of its band. The spine holds the
+sequencer, the exchange network and accumulators, the solver and the decoder,
+and carries the clock trunk. The host link sits at the west end of lane 1's
+band, next to the west pins, and the output stage of the DAC stream at the east
+end of lane 4's band.
+
+::
+
+   north
+   +------------------------+--------+------------------------+
+   | SRAM 0 (R0)            |        | SRAM 3 (MY)            |
+   | lane 0                 |        | lane 3                 |
+   +------------------------+        +------------------------+
+   | SRAM 1 (R0)            |        | SRAM 4 (MY)            |
+   | host link | lane 1     | spine  | lane 4 | DAC stream    |
+   +------------------------+        +------------------------+
+   | SRAM 2 (R0)            |        | SRAM 5 (MY)            |
+   | lane 2                 |        | lane 5                 |
+   +------------------------+--------+------------------------+
+   south (clk_core, rst_core_n and scan pins at the spine)
+
+Each SRAM has a keep-out of 20 um on its pin edge and 10 um on the other three
+edges. The DOUT capture flops and the input hold buffers of each SRAM (about two
+delay cells on each of its 139 input pins) are placed along its pin edge. The
+sizes at the estimated outline are derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 28 32
+
+   * - Size
+     - Value
+     - Derivation
+   * - Column width
+     - 804.5 um
+     - 784.48 + 2 x 10
+   * - Spine width
+     - 303.1 um
+     - 1,912.0 - 2 x 804.5
+   * - Tile height
+     - 490.3 um
+     - 1,470.8 / 3
+   * - SRAM row with keep-outs
+     - 148.8 um
+     - 118.78 + 20 + 10
+   * - Lane band
+     - 784.5 x 341.5 um
+     - 490.3 - 148.8 high
+   * - Standard-cell density outside the SRAM rows
+     - 35%
+     - 734,520 / (2,812,174 - 6 x 804.5 x 148.8)
+
+The spine width moves by 5.4 um for each 1% of standard-cell area. It must be at
+least 250 um, because the vertical traffic between the rows runs in the spine
+while the SRAM strips block Metal1 to Metal4. At 250 um the spine has about
+1,190 vertical tracks on Metal2 and Metal4 (0.42 um pitch). The floor holds while
+the standard-cell area stays above 90.4% of the estimate (663,700 um2). If the
+outline fixed at RTL freeze gives a narrower spine, the decoder moves into a lane
+band and the corner lanes' buses route over the SRAMs on TopMetal1.
+
+15.3 Pins
+---------
+
+Pins are placed on the edges below. West and east pins are on Metal3 and south
+pins on Metal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Ports
+     - Position
+   * - West
+     - host_in\_*, host_out\_*, step_strobe, clk_fab, rst_fab_n
+     - Beside lane 1's band
+   * - East
+     - dac\_*
+     - Beside lane 4's band
+   * - South
+     - clk_core, rst_core_n, scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
+     - Within the spine
+
+16 Power grid
+=============
+
+The grid has Metal1 rails along the standard-cell rows, Metal5 horizontal straps,
+and TopMetal1 vertical straps, which are the block's supply pins (VDD and VSS).
+TopMetal2 belongs to the chip grid and carries nothing of the block. Signals and
+clocks route on Metal2 to TopMetal1.
+
+Each SRAM has its supply pins on Metal4 stripes at an 11.24 um pitch across the
+macro. VSS! runs the full height, VDD! covers the lower 38.8 um and VDDARRAY!
+the upper part from 45.5 um. The Metal5 straps over each SRAM therefore include
+a VDD strap in the lower band, a VDD strap in the upper band and VSS straps, and
+both VDD! and VDDARRAY! connect to VDD.
+
+Static IR drop must stay within 2% per rail, which is 24 mV at 1.2 V, measured
+from the TopMetal1 pins (Rovuma-BSE requirements, Targets).
+
+17 Clock tree
+=============
+
+Clock insertion delay must be at most 2.7 ns to every flop and SRAM clock pin of
+both clocks at both corners, to match the DAC sequencer and the timebase on the
+chip's tree. The tree is planned at 2.4 ns at the slow corner, which leaves
+0.3 ns of margin.
+
+The clk_core pin sits at the south end of the spine. A trunk runs north in the
+spine on TopMetal1 to the die center, taps in the spine at the height of each
+lane band, and six branches run west and east on Metal5 into the bands. Leaf
+clusters hold at most eight sinks, the kit's fanout limit. clk_fab stays local
+to the host link at the west end of lane 1's band, next to its pin. The SRAM
+clocks may be tapped a few hundred picoseconds ahead of the lane registers,
+which helps both the SRAM read path and the hold at the SRAM inputs.
+
+18 Timing budgets
+=================
+
+The paths that bind the period are listed below with their budget at the slow
+corner, with 5% OCV and a setup uncertainty of 3% of the period (0.208 ns for
+clk_core, 0.30 ns for clk_fab). The
+scan flop's clock-to-output delay is 0.33 ns and its setup time 0.37 ns at the
+slow corner, so a register-to-register path has 6.03 ns before OCV. Port
+budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Path
+     - Budget
+     - Structure
+   * - SRAM read
+     - 6.944 - 0.208 - 1.05 x 5.29 - 0.37 = 0.81 ns left for the wire
+     - A_DOUT straight into a capture flop beside its pin, no logic
+   * - SRAM inputs, hold
+     - A_ADDR up to 0.85 ns, A_DIN and A_BM 1.05 to 1.22 ns slow and 0.41 to
+       0.48 ns fast, plus 50 ps
+     - Driven from registers, two delay cells on each A_DIN and A_BM pin
+   * - Lane and interpolation multipliers
+     - 6.03 - 0.29 (OCV) = 5.74 ns, about 5.5 ns of logic and 0.2 ns of
+       wire per stage
+     - Two pipeline stages each, placed compactly in the datapath
+   * - Curve read into the interpolator
+     - One stage per cycle
+     - Capture, then difference, then the multiplier
+   * - String-current broadcast
+     - One cycle over up to about 800 um
+     - Spine register to lane copy register on Metal5 and TopMetal1
+   * - Reduction
+     - 6 cycles at most, 5 planned
+     - Section 8, single-cycle 32-bit saturating accumulator loop
+   * - host_in\_* inputs
+     - 10 - 4.5 - 0.30 - 0.37 = 4.83 ns of wire
+     - Pin register within 200 um of the west pins
+   * - host_out\_* outputs
+     - 10 - 4.5 - 0.30 - 0.33 = 4.87 ns of wire
+     - Pin register within 200 um of the west pins
+   * - step_strobe
+     - 6.944 - 3.5 - 0.208 - 0.37 = 2.87 ns of wire
+     - Pin register at the west pin, then a full cycle to the sequencer
+   * - dac_tready
+     - 6.944 - 2.8 - 0.208 - 0.37 = 3.57 ns of wire
+     - Skid buffer within 100 um of the east pins
+   * - dac\_* outputs
+     - 6.944 - 2.8 - 0.208 - 0.33 = 3.61 ns of wire
+     - Output register within 100 um of the east pins
+
+The SRAM figures come from the kit's Liberty for RM_IHPSG13_1P_256x64_c2_bm_bist
+(A_CLK to A_DOUT 5.15 to 5.29 ns at the slow corner). The flop figures come from
+a static timing run of two sg13g2_sdfrbpq_1 at light load on the kit's slow
+Liberty, so a loaded flop is somewhat slower. Hold uncertainty is 50 ps on every path, at both corners.
