@@ -446,16 +446,17 @@ load current and bitmap, VSUM, RSUM and the string currents.
 
 MEM_WRITE and MEM_READ reach the SRAM of the lane in the header, at the word
 address in the header. The word map is given in the Rovuma-BSE specification,
-section 4. A MEM_WRITE carries the bit mask below, which depends on CONTROL.run
-at the time the write is performed.
+section 4. A MEM_WRITE carries the bit mask below. The engine owns the state
+fields while CONTROL.run = 1 or a step is in progress (STATUS.busy = 1), judged
+in the cycle in which the write's tlast beat is consumed.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Address
-     - run = 1
-     - run = 0
+     - run = 1 or busy = 1
+     - run = 0 and busy = 0
    * - 2s (state word)
      - Dropped, no SRAM write, not an error
      - Full mask
@@ -515,17 +516,17 @@ the outcome, or states that the order is free.
 8.1 Host and engine on one SRAM word
 ------------------------------------
 
-While run = 1 the masks of section 6 keep the host off the state fields. A
+While the engine owns the state fields the masks of section 6 keep the host off
+them. A
 MEM_WRITE of kq or sn takes effect the next time the engine reads the slot's
 second word. A MEM_READ returns the state as last written back. While running,
 words 2s and 2s+1 are read by separate packets, so they can come from different
 steps.
 
-While run = 0 host writes are full mask. After run is cleared the step in
-progress still completes, and a full-mask write to a slot of that step is
-ordered by slot as in section 8.3. A slot already written back in that step keeps
-the host's value, and a slot read later integrates it. To write states the host
-waits for STATUS.busy = 0.
+Host writes are full mask only while run = 0 and no step is in progress. After
+run is cleared the step in progress completes with the masks still applied, so
+the host never overwrites a state that the engine is integrating. To write
+states the host clears run and waits for STATUS.busy = 0.
 
 8.2 A slot in flight
 --------------------
@@ -639,12 +640,14 @@ in the broadcast phase of each step.
 ------------------
 
 Either reset must be held low for at least four cycles of clk_core and four
-cycles of clk_fab, with both clocks running, which is 40 ns in func. A raw reset
-is captured by the first flop of its synchronizer within one cycle of the clock,
-passes two flops there and, in clk_core, one more. Four cycles of each clock
-cover the capture, those stages and the overlap in which both sides of each host
-FIFO are in reset together. Both resets may be asserted at any time, alone or
-together, and released in any order.
+cycles of clk_fab, and never for less than four cycles of clk_core plus one of
+clk_fab, with both clocks running. That is 40 ns in func and 200 ns in shift. A
+raw reset is captured by the first flop of its synchronizer within one cycle of
+the clock, passes two flops there and, in clk_core, one more. The longest chain
+is a core reset that must empty the transmit FIFO: four clk_core edges to reach
+the FIFO's write side and one clk_fab edge for its read side to see the empty
+pointer, 37.8 ns in func, so 40 ns leaves 2.2 ns. Both resets may be asserted
+at any time, alone or together, and released in any order.
 
 9.2 Core reset alone
 --------------------
