@@ -255,16 +255,28 @@ module bse_host_link (
   reg         response_open;
   reg         abort_pending;
   reg         out_skid_valid;
+  reg         out_valid_pin;
+  reg  [32:0] out_word_pin;
+  reg  [32:0] out_skid;
+  wire        out_free;
+  wire        skid_live;
   wire        feed_valid;
   wire [32:0] feed_word;
   wire        feed_take;
   wire        tx_pop;
+  wire [32:0] pin_next;
+  wire        out_load;
 
-  assign feed_valid   = abort_pending | tx_head_valid;
+  // A core reset keeps only the presented beat, so a skid beat behind it is
+  // dropped, and the abort beat goes straight into a free pin register.
+  assign out_free     = ~out_valid_pin | host_out_tready;
+  assign skid_live    = out_skid_valid & core_seen_fab_n;
+  assign feed_valid   = abort_pending ? out_free : tx_head_valid;
   assign feed_word    = abort_pending ? ABORT_BEAT : tx_head;
-  assign feed_take    = feed_valid & ~out_skid_valid;
-  assign tx_pop_ready = ~abort_pending & ~out_skid_valid;
+  assign feed_take    = feed_valid & ~skid_live;
+  assign tx_pop_ready = ~abort_pending & ~skid_live;
   assign tx_pop       = tx_head_valid & tx_pop_ready;
+  assign pin_next     = skid_live ? out_skid : feed_word;
 
   // abort after a cut response
   always @(posedge clk_fab or negedge fab_rst_n) begin
@@ -272,28 +284,20 @@ module bse_host_link (
       response_open <= 1'b0;
       abort_pending <= 1'b0;
     end else begin
-      if (!core_seen_fab_n) begin
-        response_open <= 1'b0;
-      end else if (tx_pop) begin
-        response_open <= ~tx_head[32];
+      if (out_load) begin
+        response_open <= ~pin_next[32];
       end
-      abort_pending <= (abort_pending & ~feed_take) | (~core_seen_fab_n & response_open);
+      abort_pending <= abort_pending ? ~feed_take : (~core_seen_fab_n & response_open);
     end
   end
 
   // ------------------------------------------------------------ transmit pins
 
-  reg         out_valid_pin;
-  reg  [32:0] out_word_pin;
-  reg  [32:0] out_skid;
-  wire        out_free;
-  wire        out_load;
   wire        out_skid_load;
   wire        out_word_clk;
   wire        out_skid_clk;
 
-  assign out_free      = ~out_valid_pin | host_out_tready;
-  assign out_load      = out_free & (out_skid_valid | feed_take);
+  assign out_load      = out_free & (skid_live | feed_take);
   assign out_skid_load = ~out_free & feed_take;
 
   always @(posedge clk_fab or negedge fab_rst_n) begin
@@ -302,10 +306,12 @@ module bse_host_link (
       out_skid_valid <= 1'b0;
     end else begin
       if (out_free) begin
-        out_valid_pin  <= out_skid_valid | feed_take;
+        out_valid_pin  <= skid_live | feed_take;
         out_skid_valid <= 1'b0;
       end else if (feed_take) begin
         out_skid_valid <= 1'b1;
+      end else if (!core_seen_fab_n) begin
+        out_skid_valid <= 1'b0;
       end
     end
   end
@@ -328,7 +334,7 @@ module bse_host_link (
     if (!fab_rst_n) begin
       out_word_pin <= 33'd0;
     end else begin
-      out_word_pin <= out_skid_valid ? out_skid : feed_word;
+      out_word_pin <= pin_next;
     end
   end
 
