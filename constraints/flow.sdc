@@ -1,0 +1,16 @@
+# ------------------------------------------------------------------
+# flow.sdc  layout constraints, test controls left free
+# ------------------------------------------------------------------
+set test_controls_free 1
+source [file join [file dirname [info script]] func.sdc]
+
+# ------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------
+# scan_en and scan_mode settle long before the tester pulses a clock, so
+# they have no budget against either clock. The bound gives scan_en its
+# buffer tree and keeps both within a functional cycle of every pin.
+set test_ports [get_ports {scan_en scan_mode}]
+set_input_delay  0.0          {*}$core_edge $test_ports
+set_max_delay  $crossing_ns -ignore_clock_latency -from $test_ports
+set_false_path -hold                              -from $test_ports
