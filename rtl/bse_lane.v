@@ -392,15 +392,16 @@ module bse_lane (
   end
 
   // The lower entry is added above the rounding point, so the rounded
-  // result is the interpolated value itself.
+  // result is the interpolated value itself. It enters the multiplier with
+  // the operands, one window cycle after they are loaded.
   reg  [15:0] interpolation_base;
 
   always @(*) begin
     case (lane_window)
-      3'd0:    interpolation_base = curve_low[31:16];
-      3'd1:    interpolation_base = curve_low[47:32];
-      3'd2:    interpolation_base = curve_low[15:0];
-      3'd3:    interpolation_base = curve_low[63:48];
+      3'd7:    interpolation_base = curve_low[31:16];
+      3'd0:    interpolation_base = curve_low[47:32];
+      3'd1:    interpolation_base = curve_low[15:0];
+      3'd2:    interpolation_base = curve_low[63:48];
       default: interpolation_base = 16'd0;
     endcase
   end
