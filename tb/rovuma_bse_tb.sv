@@ -1382,6 +1382,28 @@ module rovuma_bse_tb;
     check_engine_registers();
     check_all_slots();
 
+    // Zero coupling and cooling differences
+    // With every lane its own neighbour the coupling difference is 0, and
+    // the first slots of each lane sit exactly at ambient. Both products must
+    // then come out exactly 0 under a nonzero coefficient, a case that random
+    // temperatures almost never give.
+    for (int l = 0; l < lanes; l++)
+      reg_write(REG_ADJ + 8'(l), (l % 2 == 1) ? 32'h0000_0077 : {25'd0, 3'(l), 1'b0, 3'(l)});
+    reg_write(REG_COUPLE, {11'd0, 5'd3, 16'(random_range(2000, 65535))});
+    reg_write(REG_COOL,   {11'd0, 5'd2, 16'(random_range(2000, 65535))});
+    for (int l = 0; l < lanes; l++)
+      for (int s = 0; s < 4; s++) begin
+        written = model.mem[l][2 * s + 1];
+        written[43:20] = 24'(sext(64'(model.ambient), 12) * 4096 + random_range(0, 255));
+        mem_write(l, 8'(2 * s + 1), written);
+      end
+    reg_write(REG_CONTROL, 32'd1);
+    fence();
+    run_step("zero coupling and cooling differences");
+    reg_write(REG_CONTROL, 32'd0);
+    fence();
+    check_all_slots();
+
     // Responses held back: the link stalls and loses nothing
     host_out_mode = 2;
     for (int i = 0; i < 40; i++) begin
@@ -1431,6 +1453,62 @@ module rovuma_bse_tb;
       push_beat(beats[i], i == beats.size() - 1, (i == 0) ? id : -1);
     expected_errors++;
     model.packet_errors = expected_errors;
+    good_packet_after(what);
+  endtask
+
+  // From beat 17 on, the packet is a well-formed one of its own op, so a
+  // beat count that wrapped at 16 instead of holding would act on it.
+  task automatic wrapped_packet(string what, logic [3:0] op, int lane, logic [7:0] address,
+                                logic [31:0] tail [$], int rounds = 1);
+    logic [31:0] beats [$];
+    bit          read;
+    beats = '{};
+    for (int r = 0; r < rounds; r++) begin
+      beats.push_back(header(op, lane, address));
+      for (int i = 1; i < 16; i++)
+        beats.push_back($urandom);
+    end
+    beats.push_back(header(op, lane, address));
+    foreach (tail[i])
+      beats.push_back(tail[i]);
+    read = (op == OP_REG_READ || op == OP_MEM_READ);
+    bad_packet($sformatf("%s of %0d beats", what, beats.size()), beats, read ? lane : -1, op);
+  endtask
+
+  // The good reads right behind an ERROR response must come back OK
+  task automatic reads_after_error(string what, logic [31:0] beats [$], int read_lane, logic [3:0] read_op,
+                                   bit memory_first);
+    int          memory_id;
+    int          register_id;
+    int          lane;
+    logic [7:0]  address;
+    logic [63:0] data;
+    int          status;
+    int          id;
+
+    id = push_expect(read_op, read_lane, beats[0][15:8], STATUS_ERROR);
+    foreach (beats[i])
+      push_beat(beats[i], i == beats.size() - 1, (i == 0) ? id : -1);
+    expected_errors++;
+    model.packet_errors = expected_errors;
+    lane    = $urandom_range(lanes - 1);
+    address = 8'($urandom_range(255));
+    if (memory_first) begin
+      memory_id   = send_mem_read(lane, address);
+      register_id = send_reg_read(REG_BLEED);
+    end
+    else begin
+      register_id = send_reg_read(REG_BLEED);
+      memory_id   = send_mem_read(lane, address);
+    end
+    wait_result(memory_id, data, status);
+    if (status != STATUS_OK || data !== model.mem[lane][address])
+      fail($sformatf("MEM_READ after %s: status %0d, lane %0d word %02h expected %016h, seen %016h",
+                     what, status, lane, address, model.mem[lane][address], data));
+    wait_result(register_id, data, status);
+    if (status != STATUS_OK || data[31:0] !== {16'd0, model.bleed})
+      fail($sformatf("REG_READ after %s: status %0d, BLEED expected %04h, seen %08h",
+                     what, status, model.bleed, data[31:0]));
     good_packet_after(what);
   endtask
 
@@ -1510,11 +1588,46 @@ module rovuma_bse_tb;
       bad_packet($sformatf("REG_READ of undefined %02h", undefined[i]), beats, 0, OP_REG_READ);
     end
 
+    // Good reads at once after an ERROR response
+    beats = '{header(OP_REG_READ, 0, 8'h07)};
+    reads_after_error("REG_READ of undefined 07", beats, 0, OP_REG_READ, 1);
+    beats = '{header(OP_MEM_READ, 7, 8'h10)};
+    reads_after_error("MEM_READ of lane 7", beats, 7, OP_MEM_READ, 1);
+    beats = '{header(OP_MEM_READ, 3, 8'h90), 32'h0};
+    reads_after_error("MEM_READ of two beats", beats, 3, OP_MEM_READ, 1);
+    beats = '{header(OP_REG_READ, 0, REG_AMBIENT), 32'h0};
+    reads_after_error("REG_READ of two beats", beats, 0, OP_REG_READ, 0);
+
+    // Packets past sixteen beats
+    wrapped_packet("REG_WRITE", OP_REG_WRITE, 0, REG_BLEED, '{{16'd0, ~model.bleed}});
+    reg_check_model(REG_BLEED);
+    wrapped_packet("REG_WRITE", OP_REG_WRITE, 0, REG_BLEED, '{{16'd0, ~model.bleed}}, 2);
+    reg_check_model(REG_BLEED);
+    wrapped_packet("MEM_WRITE", OP_MEM_WRITE, 1, 8'h85, '{~model.mem[1][8'h85][31:0], ~model.mem[1][8'h85][63:32]});
+    check_memory(1, 8'h85);
+    wrapped_packet("MEM_WRITE", OP_MEM_WRITE, 2, 8'h0C, '{~model.mem[2][8'h0C][31:0], ~model.mem[2][8'h0C][63:32]});
+    check_memory(2, 8'h0C);
+    wrapped_packet("LOAD", OP_LOAD, 0, 8'h00, '{{8'h00, ~model.load_current}});
+    reg_check_model(REG_LOAD_CURRENT);
+    begin
+      logic [31:0] words [$];
+      for (int j = 0; j < 2 * lanes; j++)
+        words.push_back(~model.bitmap[32 * j +: 32]);
+      wrapped_packet("BITMAP", OP_BITMAP, 0, 8'h00, words);
+    end
+    wrapped_packet("MEM_READ", OP_MEM_READ, 2, 8'h0B, '{});
+    wrapped_packet("REG_READ", OP_REG_READ, 0, REG_BLEED, '{});
+
     // Nothing of the bad packets was applied
     reg_check_model(REG_BLEED);
     reg_check_model(REG_LOAD_CURRENT);
     check_memory(0, 8'h05);
     check_memory(1, 8'h07);
+    check_memory(1, 8'h85);
+    check_memory(2, 8'h0C);
+
+    // A large bleed shows every bitmap bit in the frames
+    reg_write(REG_BLEED, 32'd30000);
     reg_write(REG_CONTROL, 32'd1);
     fence();
     run_step("malformed");
@@ -1655,6 +1768,12 @@ module rovuma_bse_tb;
 
   task automatic test_fullscale();
     logic [23:0] currents [6] = '{24'h7FFFFF, 24'h800000, 24'h7FFFFF, 24'h800001, 24'h800000, 24'h7FFFF0};
+    longint      vrc_top;
+    longint      distance [8] = '{0, 1, 3, 5000, 65536, 70000, 140000, 1000000};
+    int          lane_picked [8];
+    int          slot_picked [8];
+    int          at_top;
+    int          below_top;
 
     replay("fullscale");
     pulse_reset(1, 0);
@@ -1664,6 +1783,41 @@ module rovuma_bse_tb;
     bitmap_write({MAX_CELLS{1'b1}} & ((MAX_CELLS'(1) << cells) - 1));
     fence();
     run_step("full scale");
+
+    // RC branch at and just below its positive limit
+    // Full-scale current on bin 3, where R1 is FFFF, puts the target at
+    // 2^23 - 1. Branches that start a short distance below it end on the
+    // limit, and those farther down end a few LSB short of it.
+    vrc_top = (64'sd1 <<< 23) - 1;
+    reg_write(REG_CONTROL, 32'd0);
+    fence();
+    for (int i = 0; i < 8; i++) begin
+      lane_picked[i] = i % lanes;
+      slot_picked[i] = 8 * i + 5;
+      mem_write(lane_picked[i], 8'(2 * slot_picked[i]),
+                slot_state(random_range(0, (64'sd1 <<< 40) - 1), vrc_top - distance[i]));
+      mem_write(lane_picked[i], 8'(2 * slot_picked[i] + 1),
+                slot_second(random_range(-4000, 4000), 64'h7FF000 + random_range(0, 4095), random_range(0, 65535), 0));
+    end
+    reg_write(REG_CONTROL, 32'd1);
+    fence();
+    run_step("RC branch at its positive limit");
+    at_top    = 0;
+    below_top = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [23:0] vrc_new;
+      vrc_new = model.mem[lane_picked[i]][2 * slot_picked[i]][63:40];
+      if (vrc_new == 24'h7FFFFF)
+        at_top++;
+      else if (vrc_new >= 24'h7FFF00)
+        below_top++;
+      check_memory(lane_picked[i], 8'(2 * slot_picked[i]));
+      check_memory(lane_picked[i], 8'(2 * slot_picked[i] + 1));
+    end
+    if (at_top == 0 || below_top == 0)
+      fail($sformatf("RC branches: %0d on the positive limit and %0d just below it", at_top, below_top));
+    $display("bench: %0d RC branches on the positive limit and %0d just below it", at_top, below_top);
+
     for (int n = 0; n < 6; n++) begin
       load_write(currents[n]);
       if (n == 3) begin
