@@ -5,13 +5,13 @@ Rovuma-BSE design review
 1 Findings
 ==========
 
-The plan was reviewed against the Rovuma-BSE requirements before design work, by
-reviewers who had no part in it. They worked concrete cases through the plan and
-recomputed its budgets, and rows DR-1 to DR-12 are the faults they showed. A
-second reading of the plan against the requirements gave rows R2-1 to R2-5. The
-plan was fixed as the table states. Section numbers refer to the Rovuma-BSE
-specification (spec) and the Rovuma-BSE interface (interface). Tests are runs of
-the top-level testbench.
+The plan was reviewed against the Rovuma-BSE requirements before design work.
+Concrete cases were worked through the plan and its budgets recomputed, and
+rows DR-1 to DR-12 are the faults that were shown. A second reading of the plan
+against the requirements gave rows R2-1 to R2-5. The plan was fixed as the
+table states. Section numbers refer to the Rovuma-BSE specification (spec) and
+the Rovuma-BSE interface (interface). Tests are runs of the top-level
+testbench, and runs are the records in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ the top-level testbench.
      - None to the rule, which the requirements set at trial synthesis. A lane
        keeps 64 slots at any LANES, the choice is made on trial placements,
        and the throughput limit follows 64 x LANES (spec 1)
-     - runs/, record Trial synthesis and lane count, test=workload
+     - Run T1 (trial synthesis, lane count), test=workload
    * - DR-9
      - With dac_tready low from cycle 150 to 720 the tlast beat is dropped, and
        the next step's beats join the old frame 64 channels off.
@@ -105,15 +105,15 @@ the top-level testbench.
      - Medium
      - Spine of at least 250 um, checked at RTL freeze, with a stated fallback
        (spec 15.2)
-     - Floorplan check script (spine width), congestion of the trial and frozen
-       outlines in runs/
+     - The spine check of scripts/check_floorplan.tcl in CI, congestion of
+       the trial and frozen outlines in runs P1 and P2
    * - DR-12
      - A_DIN and A_BM need 1.05 to 1.22 ns of hold at the slow corner, and one
        delay cell leaves 768 SRAM pins 0.20 ns short.
      - Medium
      - Two delay cells on each A_DIN and A_BM pin, in the estimate and along the
        pin edge, early SRAM clocks allowed (spec 15.2, 17, 18)
-     - Sign-off timing report, hold at the SRAM pins at both corners, in runs/
+     - Run S2, hold at the SRAM pins at both corners
    * - R2-1
      - Rounded at the guard bits, the temperature moves only above 1.5 C/s,
        a 10 s RC branch 100 mV from its target never moves, and a hysteresis

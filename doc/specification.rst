@@ -892,10 +892,9 @@ so it has no effect during shift either.
 
 The outline is a rectangle of width 1.3 times its height at 46% starting
 utilization, where utilization is the scan netlist's cell area plus the six
-SRAMs over the core. The die and the core coincide, because the block has no
-power ring and its supply pins are straps. The estimate below sets the trial
-outline, which is recomputed from the measured area at RTL freeze and then
-fixed.
+SRAMs over the core. The estimate below set the trial outline. The outline was
+recomputed from the measured area at RTL freeze and is now fixed, as given
+after the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -922,6 +921,31 @@ fixed.
 
 With W = 1.3 H the core is 1,912.0 x 1,470.8 um.
 
+The measured design at RTL freeze is 2.6 times the estimate in cells, so the
+trial outline was 77% full and the clock tree could not be legalized on it.
+The fixed outline is derived from the measured area in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Item
+     - Value
+   * - Scan netlist cells, every flop counted as its scan twin
+     - 1,609,073 um2
+   * - SRAM macros
+     - 559,083 um2
+   * - Total
+     - 2,168,156 um2
+   * - Core at 46%, W = 1.3 H, on whole rows and sites
+     - 2,476.80 x 1,905.12 um (4,718,601 um2, 45.9%)
+   * - Margin to the die for the supply ring
+     - 29.28 um (x), 22.68 um (y)
+   * - Die
+     - 2,535.36 x 1,950.48 um
+   * - Spine between the columns' keep-outs
+     - 867.8 um
+
 15.2 Tiles and spine
 --------------------
 
@@ -932,9 +956,11 @@ logic band below it. The macro's signal pins are on its south edge in R0. The
 west column uses R0 and the east column MY, so both columns keep their pins
 south, and each lane's datapath sits at the spine end of its band. The spine holds the
 sequencer, the exchange network and accumulators, the solver and the decoder,
-and carries the clock trunk. The host link sits at the west end of lane 1's
-band, next to the west pins, and the output stage of the DAC stream at the east
-end of lane 4's band.
+and carries the clock root. The host link's port registers sit at the west
+end of lane 1's band, next to the west pins, and its two FIFOs in the spine,
+since they would take a third of a band. The output stage of the DAC stream
+sits at the east end of lane 4's band and the rest of the DAC stream in the
+spine.
 
 ::
 
@@ -1016,10 +1042,13 @@ pins on Metal2.
 16 Power grid
 =============
 
-The grid has Metal1 rails along the standard-cell rows, Metal5 horizontal straps,
-and TopMetal1 vertical straps, which are the block's supply pins (VDD and VSS).
-TopMetal2 belongs to the chip grid and carries nothing of the block. Signals and
-clocks route on Metal2 to TopMetal1.
+The grid has Metal1 rails along the standard-cell rows, Metal5 horizontal straps
+over the SRAMs, a ring on Metal5 and TopMetal1, and TopMetal1 vertical straps,
+which are the block's supply pins (VDD and VSS). The rails join the TopMetal1
+straps directly. Metal5 straps across the standard-cell rows left the rails
+between them unconnected in the spine, so Metal5 carries supply over the SRAMs
+only. TopMetal2 belongs to the chip grid and carries nothing of the block.
+Signals and clocks route on Metal2 to TopMetal1.
 
 Each SRAM has its supply pins on Metal4 stripes at an 11.24 um pitch across the
 macro. VSS! runs the full height, VDD! covers the lower 38.8 um and VDDARRAY!
@@ -1038,13 +1067,13 @@ both clocks at both corners, to match the DAC sequencer and the timebase on the
 chip's tree. The tree is planned at 2.4 ns at the slow corner, which leaves
 0.3 ns of margin.
 
-The clk_core pin sits at the south end of the spine. A trunk runs north in the
-spine on TopMetal1 to the die center, taps in the spine at the height of each
-lane band, and six branches run west and east on Metal5 into the bands. Leaf
-clusters hold at most eight sinks, the kit's fanout limit. clk_fab stays local
-to the host link at the west end of lane 1's band, next to its pin. The SRAM
-clocks may be tapped a few hundred picoseconds ahead of the lane registers,
-which helps both the SRAM read path and the hold at the SRAM inputs.
+The clk_core pin sits at the south end of the spine, and the tree is built
+from there by the clock tree step, which chooses its own topology. Leaf
+clusters hold at most eight sinks, the kit's fanout limit, within 100 um. Each
+SRAM clock is taken from the branch that arrives about 0.25 ns ahead of the
+lane's registers, which helps both the SRAM read path and the hold at the SRAM
+inputs. clk_fab serves the host link's pin registers and its FIFOs' clk_fab
+sides.
 
 18 Timing budgets
 =================

@@ -643,12 +643,19 @@ check layers {
     set high [dict get $levels $highest_layer]
     set wrong {}
     set used [dict create]
+    # A signal statement below the lowest signal layer may only reach a pin:
+    # one point with a via up, or a patch, but never a wire of two points.
     foreach section {PINS SPECIALNETS NETS} {
         foreach line [dict get $placed $section] {
-            foreach {match layer} [regexp -all -inline {(?:LAYER|ROUTED|NEW|FIXED|COVER)\s+(\w+)} $line] {
+            foreach {match layer rest} [regexp -all -inline {(?:LAYER|ROUTED|NEW|FIXED|COVER)\s+(\w+)([^;]*?)(?=\s+NEW\s|;|$)} $line] {
                 if {![dict exists $levels $layer]} continue
-                dict incr used "$section $layer"
                 set level [dict get $levels $layer]
+                set wire [regexp {^\s*(?:TAPER\s+)?\([^)]*\)\s*\(} $rest]
+                if {$section eq "NETS" && $level < $low && !$wire} {
+                    dict incr used "$section $layer pin access"
+                    continue
+                }
+                dict incr used "$section $layer"
                 if {$layer eq $chip_layer || $level > $high} {
                     dict set wrong "$section on $layer" 1
                 } elseif {$section ne "SPECIALNETS" && $level < $low} {

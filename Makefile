@@ -1,0 +1,274 @@
+# ------------------------------------------------------------------
+# Makefile  synthesis, layout and hand-off views of rovuma_bse
+# ------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -ec
+TOP          := rovuma_bse
+THREADS      ?= 8
+LANES        ?= 6
+
+# The outline is fixed at RTL freeze; trial lane counts build beside the
+# main flow on an outline of their own measured area
+ifeq ($(LANES),6)
+OUTLINE_BASIS ?= frozen
+B             ?= build/flow
+else
+OUTLINE_BASIS ?= measured
+B             ?= build/flow/lanes_$(LANES)
+endif
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := finish
+
+# ------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM          := RM_IHPSG13_1P_256x64_c2_bm_bist
+TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF      := $(PLATFORM_DIR)/lef/$(SRAM).lef
+CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_SLOW := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_FAST := $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS      := $(PLATFORM_DIR)/gds/$(SRAM).gds
+KLAYOUT_TECH  := $(PLATFORM_DIR)/sg13g2.lyt
+
+# Cells that synthesis must not pick: flops without a scan twin, latches
+# (the lockup latch is placed by the scan stitch), tristates and gates that
+# the RTL instantiates itself
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
+                  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
+                  sg13g2_fill* sg13g2_decap*
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+FUNC_SDC  ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+FLOW_SDC  ?= constraints/flow.sdc
+SYNTH_SDC ?= $(FUNC_SDC)
+NETLIST   := $(B)/synth/$(TOP).v
+
+export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW CELL_LIB_FAST \
+       SRAM_LIB_SLOW SRAM_LIB_FAST FLOW_SDC OUTLINE_BASIS
+export DESIGN_TOP       := $(TOP)
+export SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+export FLOW_BUILD       := $(abspath $(B))
+export SYNTH_DIR        := $(abspath $(B))/synth
+export SYNTH_PARAMETERS := LANES=$(LANES)
+export DONT_USE_CELLS
+export RTL_FILES SYNTH_SDC
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+# A stage runs again when the hash of its inputs changes, never for a date:
+# the stamp is rewritten only when its content differs.
+FORCE:
+.PHONY: FORCE
+
+# $(call stamp_rule,STAGE,INPUT FILES,WORDS)
+define stamp_rule
+$(B)/stamps/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/settings/kit.tcl
+S           := flow/settings
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+$(eval $(call stamp_rule,1_synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SIGNOFF_SDC_HELPER),$(LANES) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
+
+$(NETLIST): $(B)/stamps/1_synth.sum
+	@mkdir -p $(@D) $(B)/logs
+	$(call run_synthesis,$(B)/logs/1_synth.log)
+
+# ------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------
+# The netlist is hashed itself, since synthesis gives the same netlist for the
+# same inputs; later stages hash the stamp of the stage before.
+# $(call layout_stage,STAGE,SCRIPT,INPUT,UPSTREAM,MORE FILES,ENVIRONMENT)
+define layout_stage
+$(eval $(call stamp_rule,$(1),$(2) $(5) $(FLOW_COMMON) $(FLOW_SDC) $(FUNC_SDC) $(4),$(6) $(TOOL_VERSIONS)))
+$(B)/$(1).odb: $(B)/stamps/$(1).sum $(3)
+	@mkdir -p $(B)/logs $(B)/reports
+	STAGE_INPUT=$(abspath $(3)) $(6) $$(call run_layout,$(2),$(B)/logs/$(1).log)
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(NETLIST),flow/pins.tcl $(S)/floorplan.tcl $(S)/scan.tcl,OUTLINE_BASIS=$(OUTLINE_BASIS)))
+$(eval $(call layout_stage,2_2_scan,flow/scan_replace.tcl,$(B)/2_1_floorplan.odb,$(B)/stamps/2_1_floorplan.sum,$(S)/scan.tcl))
+$(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(B)/2_2_scan.odb,$(B)/stamps/2_2_scan.sum,$(S)/pdn.tcl))
+$(eval $(call layout_stage,3_1_place_scan,flow/place.tcl,$(B)/2_3_pdn.odb,$(B)/stamps/2_3_pdn.sum,$(S)/place.tcl,PLACE_STEP=initial))
+$(eval $(call layout_stage,3_2_stitch,flow/scan_stitch.tcl,$(B)/3_1_place_scan.odb,$(B)/stamps/3_1_place_scan.sum,$(S)/scan.tcl $(S)/floorplan.tcl))
+$(eval $(call layout_stage,3_3_global,flow/place.tcl,$(B)/3_2_stitch.odb,$(B)/stamps/3_2_stitch.sum,flow/checks.tcl $(S)/place.tcl $(S)/floorplan.tcl,PLACE_STEP=global))
+$(eval $(call layout_stage,3_4_place,flow/place.tcl,$(B)/3_3_global.odb,$(B)/stamps/3_3_global.sum,flow/checks.tcl $(S)/place.tcl $(S)/floorplan.tcl,PLACE_STEP=detail))
+$(eval $(call layout_stage,4_cts,flow/cts.tcl,$(B)/3_4_place.odb,$(B)/stamps/3_4_place.sum,$(S)/cts.tcl $(S)/place.tcl))
+$(eval $(call layout_stage,5_1_global_route,flow/route.tcl,$(B)/4_cts.odb,$(B)/stamps/4_cts.sum,$(S)/route.tcl $(S)/place.tcl,ROUTE_STEP=global))
+$(eval $(call layout_stage,5_2_route,flow/route.tcl,$(B)/5_1_global_route.odb,$(B)/stamps/5_1_global_route.sum,$(S)/route.tcl $(S)/place.tcl,ROUTE_STEP=detail))
+$(eval $(call layout_stage,5_3_eco,flow/eco.tcl,$(B)/5_2_route.odb,$(B)/stamps/5_2_route.sum,$(S)/route.tcl $(S)/place.tcl))
+$(eval $(call layout_stage,6_1_fill,flow/finish.tcl,$(B)/5_3_eco.odb,$(B)/stamps/5_3_eco.sum,$(S)/finish.tcl))
+
+# GDS merge
+$(eval $(call stamp_rule,6_2_gds,flow/merge_gds.py $(B)/stamps/6_1_fill.sum,$(TOOL_VERSIONS)))
+$(B)/final/$(TOP).gds: $(B)/stamps/6_2_gds.sum $(B)/6_1_fill.odb
+	@mkdir -p $(@D)
+	klayout -zz -rd def_file=$(B)/final/$(TOP).def -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	    -r flow/merge_gds.py > $(B)/logs/6_2_gds.log 2>&1
+
+# ------------------------------------------------------------------
+# Hand-off views, each in a session of its own
+# ------------------------------------------------------------------
+VIEWS := lef lib_slow lib_fast netlist spef sdc_func sdc_shift
+
+# $(call view_rule,VIEW)
+define view_rule
+$(eval $(call stamp_rule,7_$(1),flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(B)/stamps/6_1_fill.sum,$(1) $(TOOL_VERSIONS)))
+$(B)/views/$(1).done: $(B)/stamps/7_$(1).sum $(B)/6_1_fill.odb
+	@mkdir -p $(B)/logs
+	STAGE_INPUT=$(abspath $(B)/6_1_fill.odb) VIEW=$(1) FUNC_SDC=$(abspath $(FUNC_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+	    $$(call run_layout,flow/views.tcl,$(B)/logs/7_$(1).log)
+endef
+$(foreach view,$(VIEWS),$(eval $(call view_rule,$(view))))
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+$(B)/%.png: $(B)/%.odb flow/picture.py
+	klayout -zz -rd def_file=$(B)/$*.def -rd png=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	    -r flow/picture.py > $(B)/logs/picture_$*.log 2>&1
+
+# Routed block for the README
+$(B)/final/$(TOP).png: $(B)/final/$(TOP).gds flow/picture.py
+	klayout -zz -rd def_file=$(B)/final/$(TOP).def -rd png=$@ -rd pixels=1000 \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -r flow/picture.py > $(B)/logs/picture_final.log 2>&1
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+.PHONY: synth floorplan place cts route finish views ci-flow pictures clean-flow
+synth:     $(NETLIST)
+floorplan: $(B)/2_3_pdn.odb
+place:     $(B)/3_4_place.odb
+cts:       $(B)/4_cts.odb
+route:     $(B)/5_3_eco.odb
+finish:    $(B)/final/$(TOP).gds $(B)/final/$(TOP).png
+views:     $(foreach view,$(VIEWS),$(B)/views/$(view).done)
+# Through global placement and its legalization, so that the floorplan
+# check sees legal cell positions
+ci-flow:   $(B)/3_4_place.odb
+	$(call check_unmatched,$(B)/logs/3_3_global.log)
+	$(call check_unmatched,$(B)/logs/3_4_place.log)
+pictures:  $(B)/3_4_place.png $(B)/final/$(TOP).png
+
+clean-flow:
+	rm -rf $(B)
+
+# ------------------------------------------------------------------
+# CI and sign-off
+# ------------------------------------------------------------------
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES  ?= 4
+CI_CHECKS      ?= lock,design,bench,coverage,mutants
+CI_DIR         ?= $(B)/ci
+CHECK_DIR      ?= $(B)/checks
+
+# The last stage of the CI flow, and the final layout
+PLACED         := $(B)/3_4_place
+FLOORPLAN_DEF  := $(B)/2_3_pdn.def
+FINAL_DEF      := $(B)/final/$(TOP).def
+FINAL_NETLIST  := $(B)/final/$(TOP).v
+FINAL_SPEF     := $(B)/views/$(TOP).spef
+SCAN_CHAINS    := $(B)/scan_chains.txt
+
+.PHONY: ci ci-signoff ci-equivalence signoff-early ci-floorplan signoff checks model model-rates
+
+# One CI step and its wall time: $(call ci_step,TARGET)
+ci_step = ( begin=$$(date +%s); \
+            if $(MAKE) --no-print-directory $(1); then \
+                echo "ci: $(1) passed in $$(( $$(date +%s) - begin )) s"; \
+            else \
+                echo "ci: $(1) FAILED after $$(( $$(date +%s) - begin )) s"; exit 1; \
+            fi )
+
+# Every step runs that can, and any failure fails the target. The sign-off
+# command's checks run beside the flow, which the last three steps need.
+ci:
+	@mkdir -p $(B); begin=$$(date +%s); status=0; \
+	( $(call ci_step,ci-signoff) ) > $(CI_DIR).signoff.out 2>&1 & signoff_job=$$!; \
+	if $(call ci_step,ci-flow); then \
+	    $(call ci_step,ci-equivalence) || status=1; \
+	    $(call ci_step,signoff-early) || status=1; \
+	    $(call ci_step,ci-floorplan) || status=1; \
+	else \
+	    status=1; \
+	    echo "ci: ci-equivalence, signoff-early and ci-floorplan not run, since ci-flow failed"; \
+	fi; \
+	wait $$signoff_job || status=1; \
+	cat $(CI_DIR).signoff.out; \
+	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - begin )) s"; \
+	exit $$status
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only $(CI_CHECKS) --out $(CI_DIR)/signoff
+
+# Scan held off, both clocks free
+ci-equivalence: $(PLACED).odb
+	@$(call prove_equivalence,$(PLACED).odb,$(CI_DIR)/equivalence)
+
+signoff-early: $(PLACED).odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED).def --out $(CI_DIR)/early
+
+ci-floorplan: $(PLACED).odb
+	@mkdir -p $(CI_DIR)
+	@$(call run_check,scripts/check_floorplan.tcl,$(CI_DIR)/check_floorplan.log,PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOORPLAN_DEF))
+
+# Past the GDS every part runs, so that one run lists all that fails
+signoff:
+	$(MAKE) --no-print-directory finish
+	@status=0; \
+	$(MAKE) --no-print-directory -k views || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D synthesis=$(NETLIST) -D layout=$(B)/final || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Own scripts on the final layout as it stands
+checks: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	export SIMULATE=$(SIMULATE) CELL_MODELS=$(CELL_MODELS) SRAM_MODEL="$(SRAM_MODEL)"; \
+	NETLIST=$(abspath $(FINAL_NETLIST)) SCAN_CHAINS=$(abspath $(SCAN_CHAINS)) WORK_DIR=$(abspath $(CHECK_DIR))/scan_shift \
+	    scripts/scan_shift_sim || status=1; \
+	NETLIST=$(abspath $(FINAL_NETLIST)) WORK_DIR=$(abspath $(CHECK_DIR))/reset_xcheck \
+	    scripts/reset_xcheck || status=1; \
+	( $(call run_check,scripts/clock_insertion.tcl,$(CHECK_DIR)/clock_insertion_slow.log,CORNER=slow \
+	    LIBERTY="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" ROUTED_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
+	    REPORT_DIR=$(CHECK_DIR)/clock_insertion) ) || status=1; \
+	( $(call run_check,scripts/clock_insertion.tcl,$(CHECK_DIR)/clock_insertion_fast.log,CORNER=fast \
+	    LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" ROUTED_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
+	    REPORT_DIR=$(CHECK_DIR)/clock_insertion) ) || status=1; \
+	( $(call run_check,scripts/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log, \
+	    PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF)) ) || status=1; \
+	echo "checks: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+# Reference model, outside CI
+model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	$(MAKE) --no-print-directory model-rates
+
+model-rates:
+	python3 model/check_rates.py

@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------
+# floorplan.tcl  outline, tiles, regions and pins
+# ------------------------------------------------------------------
+
+# The outline is fixed at RTL freeze from the measured area of the scan
+# netlist's cells and the six SRAMs. "measured" recomputes it from the
+# netlist (trial lane counts), "estimate" takes the plan's first estimate.
+set outline_basis     [expr {[info exists ::env(OUTLINE_BASIS)] ? $::env(OUTLINE_BASIS) : "frozen"}]
+set frozen_area       2168156.0
+set planned_area      1293600.0
+set utilization       0.46
+set aspect            1.3
+set margin_y          22.68
+set margin_x          [expr {$aspect * $margin_y}]
+
+set halo_pin_edge     20.0
+set halo_other        10.0
+set spine_min_width   250.0
+
+# Lane tiles, west column R0 and east column MY
+set lanes_per_column_west  3
+set west_orientation       R0
+set east_orientation       MY
+
+# Instance paths, by module instance of the top
+set lane_pattern      {u_lane\[%d\]}
+set host_pattern      {u_host_link}
+set dac_pattern       {u_dac_stream}
+set spine_patterns    {u_sequencer u_exchange u_solver u_decoder}
+set sync_pattern      {*sync*}
+
+# Region fills and free rows
+set pin_region_density 0.50
+set sram_strip_density 0.50
+set free_end_min      60.0
+set spine_channel     40.0
+
+# Free rows under the strip for the SRAM input hold buffers
+set hold_channel      15.12
+
+# Pin edges
+set pin_layer_horizontal  Metal3
+set pin_layer_vertical    Metal2
+set pin_spacing_tracks    3

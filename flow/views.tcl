@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------
+# views.tcl  hand-off views of the final block, one per session
+# ------------------------------------------------------------------
+
+set view $::env(VIEW)
+
+# A timing view loads its own corner alone, so that the fast view never
+# carries the slow corner's delays.
+if {$view in {lib_slow lib_fast}} {
+    set ::env(FLOW_CORNERS) [string range $view 4 end]
+}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_design $::env(STAGE_INPUT)
+
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# Constraints without the driving cells of the slow library
+proc read_port_constraints {sdc mode} {
+    global view_dir
+    set in  [open $sdc]
+    set out [open $view_dir/$mode.boundary.sdc w]
+    foreach line [split [read $in] \n] {
+        if {![string match *set_driving_cell* $line]} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+    read_sdc $view_dir/$mode.boundary.sdc
+    set_propagated_clock [all_clocks]
+}
+
+switch $view {
+    lef {
+        write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
+    }
+    lib_slow -
+    lib_fast {
+        set corner [lindex $corners 0]
+        read_port_constraints $::env(FUNC_SDC) func
+        source $platform_dir/setRC.tcl
+        set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+        extract_parasitics -for_timing
+        write_timing_model -corner $corner $view_dir/${design_top}_$corner.lib
+    }
+    netlist {
+        write_verilog $view_dir/$design_top.v
+    }
+    spef {
+        read_sdc $flow_sdc
+        set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+        extract_parasitics
+        write_spef $view_dir/$design_top.spef
+    }
+    sdc_func {
+        read_sdc $::env(FUNC_SDC)
+        set_propagated_clock [all_clocks]
+        write_sdc $view_dir/${design_top}_func.sdc
+    }
+    sdc_shift {
+        read_sdc $::env(SHIFT_SDC)
+        set_propagated_clock [all_clocks]
+        write_sdc $view_dir/${design_top}_shift.sdc
+    }
+}
+
+set done [open $view_dir/$view.done w]
+puts $done $view
+close $done

@@ -1,0 +1,68 @@
+=============
+Table of runs
+=============
+
+Every layout run that decided something is listed below, with its record.
+Setup and hold are the worst slack at the slow corner in func (hold at the
+slow and the fast corner), TNS the total negative setup slack, overflow the
+global router's total, and area the cell area of the database at that stage,
+SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 10 10 14 10 8 12 12
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - T1
+     - placement, LANES 4 to 7
+     - +0.117 to +0.510
+     - 0
+     - before the tree
+     - not run
+     - not run
+     - see record
+     - trial_synthesis.rst
+   * - P0
+     - clock tree (failed)
+     - +0.524 placed
+     - 0
+     - before the tree
+     - not run
+     - not run
+     - 1,911,500 synthesized
+     - placement_outline.rst
+   * - P1
+     - global route
+     - -1.251
+     - -5,355
+     - +0.040 / -0.118
+     - 566,733
+     - not run
+     - 2,622,744
+     - placement_outline.rst
+   * - P2
+     - GDS
+     - +0.402
+     - 0
+     - +0.322 / +0.128
+     - 170
+     - 0
+     - 2,438,513
+     - layout_p2.rst
+   * - S1
+     - sign-off of P2
+     - +0.331
+     - 0
+     - +0.320 / +0.109
+     - not judged
+     - 0
+     - 2,438,682
+     - signoff_s1.rst
