@@ -181,6 +181,8 @@ clean-flow:
 # ------------------------------------------------------------------
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
+# --record after a change that moves the recorded figures
+SIGNOFF_FLAGS  ?=
 CI_CHECKS      ?= lock,design,bench,coverage,mutants
 CI_DIR         ?= $(B)/ci
 CHECK_DIR      ?= $(B)/checks
@@ -240,7 +242,7 @@ signoff:
 	$(MAKE) --no-print-directory finish
 	@status=0; \
 	$(MAKE) --no-print-directory -k views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) -D synthesis=$(NETLIST) -D layout=$(B)/final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D synthesis=$(NETLIST) -D layout=$(B)/final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status

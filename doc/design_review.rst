@@ -113,7 +113,7 @@ testbench, and runs are the records in runs/.
      - Medium
      - Two delay cells on each A_DIN and A_BM pin, in the estimate and along the
        pin edge, early SRAM clocks allowed (spec 15.2, 17, 18)
-     - Run S2, hold at the SRAM pins at both corners
+     - Run P3 (slack at the SRAM pins at both corners), slack check of run S2
    * - R2-1
      - Rounded at the guard bits, the temperature moves only above 1.5 C/s,
        a 10 s RC branch 100 mV from its target never moves, and a hysteresis

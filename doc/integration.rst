@@ -7,10 +7,10 @@ Rovuma-BSE integration notes
 
 Rovuma-BSE is delivered as one flat hard macro, rovuma_bse, on IHP SG13G2. It
 uses Metal1 to Metal5 and TopMetal1, and leaves TopMetal2 to the chip grid. The
-trial outline is 1,912.0 x 1,470.8 um (Rovuma-BSE specification, section 15).
-The outline is fixed at RTL freeze, and the LEF gives the final size. The block
-contains six SRAMs and is planned at about 31,000 placed cells, and it needs no
-power ring.
+outline was fixed at RTL freeze at 2,535.36 x 1,950.48 um (Rovuma-BSE
+specification, section 15.1), and the LEF gives it. The block contains six
+SRAMs and about 102,000 placed cells, with a supply ring on Metal5 and TopMetal1
+inside its edge.
 
 2 Pins
 ======
@@ -105,7 +105,9 @@ block. The SRAM supplies VDD! and VDDARRAY! are tied to VDD inside the block.
 Static IR drop inside the block must stay within 2% per rail (24 mV at 1.2 V), measured
 from its TopMetal1 pins. The chip grid's drop down to those pins adds to it, so
 the chip team must hold the supply at the pins within the chip's own share of
-the budget.
+the budget. The block's own drop was 0.67 mV (0.06%) on the sign-off workload
+of 73 mW, fed over every TopMetal1 pin shape (run S1), which leaves almost the
+whole budget to the chip grid.
 
 6 Scan
 ======
