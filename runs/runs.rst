@@ -6,7 +6,9 @@ Every layout run that decided something is listed below, with its record.
 Setup and hold are the worst slack at the slow corner in func (hold at the
 slow and the fast corner), TNS the total negative setup slack, overflow the
 global router's total, and area the cell area of the database at that stage,
-SRAMs included.
+SRAMs included. Layout runs (P) give the flow's own figures, with its
+nominal extraction once routed; sign-off runs (S) give the sign-off command's,
+on its own extraction at maximum and minimum RC.
 
 .. list-table::
    :header-rows: 1
@@ -66,3 +68,39 @@ SRAMs included.
      - 0
      - 2,438,682
      - signoff_s1.rst
+   * - P3
+     - GDS, ports buffered
+     - +0.334
+     - 0
+     - +0.231 / +0.111
+     - about 170
+     - 0
+     - 2,434,157
+     - signoff_s2.rst
+   * - S2
+     - sign-off of P3
+     - +0.291
+     - 0
+     - +0.235 / +0.107
+     - not judged
+     - 0
+     - 2,434,157
+     - signoff_s2.rst
+   * - P4
+     - GDS, slew margin 40%
+     - +0.182
+     - 0
+     - +0.248 / +0.113
+     - 163
+     - 0
+     - 2,438,079
+     - signoff_s2.rst
+   * - S3
+     - make signoff, clean checkout, SIGNOFF PASS
+     - +0.126
+     - 0
+     - +0.227 / +0.087
+     - not judged
+     - 0
+     - 2,438,080
+     - signoff_s3.rst
