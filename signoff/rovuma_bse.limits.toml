@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 31,000 placed cells; ceiling at twice that
+# ceiling at twice the requirements' estimate of about 31,000 placed cells
 cells = 62000
 
 [limits]
@@ -61,3 +61,9 @@ max = 720
 [[goal]]
 figure = "bench_slots_per_step"
 min = 384
+
+# outline fixed at RTL freeze: die 2,535.36 x 1,950.48 um (W = 1.3 H, 46% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 4945000
+max = 4945300
