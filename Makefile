@@ -5,7 +5,8 @@
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
 TOP          := rovuma_bse
-THREADS      ?= 8
+# Pinned, so that a layout run repeats exactly
+override THREADS := 8
 LANES        ?= 6
 
 # The outline is fixed at RTL freeze; trial lane counts build beside the
@@ -27,17 +28,23 @@ include tools/tools.mk
 # ------------------------------------------------------------------
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+PDK_ROOT      ?= /opt/pdk
 SRAM          := RM_IHPSG13_1P_256x64_c2_bm_bist
 TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF      := $(PLATFORM_DIR)/lef/$(SRAM).lef
 CELL_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAM_LIB_SLOW := $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-SRAM_LIB_FAST := $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+# The kit's own SRAM models: the platform's copies give the read data's
+# capacitance limit in farads where the unit is pF
+SRAM_LIB_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+SRAM_LIB_SLOW := $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_FAST := $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
 CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS      := $(PLATFORM_DIR)/gds/$(SRAM).gds
 KLAYOUT_TECH  := $(PLATFORM_DIR)/sg13g2.lyt
+# Extraction rules of the kit (nominal; each corner scales them in the flow)
+RC_RULES      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Cells that synthesis must not pick: flops without a scan twin, latches
 # (the lockup latch is placed by the scan stitch), tristates and gates that
@@ -57,7 +64,7 @@ SYNTH_SDC ?= $(FUNC_SDC)
 NETLIST   := $(B)/synth/$(TOP).v
 
 export TOP THREADS PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF CELL_LIB_SLOW CELL_LIB_FAST \
-       SRAM_LIB_SLOW SRAM_LIB_FAST FLOW_SDC OUTLINE_BASIS
+       SRAM_LIB_SLOW SRAM_LIB_FAST FLOW_SDC OUTLINE_BASIS RC_RULES
 export DESIGN_TOP       := $(TOP)
 export SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 export FLOW_BUILD       := $(abspath $(B))
@@ -74,6 +81,9 @@ export RTL_FILES SYNTH_SDC
 FORCE:
 .PHONY: FORCE
 
+# A check that fails leaves no report that make would take as built
+.DELETE_ON_ERROR:
+
 # $(call stamp_rule,STAGE,INPUT FILES,WORDS)
 define stamp_rule
 $(B)/stamps/$(1).sum: $(2) FORCE
@@ -82,13 +92,14 @@ $(B)/stamps/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/settings/kit.tcl
+KIT_FILES   := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/settings/kit.tcl $(KIT_FILES)
 S           := flow/settings
 
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
-$(eval $(call stamp_rule,1_synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SIGNOFF_SDC_HELPER),$(LANES) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,1_synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SIGNOFF_SDC_HELPER) $(KIT_FILES),$(LANES) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
 
 $(NETLIST): $(B)/stamps/1_synth.sum
 	@mkdir -p $(@D) $(B)/logs
@@ -117,8 +128,34 @@ $(eval $(call layout_stage,3_4_place,flow/place.tcl,$(B)/3_3_global.odb,$(B)/sta
 $(eval $(call layout_stage,4_cts,flow/cts.tcl,$(B)/3_4_place.odb,$(B)/stamps/3_4_place.sum,$(S)/cts.tcl $(S)/place.tcl))
 $(eval $(call layout_stage,5_1_global_route,flow/route.tcl,$(B)/4_cts.odb,$(B)/stamps/4_cts.sum,$(S)/route.tcl $(S)/place.tcl,ROUTE_STEP=global))
 $(eval $(call layout_stage,5_2_route,flow/route.tcl,$(B)/5_1_global_route.odb,$(B)/stamps/5_1_global_route.sum,$(S)/route.tcl $(S)/place.tcl,ROUTE_STEP=detail))
-$(eval $(call layout_stage,5_3_eco,flow/eco.tcl,$(B)/5_2_route.odb,$(B)/stamps/5_2_route.sum,$(S)/route.tcl $(S)/place.tcl))
-$(eval $(call layout_stage,6_1_fill,flow/finish.tcl,$(B)/5_3_eco.odb,$(B)/stamps/5_3_eco.sum,$(S)/finish.tcl))
+# Two rounds of repair on the routed database, each on a fresh extraction:
+# the first round's new wires are timed on their global routes until the
+# second extracts them
+$(eval $(call layout_stage,5_3_eco,flow/eco.tcl,$(B)/5_2_route.odb,$(B)/stamps/5_2_route.sum,$(S)/route.tcl $(S)/place.tcl flow/extract.tcl,ECO_STAGE=5_3_eco SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=5_2_route))
+$(B)/5_3_eco.odb: | $(B)/parasitics/5_2_route_rcmax.spef
+$(eval $(call layout_stage,5_4_eco,flow/eco.tcl,$(B)/5_3_eco.odb,$(B)/stamps/5_3_eco.sum,$(S)/route.tcl $(S)/place.tcl flow/extract.tcl,ECO_STAGE=5_4_eco SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=5_3_eco))
+$(B)/5_4_eco.odb: | $(B)/parasitics/5_3_eco_rcmax.spef
+$(eval $(call layout_stage,6_1_fill,flow/finish.tcl,$(B)/5_4_eco.odb,$(B)/stamps/5_4_eco.sum,$(S)/finish.tcl))
+
+# ------------------------------------------------------------------
+# Routed parasitics
+# ------------------------------------------------------------------
+# Extracted at each corner's RC in OpenROAD itself, as the sign-off command
+# does: the layout tool's own extraction read 5 to 9% more capacitance on
+# short and clock nets from the same rules (runs/correlation_c1.rst)
+EXTRACT    := openroad -no_splash -no_init -threads 1 -exit
+ROUTED_LEF  = LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)"
+
+$(B)/parasitics/%_rcmax.spef: $(B)/%.odb flow/extract.tcl flow/settings/route.tcl
+	@mkdir -p $(@D) $(B)/logs
+	$(ROUTED_LEF) ROUTED_DEF=$(B)/$*.def SPEF_DIR=$(@D) SPEF_NAME=$* \
+	    $(EXTRACT) flow/extract.tcl > $(B)/logs/extract_$*.log 2>&1 || { tail -20 $(B)/logs/extract_$*.log; exit 1; }
+$(B)/parasitics/%_rcmin.spef: $(B)/parasitics/%_rcmax.spef ;
+
+# Timing of the repaired route on its own extraction
+$(B)/reports/5_4_eco.rpt: $(B)/parasitics/5_4_eco_rcmax.spef flow/report.tcl
+	STAGE_INPUT=$(abspath $(B)/5_4_eco.odb) SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=5_4_eco \
+	    $(call run_layout,flow/report.tcl,$(B)/logs/5_4_eco_report.log)
 
 # GDS merge
 $(eval $(call stamp_rule,6_2_gds,flow/merge_gds.py $(B)/stamps/6_1_fill.sum,$(TOOL_VERSIONS)))
@@ -131,17 +168,79 @@ $(B)/final/$(TOP).gds: $(B)/stamps/6_2_gds.sum $(B)/6_1_fill.odb
 # ------------------------------------------------------------------
 # Hand-off views, each in a session of its own
 # ------------------------------------------------------------------
-VIEWS := lef lib_slow lib_fast netlist spef sdc_func sdc_shift
+V         := $(B)/views
+FINAL_ODB := $(B)/6_1_fill.odb
+VIEWS     := lef lib_slow lib_fast netlist sdc_func sdc_shift
 
 # $(call view_rule,VIEW)
 define view_rule
 $(eval $(call stamp_rule,7_$(1),flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(B)/stamps/6_1_fill.sum,$(1) $(TOOL_VERSIONS)))
-$(B)/views/$(1).done: $(B)/stamps/7_$(1).sum $(B)/6_1_fill.odb
+$(V)/$(1).done: $(B)/stamps/7_$(1).sum $(FINAL_ODB) $(V)/$(TOP)_rcmax.spef
 	@mkdir -p $(B)/logs
-	STAGE_INPUT=$(abspath $(B)/6_1_fill.odb) VIEW=$(1) FUNC_SDC=$(abspath $(FUNC_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
-	    $$(call run_layout,flow/views.tcl,$(B)/logs/7_$(1).log)
+	STAGE_INPUT=$(abspath $(FINAL_ODB)) VIEW=$(1) FUNC_SDC=$(abspath $(FUNC_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+	    SPEF_DIR=$(abspath $(V)) SPEF_NAME=$(TOP) $$(call run_layout,flow/views.tcl,$(B)/logs/7_$(1).log)
 endef
 $(foreach view,$(VIEWS),$(eval $(call view_rule,$(view))))
+
+# Parasitics and layout of the final block
+$(V)/$(TOP)_rc%.spef: $(B)/parasitics/6_1_fill_rcmax.spef
+	@mkdir -p $(@D)
+	cp $(B)/parasitics/6_1_fill_rc$*.spef $@
+$(V)/$(TOP).gds: $(B)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Insertion delay at every flop and SRAM clock pin, per corner
+INSERTION_slow = CORNER=slow LIBERTY="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SPEF=$(V)/$(TOP)_rcmax.spef
+INSERTION_fast = CORNER=fast LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" SPEF=$(V)/$(TOP)_rcmin.spef
+$(V)/$(TOP)_insertion_%.rpt: $(V)/$(TOP)_rcmax.spef $(V)/$(TOP)_rcmin.spef scripts/clock_insertion.tcl $(FINAL_ODB)
+	@mkdir -p $(B)/logs
+	@$(call run_check,scripts/clock_insertion.tcl,$(B)/logs/insertion_$*.log,$(INSERTION_$*) \
+	    ROUTED_DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) REPORT=$@)
+
+VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP)_rcmax.spef $(V)/$(TOP)_rcmin.spef \
+              $(V)/$(TOP)_insertion_slow.rpt $(V)/$(TOP)_insertion_fast.rpt $(foreach view,$(VIEWS),$(V)/$(view).done)
+
+# Manifest of the views, with the commit and the run that built them
+RUN ?= unnamed
+$(V)/manifest.rst: $(VIEW_FILES) scripts/manifest.py
+	python3 scripts/manifest.py --views $(V) --run "$(RUN)" --output $@
+
+# Consistency of the views: pin names, edges and layers of the LEF, the
+# netlist and the GDS, and each Liberty model against the block's timing
+.PHONY: view-checks view-check-liberty-slow view-check-liberty-fast
+LIBERTY_slow = CORNER=slow LIBERTY="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SPEF=$(V)/$(TOP)_rcmax.spef MODEL=$(V)/$(TOP)_slow.lib
+LIBERTY_fast = CORNER=fast LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" SPEF=$(V)/$(TOP)_rcmin.spef MODEL=$(V)/$(TOP)_fast.lib
+view-checks: $(VIEW_FILES)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	LEF=$(V)/$(TOP).lef NETLIST=$(V)/$(TOP).v GDS=$(V)/$(TOP).gds LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	    python3 scripts/check_pins.py || status=1; \
+	$(MAKE) --no-print-directory -k view-check-liberty-slow view-check-liberty-fast || status=1; \
+	echo "view-checks: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
+view-check-liberty-slow view-check-liberty-fast: view-check-liberty-%: $(VIEW_FILES)
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_check,scripts/check_liberty.tcl,$(CHECK_DIR)/liberty_$*.log,$(LIBERTY_$*) \
+	    DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) REPORT_DIR=$(CHECK_DIR)/liberty)
+
+# Worst slack at each lane's SRAM pins, per corner
+.PHONY: sram-pins
+sram-pins: $(B)/reports/sram_pins_slow.rpt $(B)/reports/sram_pins_fast.rpt
+SRAM_PINS_slow = CORNER=slow LIBERTY="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SPEF=$(abspath $(V))/$(TOP)_rcmax.spef
+SRAM_PINS_fast = CORNER=fast LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" SPEF=$(abspath $(V))/$(TOP)_rcmin.spef
+$(B)/reports/sram_pins_%.rpt: $(V)/$(TOP)_rcmax.spef $(V)/$(TOP)_rcmin.spef scripts/sram_pin_slack.tcl
+	$(SRAM_PINS_$*) LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" ROUTED_DEF=$(abspath $(FINAL_DEF)) SDC=$(abspath $(FUNC_SDC)) \
+	    $(call run_layout,scripts/sram_pin_slack.tcl,$(B)/logs/sram_pins_$*.log)
+	grep -E '^(corner|$*|FAIL) ' $(B)/logs/sram_pins_$*.log > $@
+
+# Worst setup paths at the slow corner and hold paths at the fast one
+.PHONY: paths
+paths: $(B)/reports/paths.rpt
+$(B)/reports/paths.rpt: $(FINAL_ODB) $(B)/parasitics/6_1_fill_rcmax.spef flow/paths.tcl
+	STAGE_INPUT=$(abspath $(FINAL_ODB)) SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=6_1_fill \
+	    FUNC_SDC=$(abspath $(FUNC_SDC)) REPORT=$(abspath $@) $(call run_layout,flow/paths.tcl,$(B)/logs/paths.log)
 
 # ------------------------------------------------------------------
 # Pictures
@@ -163,15 +262,25 @@ synth:     $(NETLIST)
 floorplan: $(B)/2_3_pdn.odb
 place:     $(B)/3_4_place.odb
 cts:       $(B)/4_cts.odb
-route:     $(B)/5_3_eco.odb
+route:     $(B)/5_4_eco.odb $(B)/reports/5_4_eco.rpt
 finish:    $(B)/final/$(TOP).gds $(B)/final/$(TOP).png
-views:     $(foreach view,$(VIEWS),$(B)/views/$(view).done)
+views:     $(VIEW_FILES) $(V)/manifest.rst
 # Through global placement and its legalization, so that the floorplan
 # check sees legal cell positions
 ci-flow:   $(B)/3_4_place.odb
 	$(call check_unmatched,$(B)/logs/3_3_global.log)
 	$(call check_unmatched,$(B)/logs/3_4_place.log)
 pictures:  $(B)/3_4_place.png $(B)/final/$(TOP).png
+
+# The flow's figures of the final layout, with the flow's corner parasitics
+# and with the nominal extraction that it used before, for comparison with
+# the sign-off command's on the same layout
+.PHONY: correlation
+correlation: $(B)/reports/correlation_corner.rpt $(B)/reports/correlation_nominal.rpt
+$(B)/reports/correlation_%.rpt: $(B)/6_1_fill.odb $(B)/parasitics/6_1_fill_rcmax.spef flow/correlation.tcl
+	STAGE_INPUT=$(abspath $(B)/6_1_fill.odb) PARASITICS=$* REPORT=$(abspath $@) FUNC_SDC=$(abspath $(FUNC_SDC)) \
+	    SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=6_1_fill \
+	    $(call run_layout,flow/correlation.tcl,$(B)/logs/correlation_$*.log)
 
 clean-flow:
 	rm -rf $(B)
@@ -192,7 +301,6 @@ PLACED         := $(B)/3_4_place
 FLOORPLAN_DEF  := $(B)/2_3_pdn.def
 FINAL_DEF      := $(B)/final/$(TOP).def
 FINAL_NETLIST  := $(B)/final/$(TOP).v
-FINAL_SPEF     := $(B)/views/$(TOP).spef
 SCAN_CHAINS    := $(B)/scan_chains.txt
 
 .PHONY: ci ci-signoff ci-equivalence signoff-early ci-floorplan signoff checks model model-rates
@@ -244,6 +352,7 @@ signoff:
 	$(MAKE) --no-print-directory -k views || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D synthesis=$(NETLIST) -D layout=$(B)/final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory view-checks || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -256,12 +365,7 @@ checks: $(CELL_MODELS)
 	    scripts/scan_shift_sim || status=1; \
 	NETLIST=$(abspath $(FINAL_NETLIST)) WORK_DIR=$(abspath $(CHECK_DIR))/reset_xcheck \
 	    scripts/reset_xcheck || status=1; \
-	( $(call run_check,scripts/clock_insertion.tcl,$(CHECK_DIR)/clock_insertion_slow.log,CORNER=slow \
-	    LIBERTY="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" ROUTED_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
-	    REPORT_DIR=$(CHECK_DIR)/clock_insertion) ) || status=1; \
-	( $(call run_check,scripts/clock_insertion.tcl,$(CHECK_DIR)/clock_insertion_fast.log,CORNER=fast \
-	    LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" ROUTED_DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=$(FUNC_SDC) \
-	    REPORT_DIR=$(CHECK_DIR)/clock_insertion) ) || status=1; \
+	$(MAKE) --no-print-directory $(V)/$(TOP)_insertion_slow.rpt $(V)/$(TOP)_insertion_fast.rpt || status=1; \
 	( $(call run_check,scripts/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log, \
 	    PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF)) ) || status=1; \
 	echo "checks: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \

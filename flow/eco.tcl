@@ -12,30 +12,25 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Parasitics of the routed metal
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
-report_stage 5_3_eco_before
+# Routed parasitics at each corner's RC, as sign-off extracts them
+read_corner_parasitics $::env(SPEF_DIR) $::env(SPEF_NAME)
+report_stage $::env(ECO_STAGE)_before
 
 # Edits of an ECO, if one is given, else repair on the extracted wires
 global_route -start_incremental
 if {[info exists ::env(ECO_SCRIPT)] && $::env(ECO_SCRIPT) ne ""} {
     source $::env(ECO_SCRIPT)
 } else {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
     # Timing repair can leave a strong rebuffer on a long net across the
     # lanes, so slew and capacitance are repaired once more, last
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1 \
+detailed_route -output_drc $build_dir/reports/$::env(ECO_STAGE)_drc.rpt -verbose 1 \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-
-# Saved ahead of the extraction, which drops the router's patches
-save_stage 5_3_eco
-extract_parasitics -for_timing
-report_stage 5_3_eco
+save_stage $::env(ECO_STAGE)

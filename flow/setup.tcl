@@ -31,6 +31,24 @@ proc load_design {input} {
     }
 }
 
+# The platform's RC script gives every via a tenth of the resistance that
+# the technology LEF states and the sign-off extraction uses. Estimates on
+# global routes take the LEF's values again.
+proc restore_cut_resistance {} {
+    global tech_lef
+    set in [open $tech_lef]
+    set text [regsub -all -line {#.*$} [read $in] ""]
+    close $in
+    set tech [ord::get_db_tech]
+    foreach {all name body} [regexp -all -inline -line -- {^\s*LAYER\s+(\w+)\s*\n((?:.*\n)*?)\s*END\s+\1\M} $text] {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} continue
+        if {[regexp -line {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            $layer setResistance $ohms
+        }
+    }
+}
+
 proc load_constraints {} {
     global flow_sdc platform_dir dont_use_cells signal_layers clock_layers
     read_sdc $flow_sdc
@@ -38,9 +56,22 @@ proc load_constraints {} {
         set_propagated_clock [all_clocks]
     }
     source $platform_dir/setRC.tcl
+    restore_cut_resistance
     set_dont_use $dont_use_cells
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $signal_layers -clock $clock_layers
+    }
+}
+
+# ------------------------------------------------------------------
+# Parasitics of the routed metal at each corner
+# ------------------------------------------------------------------
+# Extracted outside the layout tool by flow/extract.tcl; the slow corner
+# reads maximum RC and the fast corner minimum RC
+proc read_corner_parasitics {dir name} {
+    global corners rc_spread
+    foreach corner $corners {
+        read_spef -corner $corner $dir/${name}_rc[dict get $rc_spread $corner rc].spef
     }
 }
 
@@ -72,6 +103,9 @@ proc report_stage {name} {
             [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
     }
     close $out
+    foreach corner $corners {
+        report_check_types -max_slew -max_capacitance -max_count 1 -corner $corner -digits 3 >> $report
+    }
     report_design_area >> $report
     report_checks -path_delay max -group_path_count 20 -format end -corner slow >> $report
     report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 -corner slow >> $report

@@ -40,19 +40,16 @@ switch $view {
     lib_fast {
         set corner [lindex $corners 0]
         read_port_constraints $::env(FUNC_SDC) func
-        source $platform_dir/setRC.tcl
-        set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-        extract_parasitics -for_timing
+        read_corner_parasitics $::env(SPEF_DIR) $::env(SPEF_NAME)
         write_timing_model -corner $corner $view_dir/${design_top}_$corner.lib
     }
     netlist {
-        write_verilog $view_dir/$design_top.v
-    }
-    spef {
-        read_sdc $flow_sdc
-        set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-        extract_parasitics
-        write_spef $view_dir/$design_top.spef
+        set physical_only {}
+        foreach master [concat $fill_cells $antenna_diode] {
+            lappend physical_only $master
+        }
+        write_verilog -remove_cells $physical_only $view_dir/$design_top.v
+        write_verilog -include_pwr_gnd $view_dir/${design_top}_physical.v
     }
     sdc_func {
         read_sdc $::env(FUNC_SDC)

@@ -27,8 +27,12 @@ if {![info exists ::env(CORNER)] || $::env(CORNER) eq ""} {
     exit 1
 }
 set corner $::env(CORNER)
-set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/checks/clock_insertion"}]
-file mkdir $report_dir
+if {![info exists ::env(REPORT)] || $::env(REPORT) eq ""} {
+    puts "FAIL  inputs  REPORT is not set"
+    exit 1
+}
+set report_file $::env(REPORT)
+file mkdir [file dirname $report_file]
 
 read_lef [need TECH_LEF]
 read_lef [need CELL_LEF]
@@ -98,9 +102,17 @@ foreach sink $sinks {
 # ------------------------------------------------------------------
 # Per-pin report
 # ------------------------------------------------------------------
-set report_file [file join $report_dir "insertion_$corner.rpt"]
 set channel [open $report_file w]
-puts $channel [format "# insertion delay at corner %s, rising edge, early and late (ns)" $corner]
+puts $channel "# Insertion delay of the rising clock edge at every flop and SRAM clock pin"
+puts $channel "# corner $corner, parasitics [file tail $::env(SPEF)], layout [file tail $::env(ROUTED_DEF)], cap $insertion_cap ns"
+foreach clock $clock_names {
+    set early_times [lmap row $rows {expr {[lindex $row 2] eq $clock ? [lindex $row 3] : [continue]}}]
+    set late_times  [lmap row $rows {expr {[lindex $row 2] eq $clock ? [lindex $row 4] : [continue]}}]
+    if {[llength $late_times]} {
+        puts $channel [format "# %-9s %6d pins  minimum %.4f ns (early)  maximum %.4f ns (late)  cap %.1f ns" $clock \
+            [llength $late_times] [tcl::mathfunc::min {*}$early_times] [tcl::mathfunc::max {*}$late_times] $insertion_cap]
+    }
+}
 puts $channel [format "%-70s %-5s %-9s %8s %8s" pin kind clock early late]
 foreach row [lsort -index 4 -real -decreasing $rows] {
     puts $channel [format "%-70s %-5s %-9s %8.4f %8.4f" {*}$row]
