@@ -6,150 +6,568 @@ Rovuma-BSE integration notes
 =======
 
 Rovuma-BSE is delivered as one flat hard macro, rovuma_bse, on IHP SG13G2. It
-uses Metal1 to Metal5 and TopMetal1, and leaves TopMetal2 to the chip grid. The
-outline was fixed at RTL freeze at 2,535.36 x 1,950.48 um (Rovuma-BSE
-specification, section 15.1), and the LEF gives it. The block contains six
-SRAMs and about 102,000 placed cells, with a supply ring on Metal5 and TopMetal1
-inside its edge.
-
-2 Pins
-======
-
-The pins are placed on the edges below. West and east pins are on Metal3 and
-south pins on Metal2.
+uses Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 to the chip grid.
+Figures marked with a run come from that run's record and are refreshed by
+each sign-off run. The main figures are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 34 66
 
-   * - Edge
-     - Pins
-     - Connects to
-   * - West
-     - host_in\_*, host_out\_*, step_strobe, clk_fab, rst_fab_n
-     - Host link of the fabric and the timebase, beside the middle lane tile
-   * - East
-     - dac_tdata[63:0], dac_tvalid, dac_tlast, dac_tready
-     - DAC channel sequencer, beside the middle lane tile
-   * - South
-     - clk_core, rst_core_n, scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
-     - Chip clock tree, reset and scan controller, at the center of the edge
+   * - Item
+     - Value
+   * - Outline
+     - 2,535.36 x 1,950.48 um (run S3)
+   * - Contents
+     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 101,763 placed cells (run S3)
+   * - Layers
+     - Metal1 to TopMetal1, no wire on TopMetal2 (run S3)
+   * - Supplies
+     - VDD and VSS, 1.2 V nominal, 1.08 V at the slow and 1.32 V at the fast corner
+   * - Power on the sign-off workload
+     - 72.25 mW (run S3)
+   * - Clocks
+     - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
+   * - Sign-off
+     - SIGNOFF PASS (run S3)
 
-Every port has a register next to its pin, so the block adds no logic to the
-chip's paths. The chip's logic on each port must fit the external delay that the
-block was signed off with (Rovuma-BSE interface, section 1).
-
-3 Clocks and insertion delay
-============================
-
-The block has two clocks, listed below. They are asynchronous to each other, and
-the only paths between them are inside the block, through its synchronizers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 22 22 40
-
-   * - Clock
-     - func
-     - shift
-     - Domain
-   * - clk_core
-     - 6.944 ns (144 MHz)
-     - 40 ns
-     - Engine, step_strobe, dac\_ port
-   * - clk_fab
-     - 10 ns (100 MHz)
-     - 40 ns
-     - host_in\_ and host_out\_ ports
-
-Clock insertion delay inside the block must be at most 2.7 ns to every flop and
-SRAM clock pin, for both clocks at both corners, and is planned at 2.4 ns at the
-slow corner. The chip's tree should balance the block's clock pins against the DAC
-channel sequencer and the timebase with that figure. The per-pin insertion-delay
-report lists the delay to every sink, so the chip team can use the mean or the
-extremes as its tree requires. step_strobe and the dac\_ port are timed on
-clk_core, so the timebase and the DAC channel sequencer must run on the same
-clock as clk_core.
-
-4 Reset sequencing
-==================
-
-Each reset must be held low for at least 40 ns with both clocks running, and the
-resets can be asserted and released in any order (Rovuma-BSE interface, section
-9). The sequence at power-up is given below.
-
-1. Hold rst_core_n and rst_fab_n low for at least 40 ns with both clocks running,
-   then release them.
-2. Wait for host_in_tready, which rises within eight clk_fab cycles after the
-   later release.
-3. With run = 0, write every slot's two words and the curve table in every lane.
-   SRAM contents are undefined at power-up.
-4. Write the configuration registers, including STRINGS and the adjacency map,
-   send a LOAD packet and a BITMAP packet, and set CONTROL.run.
-5. Start the step strobe, one rising edge every 720 clk_core cycles.
-
-A core reset alone clears the configuration registers but keeps the SRAM, so the
-host repeats steps 4 and 5 after it. A core reset can cut a DAC frame without
-dac_tlast, so the DAC channel sequencer should be reset together with
-rst_core_n. A fab reset alone leaves the engine running, and the host then starts
-a new packet.
-
-5 Power
-=======
-
-The block's supply pins are its TopMetal1 vertical straps, VDD and VSS. The
-chip's TopMetal2 grid connects to them by vias wherever it crosses them, and the
-block has no geometry on TopMetal2, so the chip grid can run over the whole
-block. The SRAM supplies VDD! and VDDARRAY! are tied to VDD inside the block.
-
-Static IR drop inside the block must stay within 2% per rail (24 mV at 1.2 V), measured
-from its TopMetal1 pins. The chip grid's drop down to those pins adds to it, so
-the chip team must hold the supply at the pins within the chip's own share of
-the budget. The block's own drop was 0.67 mV (0.06%) on the sign-off workload
-of 73 mW, fed over every TopMetal1 pin shape (run S1), which leaves almost the
-whole budget to the chip grid.
-
-6 Scan
-======
-
-The block is full scan with eight chains. In func the tester holds scan_mode and
-scan_en at 0. In shift both are 1, both clocks run at 25 MHz, and scan_in[i]
-shifts through chain i to scan_out[i]. The chains are of nearly equal length,
-about 940 flops each, and the scan report of the routed netlist gives the exact
-lengths. A chain can cross from one clock to the other through a lockup latch,
-so the tester drives both clocks in phase in shift.
-
-For capture the tester lowers scan_en with scan_mode held at 1. The reset
-synchronizers are bypassed while scan_mode is 1, so the resets stay under tester
-control, and they must be held high during shift. Every clock gate is forced on
-by scan_en. The SRAMs are not on the chains, and their BIST ports are tied off
-inside the block. The SRAM enables can be active while the chains shift, so
-SRAM contents are not kept through a scan test.
-
-7 Hand-off views
+2 Hand-off views
 ================
 
-The views below are built by the Makefile from the routed database.
+The Makefile builds the views below from the routed database into
+build/flow/views/.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - Layout merged with the kit's cell and SRAM layouts
-   * - LEF
-     - Outline, pins and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - Timing model at the slow corner (1.08 V, 125 C) and at the fast corner
-       (1.32 V)
-   * - Netlist
-     - Routed netlist with the scan chains stitched
-   * - SPEF
-     - Parasitics extracted from the routed database
-   * - SDC
-     - One set of constraints for func and one for shift
-   * - Insertion-delay report
+   * - rovuma_bse.gds
+     - Layout merged with the kit's cell and SRAM layouts, without metal fill
+   * - rovuma_bse.lef
+     - Outline, pins with their antenna areas, obstructions on Metal1 to
+       TopMetal1 over the whole outline
+   * - rovuma_bse_slow.lib
+     - Timing model at 1.08 V, 125 C and maximum RC
+   * - rovuma_bse_fast.lib
+     - Timing model at 1.32 V, -40 C and minimum RC
+   * - rovuma_bse.v
+     - Netlist with the scan chains stitched, without physical-only cells
+   * - rovuma_bse_physical.v
+     - The same netlist with the physical-only cells
+   * - rovuma_bse_rcmax.spef, rovuma_bse_rcmin.spef
+     - Parasitics at maximum and minimum RC
+   * - rovuma_bse_func.sdc, rovuma_bse_shift.sdc
+     - Constraints of each mode as read on the routed block
+   * - rovuma_bse_insertion_slow.rpt, rovuma_bse_insertion_fast.rpt
      - Clock insertion delay to every flop and SRAM clock pin, both clocks,
-       slow and fast corners
+       with the minimum, the maximum and the 2.7 ns cap, one file a corner
+   * - manifest.rst
+     - Each view's file, size and SHA-256, the commit and the run that built
+       the set
+
+The LEF, the netlist and the GDS agree on every pin name, edge and layer, and
+each Liberty model agrees with the block's own timing within the tolerance
+of section 10.3 (Views check, section 2).
+
+3 Pins
+======
+
+3.1 Signal pins
+---------------
+
+The signal pins are placed on three edges, as listed below. Every pin is a
+0.20 x 0.72 um rectangle that touches its edge, and the span is the range of
+pin centres along the edge, measured from the south-west corner in the LEF
+(Views check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 10 55 26
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - West
+     - Metal3
+     - host_in_tdata[31:0], host_in_tvalid, host_in_tlast, host_in_tready,
+       host_out_tdata[31:0], host_out_tvalid, host_out_tlast,
+       host_out_tready, step_strobe, clk_fab, rst_fab_n (73 pins)
+     - y 733.74 to 1,019.76
+   * - East
+     - Metal3
+     - dac_tdata[63:0], dac_tvalid, dac_tlast, dac_tready (67 pins)
+     - y 707.28 to 925.26
+   * - South
+     - Metal2
+     - clk_core, rst_core_n, scan_en, scan_mode, scan_in[7:0],
+       scan_out[7:0] (20 pins)
+     - x 1,008.48 to 1,526.88
+
+Every input and output has a register next to its pin, and dac_tready feeds
+only a skid buffer, so the block adds no logic to the chip's paths
+(Rovuma-BSE interface, section 1).
+
+3.2 Supply pins
+---------------
+
+The supply pins are vertical TopMetal1 straps from y 8.68 to 1,941.80 um,
+given below. The outer straps are the vertical sides of the block's supply
+ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Net
+     - Straps
+     - Positions (left edge, um)
+     - Width
+   * - VDD
+     - 33 straps, 2 ring sides
+     - 85.18 + 75.00 k, ring at 15.28 and 2,515.08
+     - 3.2 um, ring 5.0 um
+   * - VSS
+     - 33 straps, 2 ring sides
+     - 47.68 + 75.00 k, ring at 22.28 and 2,508.08
+     - 3.2 um, ring 5.0 um
+
+4 Power
+=======
+
+4.1 Connection to the chip grid
+-------------------------------
+
+The chip's TopMetal2 grid runs over the whole block, which has no shape on
+TopMetal2. Its horizontal straps join the block's TopMetal1 straps of the
+same net by TopVia2 at every crossing. A 3.2 um strap holds one column of
+TopVia2 cuts (0.9 um cuts with 0.5 um enclosure), so a crossing has as many
+cuts as the chip strap's width allows along the block's strap. Crossings
+must be at most 300 um apart along each strap (section 4.2). The LEF
+obstructs TopMetal1 over the whole outline apart from the straps, so TopVia2
+lands on the straps only. The SRAM supplies VDD! and VDDARRAY! are tied to
+VDD inside the block, which has no other supply.
+
+4.2 Static IR drop
+------------------
+
+The limit of 2% per rail is shared between the block and the chip, since
+their drops add. The shares are given below, at 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Item
+     - Drop
+     - Share
+   * - Limit per rail (Rovuma-BSE specification, section 16)
+     - 24 mV
+     - 2%
+   * - Block, measured from its TopMetal1 pins, worst rail
+     - 0.66 mV (run S3)
+     - 0.055% (run S3)
+   * - Block's share
+     - 6 mV
+     - 0.5%
+   * - Chip's share, from its supply to the block's TopMetal1 pins
+     - 18 mV
+     - 1.5%
+
+The block's drop was measured on the sign-off workload of 72.25 mW (run S3)
+with every TopMetal1 pin shape fed, so it leaves out the drop along the
+straps between the chip's crossings. A rail carries 60 mA over 35 straps
+(run S3), 0.89 uA per um of strap, and a 3.2 um TopMetal1 strap has
+6.6 mohm/um at 0.021 ohm/sq, so crossings 300 um apart add 0.07 mV. The
+block's share holds nine times its measured drop, which covers that and a
+busier workload. The chip's drop is taken at the worst block pin with the
+block drawing the power above.
+
+5 Clocks
+========
+
+5.1 Clocks and modes
+--------------------
+
+The block has two clocks, listed below. The only paths between them are
+inside the block, through its synchronizers and the lockup latch of the
+scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 14 42
+
+   * - Clock
+     - Pin
+     - func
+     - shift
+     - Ports timed on it
+   * - clk_core
+     - South
+     - 6.944 ns (144 MHz)
+     - 40 ns
+     - step_strobe, dac\_*, scan_in, scan_out
+   * - clk_fab
+     - West
+     - 10 ns (100 MHz)
+     - 40 ns, in phase with clk_core
+     - host_in\_*, host_out\_*
+
+5.2 Insertion delay
+-------------------
+
+Clock insertion delay is capped at 2.7 ns to every flop and SRAM clock pin,
+both clocks and corners (Rovuma-BSE specification, section 17). The table
+gives the latest arrival of the per-pin report, which times the block with
+the SDC's 5% derates and its driving cell on the clock pin, and the range of
+the models' clock tree arcs, which are nominal from an ideal edge at the
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 36 40
+
+   * - Clock
+     - Corner
+     - Latest sink, per-pin report
+     - Models' clock tree, earliest to latest
+   * - clk_core
+     - slow
+     - 2.148 ns (run S3)
+     - 1.595 to 1.832 ns (Views check)
+   * - clk_core
+     - fast
+     - 0.923 ns (run S3)
+     - 0.693 to 0.798 ns (Views check)
+   * - clk_fab
+     - slow
+     - 1.498 ns (run S3)
+     - 1.172 to 1.269 ns (Views check)
+   * - clk_fab
+     - fast
+     - 0.642 ns (run S3)
+     - 0.518 to 0.566 ns (Views check)
+
+The sign-off command gives a clock latency of 2.059 ns with a skew of
+0.179 ns, and the registers on port paths lie within 0.047 ns of the mean
+arrival (run S3).
+
+5.3 Balancing on the chip's tree
+--------------------------------
+
+Port budgets count from the mean clock arrival at the block's registers, so
+the chip's tree must bring each edge to the registers that face the block at
+that same time. For clk_core these are the timebase's register that drives
+step_strobe and the DAC channel sequencer's registers on the dac\_ port, and
+for clk_fab those of the fabric's host link. The chip's tree builder takes
+the block's clock pin as a sink with the delay of the models' clock tree
+arcs at each corner and balances it against those registers. A chip tree
+planned with the cap of 2.7 ns for the block's branch adds the difference
+between the cap and the block's own delay ahead of the block's pin. The
+latest sink of clk_core lies 0.552 ns below the cap at the slow corner
+(run S3).
+
+6 Port budgets
+==============
+
+6.1 Functional mode
+-------------------
+
+The budgets of func are the external delays below, in ns. An input budget is
+the latest arrival of the chip's data at the pin after the mean clock edge
+at the block's registers, and an output budget is what the chip's path from
+the pin may take, its setup time included. A minimum of 0 ns means that the
+chip's input data must not change before that edge, and that the chip's
+capture of an output must need no hold time after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Ports
+     - Clock
+     - Input, max / min
+     - Output, max / min
+   * - host_in_tdata, host_in_tvalid, host_in_tlast, host_out_tready
+     - clk_fab
+     - 4.5 / 0.0
+     -
+   * - host_out_tdata, host_out_tvalid, host_out_tlast, host_in_tready
+     - clk_fab
+     -
+     - 4.5 / 0.0
+   * - step_strobe
+     - clk_core
+     - 3.5 / 0.0
+     -
+   * - dac_tready
+     - clk_core
+     - 2.8 / 0.0
+     -
+   * - dac_tdata, dac_tvalid, dac_tlast
+     - clk_core
+     -
+     - 2.8 / 0.0
+   * - rst_core_n, rst_fab_n
+     - none
+     - Asynchronous, bounded at 6.0 ns inside
+     -
+   * - scan_in, scan_out
+     - none
+     - Unused, bounded at 6.0 ns inside
+     - Unused, bounded at 6.0 ns inside
+   * - scan_en, scan_mode
+     - held at 0
+     -
+     -
+
+6.2 Shift mode
+--------------
+
+In shift both clocks run at 40 ns in phase, and scan_mode, scan_en and both
+resets are held at 1. The scan ports take a fifth of the period and count
+from clk_core, and the functional ports keep their budgets, as given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 22 22
+
+   * - Ports
+     - Clock
+     - Input, max / min
+     - Output, max / min
+   * - scan_in[7:0]
+     - clk_core
+     - 8.0 / 0.0
+     -
+   * - scan_out[7:0]
+     - clk_core
+     -
+     - 8.0 / 0.0
+   * - Host, step_strobe and DAC ports
+     - as in func
+     - as in func
+     - as in func
+
+6.3 Conditions of both modes
+----------------------------
+
+The budgets hold under the conditions below, which the block was signed off
+with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Driver of every input, load of every output
+     - sg13g2_buf_4, 10 fF
+   * - Setup uncertainty
+     - 0.2083 ns on clk_core, 0.30 ns on clk_fab, 1.20 ns in shift
+   * - Hold uncertainty
+     - 0.05 ns
+   * - Derates
+     - 5% early and late on cells and nets
+   * - Slew and fanout limits
+     - 1.0 ns, 8
+   * - Slack in func, slow / fast
+     - setup +0.126 / +2.765 ns, hold +0.227 / +0.087 ns (run S3)
+   * - Slack in shift, slow / fast
+     - setup +2.698 / +4.792 ns, hold +0.220 / +0.048 ns (run S3)
+
+7 Resets
+========
+
+Either reset must be held low for at least four cycles of clk_core and four
+of clk_fab, and for no less than four cycles of clk_core plus one of
+clk_fab, with both clocks running. That is 40 ns in func and 200 ns in
+shift. The resets can be asserted at any time, alone or together, and
+released in any order (Rovuma-BSE interface, section 9). The sequence at
+power-up is given below.
+
+1. Hold rst_core_n and rst_fab_n low for at least 40 ns with both clocks
+   running, then release them.
+2. Wait for host_in_tready, which rises within eight clk_fab cycles after
+   the later release.
+3. With run = 0, write both words of every slot and the curve table in every
+   lane. SRAM contents are undefined at power-up.
+4. Write the configuration registers, send a LOAD and a BITMAP packet, and
+   set CONTROL.run.
+5. Start the step strobe, one rising edge every 720 clk_core cycles.
+
+A core reset alone clears the configuration but keeps the SRAMs, so the host
+repeats steps 4 and 5 after it. It can cut a DAC frame without dac_tlast, so
+the DAC channel sequencer should be reset with rst_core_n. A fab reset alone
+leaves the engine and the DAC stream running, and the host then starts a new
+packet. In shift the tester holds both resets high.
+
+8 Scan
+======
+
+The block is full scan with eight chains, stitched by location. The chains
+are listed below. Chain 0 passes from clk_fab to clk_core through a lockup
+latch, so the tester drives both clocks in phase in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 38
+
+   * - Chain
+     - Ports
+     - Flops
+     - Clocks
+   * - 0
+     - scan_in[0] to scan_out[0]
+     - 1,890 (run S3)
+     - 748 on clk_fab, lockup latch scan_lockup_0, 1,142 on clk_core
+   * - 1 to 4
+     - scan_in[i] to scan_out[i]
+     - 1,890 each (run S3)
+     - clk_core
+   * - 5 to 7
+     - scan_in[i] to scan_out[i]
+     - 1,889 each (run S3)
+     - clk_core
+
+All eight chains were shifted through in simulation of the routed netlist
+(run S3). The test controls are set as below in each phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Port
+     - func
+     - shift
+     - capture
+     - Use
+   * - scan_mode
+     - 0
+     - 1
+     - 1
+     - Bypasses the reset synchronizers
+   * - scan_en
+     - 0
+     - 1
+     - 0
+     - Selects scan data, forces every clock gate on
+   * - rst_core_n, rst_fab_n
+     - functional
+     - 1
+     - 1
+     - Held by the tester
+
+The SRAMs are not on the chains and their BIST ports are tied off inside the
+block. Their enables can be active while the chains shift, so SRAM contents
+are not kept through a scan test.
+
+9 Layout checks, fill and density
+=================================
+
+The results of the layout checks are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - DRC, the kit's main rules
+     - 0 markers (run S3)
+   * - Router violations
+     - 0 (run S3)
+   * - LVS
+     - Clean (run S3)
+   * - DRC, the kit's extra rules
+     - Not run (run S3)
+   * - Density rules
+     - Not run, left to the chip
+   * - Metal fill
+     - None in the block, left to the chip
+
+The rows of the block hold filler cells but no metal fill on any layer, and
+its density was not checked. The chip fills the block's area with its own on
+the merged GDS, since the LEF obstructs every layer over the whole outline
+and a fill drawn from the abstract would leave the block empty. Fill inside
+the outline must keep the kit's spacing to the block's shapes and join none
+of its nets. The chip then runs the kit's density and extra rules over the
+whole die. The LEF gives antenna areas for every pin, so the chip's antenna
+check counts the block's side of each net.
+
+10 Liberty models
+=================
+
+10.1 Content
+------------
+
+The layout tool writes each model from the routed block at its corner, with
+the func constraints read without their driving cells. The model holds the
+arcs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Arc
+     - Content
+   * - Setup and hold of inputs
+     - The block's checks under its 5% derates, by the slews at the clock
+       and data pins
+   * - Clock-to-output
+     - Nominal, in a late and an early arc, by the clock pin's slew and the
+       output load
+   * - Clock tree
+     - Nominal earliest and latest arrival at the flop, latch and SRAM
+       clock pins, clock gates excepted
+   * - Limits
+     - Pin capacitance, 1.0 ns maximum transition, 0.30 pF maximum load on
+       outputs, minimum period and pulse width on the clock pins
+
+10.2 What the models leave out
+------------------------------
+
+The models leave out the items below, which the chip covers by its own
+constraints or not at all.
+
+- OCV on delays. Clock-to-output and clock tree arcs are nominal, so the
+  chip applies its own derates to them. Setup and hold arcs hold the block's
+  derates already, so the chip applies none to them.
+- Clock uncertainty, which the chip sets on its clocks.
+- Hold and removal on rst_core_n, rst_fab_n and scan_in, which func makes
+  false. The resets' setup and recovery arcs are the register checks, not
+  the 6.0 ns bound of the SDC.
+- Arcs on scan_en and scan_mode, which func holds at 0. Shift has no model
+  of its own, and its scan port arcs are those of func.
+- Paths between clk_core and clk_fab, which stay inside the block.
+- Power, leakage and internal alike, and crosstalk.
+
+10.3 Agreement with the block
+-----------------------------
+
+Each model is compared with the block's own timing of the same routed
+database and SPEF, at ideal edges with no load and at 0.3294 ns slews with
+0.18 pF in total on each output, for every setup, hold, clock-to-output and
+clock tree arc. The tolerance is 10 ps, a fifth of the 50 ps hold
+uncertainty, so that a model error within it takes at most a fifth of the
+margin that the uncertainty gives a hold check at the chip. The worst differences were 3.3 ps at the slow
+and 1.7 ps at the fast corner, both on late clock-to-output arcs
+(Views check).
+
+11 Open items
+=============
+
+The items below are open.
+
+- The cell count is 2.6 times the requirements' estimate of about 31,000
+  cells (run T1). A lane takes about 9,800 cells in this kit, and six lanes
+  are the fewest that give the 384 required slots.
+- The kit's extra DRC rules and its density rules were not run (run S3), and
+  the block has no metal fill (section 9).
+- IR drop was measured with every TopMetal1 pin fed (run S3). The drop along
+  the straps between the chip's crossings is a calculation (section 4.2).
+- Two mutants survive, neither reachable from the ports (run S3).
+- The per-pin insertion report read the flow's nominal SPEF at both corners
+  (run S3), and the models were compared on that SPEF alone (Views check).
