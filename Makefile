@@ -208,19 +208,24 @@ $(V)/manifest.rst: $(VIEW_FILES) scripts/manifest.py
 
 # Consistency of the views: pin names, edges and layers of the LEF, the
 # netlist and the GDS, and each Liberty model against the block's timing
-.PHONY: view-checks view-check-liberty-slow view-check-liberty-fast
+.PHONY: view-checks view-check-pins view-check-liberty-slow view-check-liberty-fast
 LIBERTY_slow = CORNER=slow LIBERTY="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SPEF=$(V)/$(TOP)_rcmax.spef MODEL=$(V)/$(TOP)_slow.lib
 LIBERTY_fast = CORNER=fast LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" SPEF=$(V)/$(TOP)_rcmin.spef MODEL=$(V)/$(TOP)_fast.lib
-view-checks: $(VIEW_FILES)
-	@mkdir -p $(CHECK_DIR)
+
+# The checks read the views as they stand, and build nothing
+view-checks:
 	@status=0; \
-	LEF=$(V)/$(TOP).lef NETLIST=$(V)/$(TOP).v GDS=$(V)/$(TOP).gds LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
-	    python3 scripts/check_pins.py || status=1; \
-	$(MAKE) --no-print-directory -k view-check-liberty-slow view-check-liberty-fast || status=1; \
+	for check in view-check-pins view-check-liberty-slow view-check-liberty-fast; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	echo "view-checks: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-view-check-liberty-slow view-check-liberty-fast: view-check-liberty-%: $(VIEW_FILES)
+view-check-pins:
+	@LEF=$(V)/$(TOP).lef NETLIST=$(V)/$(TOP).v GDS=$(V)/$(TOP).gds LAYER_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	    python3 scripts/check_pins.py
+
+view-check-liberty-slow view-check-liberty-fast: view-check-liberty-%:
 	@mkdir -p $(CHECK_DIR)
 	@$(call run_check,scripts/check_liberty.tcl,$(CHECK_DIR)/liberty_$*.log,$(LIBERTY_$*) \
 	    DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) REPORT_DIR=$(CHECK_DIR)/liberty)
@@ -356,20 +361,43 @@ signoff:
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-# Own scripts on the final layout as it stands
-checks: $(CELL_MODELS)
-	@mkdir -p $(CHECK_DIR)
+# ------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------
+# No check names a built file as a prerequisite, so that a check on a
+# damaged copy reads that copy and never rebuilds the flow
+OWN_CHECKS := check-scan-shift check-reset check-insertion-slow check-insertion-fast check-floorplan-final
+
+SIMULATION_INPUTS = SIMULATE=$(SIMULATE) CELL_MODELS=$(CELL_MODELS) SRAM_MODEL="$(SRAM_MODEL)"
+
+.PHONY: $(OWN_CHECKS)
+
+# Every check runs, so that one run lists all that fails
+checks:
 	@status=0; \
-	export SIMULATE=$(SIMULATE) CELL_MODELS=$(CELL_MODELS) SRAM_MODEL="$(SRAM_MODEL)"; \
-	NETLIST=$(abspath $(FINAL_NETLIST)) SCAN_CHAINS=$(abspath $(SCAN_CHAINS)) WORK_DIR=$(abspath $(CHECK_DIR))/scan_shift \
-	    scripts/scan_shift_sim || status=1; \
-	NETLIST=$(abspath $(FINAL_NETLIST)) WORK_DIR=$(abspath $(CHECK_DIR))/reset_xcheck \
-	    scripts/reset_xcheck || status=1; \
-	$(MAKE) --no-print-directory $(V)/$(TOP)_insertion_slow.rpt $(V)/$(TOP)_insertion_fast.rpt || status=1; \
-	( $(call run_check,scripts/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log, \
-	    PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF)) ) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	echo "checks: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
+
+check-scan-shift: $(CELL_MODELS)
+	@$(SIMULATION_INPUTS) NETLIST=$(abspath $(FINAL_NETLIST)) SCAN_CHAINS=$(abspath $(SCAN_CHAINS)) \
+	    WORK_DIR=$(abspath $(CHECK_DIR))/scan_shift scripts/scan_shift_sim
+
+check-reset: $(CELL_MODELS)
+	@$(SIMULATION_INPUTS) NETLIST=$(abspath $(FINAL_NETLIST)) WORK_DIR=$(abspath $(CHECK_DIR))/reset_xcheck \
+	    scripts/reset_xcheck
+
+check-insertion-slow check-insertion-fast: check-insertion-%:
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_check,scripts/clock_insertion.tcl,$(CHECK_DIR)/clock_insertion_$*.log,$(INSERTION_$*) \
+	    ROUTED_DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) REPORT=$(CHECK_DIR)/clock_insertion/insertion_$*.rpt)
+
+check-floorplan-final:
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_check,scripts/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log, \
+	    PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF))
 
 # Reference model, outside CI
 model:
