@@ -618,8 +618,9 @@ dac_tready held high no beat is ever dropped.
 ------------------------------
 
 When a CONTROL write with clear = 1 is applied in the same cycle as an event that
-would increment a counter or set STATUS.dac_overflow, the clear wins and that
-event is not recorded. The
+would increment a counter or set STATUS.dac_overflow, the event is kept. The
+counter restarts at 1 and dac_overflow stays set, so that no event is lost to a
+clear. No testbench run applies a clear in the cycle of an event. The
 counters saturate at 65,535. STEP_COUNT wraps and is cleared only by a core
 reset. A CONTROL write with run and clear both 1 does both.
 

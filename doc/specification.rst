@@ -88,7 +88,203 @@ module per file.
      -
 
 The estimate totals about 32,500 cells at six lanes, close to the 31,000 of the
-Rovuma-BSE requirements.
+Rovuma-BSE requirements. The measured size, which replaces it, is given in
+section 2.1.
+
+2.1 Measured size
+-----------------
+
+The planned size at six lanes is 80,876 synthesized cells, 93,642 cells after
+placement and 100,482 cells in the routed design, without the six SRAMs and
+without fill. That is 2.6 times the estimate of the Rovuma-BSE requirements
+after synthesis and 3.2 times once routed. Six lanes are still the fewest that
+give the 384 slots (run T1), so the design is neither cut nor padded to meet
+the estimate.
+
+The counts below come from scripts/cell_count.py, which sorts the instances of
+a flat netlist or a DEF by their name prefixes and cell masters. It was run on
+the synthesized netlist of the frozen RTL and on the placed (before the clock
+tree) and routed layouts of run R2, from a build folder as below.
+
+::
+
+  python3 scripts/cell_count.py build/flow/synth/rovuma_bse.v \
+      build/flow/3_4_place.def build/flow/final/rovuma_bse.def
+
+The lane figures are the smallest and largest of the six lanes, which are
+equal after synthesis. Every flip-flop is one cell, and synthesis maps each to
+sg13g2_dfrbpq, which the layout swaps for its scan twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 11 10 12 12
+
+   * - Unit
+     - Estimate
+     - Synthesized
+     - Flip-flops
+     - Placed
+     - Routed
+   * - Lane, each of u_lane[0] to u_lane[5]
+     - 4,000
+     - 9,937
+     - 1,579
+     - 9,367 to 9,397
+     - 9,311 to 9,352
+   * - Lane multiplier, in each lane
+     -
+     - 2,790
+     - 178
+     - 2,560 to 2,591
+     - 2,543 to 2,580
+   * - Interpolation multiplier, in each lane
+     -
+     - 2,135
+     - 146
+     - 1,984 to 2,001
+     - 1,969 to 1,988
+   * - Rest of each lane
+     -
+     - 5,012
+     - 1,255
+     - 4,798 to 4,825
+     - 4,772 to 4,789
+   * - Six lanes
+     - 24,000
+     - 59,622
+     - 9,474
+     - 56,301
+     - 55,953
+   * - Exchange network (u_exchange)
+     - 1,500
+     - 5,562
+     - 1,085
+     - 5,284
+     - 5,263
+   * - String solver (u_solver)
+     - 1,200
+     - 5,874
+     - 693
+     - 5,513
+     - 5,466
+   * - Packet decoder (u_decoder)
+     - 2,500
+     - 3,600
+     - 1,202
+     - 3,444
+     - 3,422
+   * - DAC stream (u_dac_stream)
+     - 1,000
+     - 3,048
+     - 1,256
+     - 2,929
+     - 2,879
+   * - Host link (u_host_link)
+     - 2,000
+     - 2,510
+     - 1,323
+     - 2,436
+     - 2,420
+   * - Sequencer (u_sequencer)
+     - 300
+     - 303
+     - 80
+     - 299
+     - 299
+   * - Core reset (u_core_reset) and top-level glue
+     -
+     - 357
+     - 4
+     - 222
+     - 206
+   * - Design logic
+     - 32,500
+     - 80,876
+     - 15,117
+     - 76,428
+     - 75,908
+
+The layout adds the cells below to the design logic. Fill is listed but is
+not counted in the totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Cells added by the layout
+     - Placed
+     - Routed
+   * - Port buffers
+     - 157
+     - 157
+   * - Slew, capacitance and fanout buffers of placement repair
+     - 5,640
+     - 5,604
+   * - Timing rebuffers
+     - 4,238
+     - 4,712
+   * - Gates of logic cones rebuilt by timing repair
+     - 2,279
+     - 2,323
+   * - Tie cells
+     - 2,735
+     - 2,735
+   * - Scan enable tree
+     - 2,162
+     - 2,162
+   * - Scan lockup latch and its tie
+     - 2
+     - 2
+   * - Clock tree buffers
+     - 0
+     - 4,190
+   * - Hold buffers
+     - 1
+     - 2,689
+   * - Antenna diodes
+     - 0
+     - 0
+   * - Tap cells
+     - 0
+     - 0
+   * - Total with the design logic
+     - 93,642
+     - 100,482
+   * - Fill cells (not counted)
+     - 0
+     - 199,829
+
+The large shares have the causes below.
+
+- Multipliers. The two multipliers take 4,925 of a lane's 9,937 cells. The
+  kit has no full-adder or half-adder cell, so every bit of their carry-save
+  trees is built from two XOR gates and about three AND-OR gates for the
+  carry, some five cells where a full adder would be one. The carry network
+  and the rounding shifter come on top.
+- Registers. The design has 15,117 flip-flops, twice the 7,500 of the outline
+  estimate in section 15.1, and each is a cell. A lane holds 1,579 of them,
+  mostly the slot words in their capture and pipeline stages, the curve
+  entries, the string-current copy, the bitmap latch and the SRAM pin
+  registers. The 16-entry FIFOs of the DAC stream and the host link and the
+  decoder's staged and committed bitmaps account for most of the flip-flops
+  outside the lanes.
+- The solver and the exchange network. The solver's multiplier and radix-4
+  divider and the exchange network's four masked adder trees and 32-bit
+  saturating accumulators are built from the same small gates as the
+  multipliers, which puts the two units at 4.9 and 3.7 times their estimates.
+- Placement repair. Placement replaces 4,448 cells of synthesis, buffers,
+  inverters and the logic cones that timing repair rebuilds as 2,279 new
+  gates, and adds 10,035 buffers for the ports and for slew, capacitance,
+  fanout and setup. Each tie cell serves at most eight pins, so the unused
+  asynchronous reset pins of the flip-flops and the SRAMs' BIST inputs take
+  2,735 tie cells. The scan enable tree drives the scan enable of every
+  flip-flop in clusters of at most eight.
+- Clock tree. Leaf clusters hold at most eight sinks (section 17) and every
+  gated clock has a tree of its own, so the 15,117 flip-flops, 208 clock gates
+  and six SRAM clock pins take 4,190 buffers.
+- Hold repair. Hold repair adds 2,689 buffers. The worst hold paths at the
+  fast corner end at the SRAM input pins, which ask for more hold than a
+  flip-flop does (run R2, worst paths).
 
 3 Data formats
 ==============
@@ -1132,3 +1328,163 @@ The SRAM figures come from the kit's Liberty for RM_IHPSG13_1P_256x64_c2_bm_bist
 (A_CLK to A_DOUT 5.15 to 5.29 ns at the slow corner). The flop figures come from
 a static timing run of two sg13g2_sdfrbpq_1 at light load on the kit's slow
 Liberty, so a loaded flop is somewhat slower. Hold uncertainty is 50 ps on every path, at both corners.
+
+19 Verification
+===============
+
+19.1 Testbench
+--------------
+
+The self-checking testbench (tb/rovuma_bse_tb.sv) drives the block through its
+ports alone and compares every DAC beat, response and readback word with its
+SystemVerilog reference model (tb/bse_ref.sv), which follows sections 5 and 6
+bit for bit. The runs that replay a case first send the host stream of
+tests/cases/ and compare the frames with those that the Python reference model
+wrote there (model/make_cases.py). design.json lists the twelve runs, and
++test= selects one. The runs are listed below, with sections of the
+Rovuma-BSE interface given as interface N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Run
+     - Stimulus
+     - Checked besides the frames
+   * - workload
+     - Case replayed, then ten steps at the 720-cycle step period on two
+       strings with random load currents and bitmaps, bleed changed after the
+       seventh step
+     - Registers and SRAM words. Prints step_cycles and slots_per_step and
+       gives the activity for power
+   * - config
+     - Register writes, SRAM writes in every lane, writes while running, a
+       curve write during a sweep, adjacency values of LANES or more, zero
+       cooling and coupling differences, responses held back
+     - Reset values, owner masks, the slot from which a curve write acts, no
+       beat lost under back-pressure (interface 6, 8.3, 8.8)
+   * - malformed
+     - Unknown operations, short and long packets, lanes of LANES or more,
+       read-only and undefined addresses, packets past sixteen beats
+     - ERROR responses, PACKET_ERRORS, nothing of a bad packet applied
+   * - backpressure
+     - dac_tready stalled for single cycles, then held low from cycle 150 of
+       one step into the next
+     - Truncated and dropped frames, DROPPED_FRAMES, dac_overflow and its
+       clear (interface 8.9)
+   * - strings4
+     - Four active strings, then two, then STRINGS = 7
+     - Solver on four strings, STRINGS above four acting as four
+   * - fullscale
+     - Case replayed, then full-scale currents of both signs with every bleed
+       bit set, RC branches started just below the positive limit, STRINGS
+       changed
+     - Saturation of the cell current and the products, RC branches ending
+       on the positive limit and just below it
+   * - slowrates
+     - Case replayed, then 50 Ah cells at 1C and 0.1C for 24 steps
+     - Slow states with the dither (section 12)
+   * - strobe_commit
+     - Last beat of a LOAD or BITMAP packet from 22 cycles before to 4 cycles
+       after the strobe
+     - Each step uses the whole old copy or the whole new one (interface 8.6,
+       8.7)
+   * - reset_core
+     - Core reset in each cycle of the window during a sweep, with a packet
+       in and a response out, then a reset between packets with a packet and
+       a strobe in the first cycle after it
+     - ABORT beat, SRAM contents of the cut sweep, reset values, first access
+       after the reset (interface 9.2, 9.5)
+   * - reset_fab
+     - Fab resets with a response held and a packet half sent, and during a
+       strobe
+     - Lost response, engine and registers kept, first access after the reset
+       (interface 9.3)
+   * - reset_both
+     - Random traffic, strobes and stalls, then both resets, nested resets and
+       a reset phase swept across a request and its response
+     - Interface 9.4 and 9.5
+   * - overrun
+     - Strobes while busy, a long strobe, a strobe already high when run is
+       set, run cleared during a step, strobes during a core reset
+     - OVERRUN_COUNT and the strobe rules (interface 7, 8.5)
+
+19.2 Branches that no input reaches
+-----------------------------------
+
+The results of two saturating arms of the RTL never reach a register,
+whatever the inputs after a core reset. The sign-off command's mutant check
+leaves a mutant in each of them as a survivor, and no run can catch these two
+mutants.
+
+- Mutant 8, rtl/bse_exchange.v line 151, bit 2 of the constant 32'hFFFFFFFF
+  inverted in 'sum[32] ? 32'hFFFFFFFF : sum[31:0]' (string 2).
+- Mutant 15, rtl/bse_lane.v line 589, bit 9 of the constant of a saturating
+  arm inverted in the assignment of voltage_next (lane 1).
+
+The mutant numbers are those of the default draw. The bounds below are checked
+against the RTL.
+
+String accumulators (mutant 8). The saturating arm is selected only when
+sum[32] is 1, that is when a string sum reaches 2^32.
+
+1. A tree term is a 16-bit unsigned V or R0, or 0 when its sn is another
+   string. A tree adds at most LANES = 6 terms, so tree_sum is at most
+   6 x 65,535 = 393,210, within its 19 bits.
+2. voltage_sum and resistance_sum are cleared by accumulate_clear, which is
+   the sequencer's current_load. It is 1 for one cycle in each step, when the
+   sequencer leaves the solve phase for the sweep phase.
+3. A tree word is added only after a lane's res_valid, which is
+   phase[4] & cell_valid[3] and so follows one slot_start each. The sequencer
+   raises slot_start only in the sweep phase, once per window and 64 times,
+   and then moves to the drain phase. The next clear needs a new step, which
+   starts only from the idle phase, entered after the drain phase has seen 64
+   rows added and every lane idle.
+4. A core reset clears cell_valid, res_valid, row_valid, resistance_phase and
+   tree_valid, so no word of a cut sweep is added after it, and no word is
+   added before the next clear.
+5. Each accumulator therefore adds at most 64 words between two clears, and
+   a sum is at most 64 x 393,210 = 25,165,440, far below 2^32 - 1 =
+   4,294,967,295.
+
+RC-branch voltage (mutant 15). Section 6, step 5, gives
+Vx' = sat24(Vx + floor16(e + d)) with e = rnd(dv x rc_factor, rc_shift) and
+dv = u - Vx, where u and Vx are 24-bit signed values. With
+a = rc_factor / 2^rc_shift, 0 <= a <= 65,535, rounding gives
+abs(e - dv x a) <= 1/2, and 0 <= d <= 65,535.
+
+1. For dv >= 1, e + d - 65,536 x dv <= dv x (a - 65,536) + 65,535.5 <=
+   65,534.5, so floor16(e + d) <= dv and Vx' <= u. Also e >= -1/2, so e >= 0
+   and Vx' >= Vx.
+2. For dv <= -1, e + d - 65,536 x dv >= abs(dv) x (65,536 - a) - 1/2 > 0, so
+   floor16(e + d) >= dv and Vx' >= u. Also e <= 1/2, so e <= 0 and Vx' <= Vx.
+3. For dv = 0, e = 0 and Vx' = Vx.
+
+The sum before saturation therefore lies between Vx and u, both within the
+24-bit range, because a step of the branch moves it by less than its distance
+to the target (a / 2^16 < 1). The RTL keeps these widths.
+
+1. branch_target is lane_result saturated to 24 bits, and voltage_old is
+   state_stage2[63:40]. branch_step is their 25-bit difference, at most
+   2^24 - 1 in magnitude, with no wrap.
+2. In window cycle 7 the lane multiplier loads branch_step, {1'b0, rc_factor}
+   and rc_shift. The product is below 2^40 in magnitude and fits the 42-bit
+   sum. Before the arithmetic shift by s, bse_multiplier adds 2^(s-1), or
+   2^(s-1) - 1 when the operands' signs differ, and nothing for s = 0, which
+   rounds to nearest. The result is in lane_result in window cycle 3.
+3. voltage_stage3 takes state_stage2[63:40] on the same gated clock
+   (window2_clock) that loads state_stage2, so in window cycle 3 it holds the
+   Vx that entered branch_step in window cycle 7.
+4. voltage_sum is {voltage_stage3, dither_copy} + lane_result in 43 bits, with
+   no wrap, and voltage_floor, its bits 42:16, is Vx + floor16(e + d).
+5. voltage_next is stored only in window cycle 3 when load_voltage
+   (phase[3] & cell_valid[3]) loads memory_data_high. cell_valid changes only
+   at the end of window cycle 0 or at a core reset, which clears it, so the
+   lane was active in window cycle 2 and window2_clock has run (step 3).
+
+In other window cycles voltage_floor combines unrelated products and passes
+the limits, which is why coverage sees both arms of the expression taken, but
+voltage_next is not stored there. The limits themselves are reached.
+test=fullscale ends RC branches exactly on 2^23 - 1, and a bit inverted in the
+compare constant 27'sd8388607 fails that run. Only the two result constants
+24'sd8388607 and -24'sd8388608 never reach a register.
