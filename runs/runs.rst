@@ -6,9 +6,10 @@ Every layout run that decided something is listed below, with its record.
 Setup and hold are the worst slack at the slow corner in func (hold at the
 slow and the fast corner), TNS the total negative setup slack, overflow the
 global router's total, and area the cell area of the database at that stage,
-SRAMs included. Layout runs (P) give the flow's own figures, with its
-nominal extraction once routed; sign-off runs (S) give the sign-off command's,
-on its own extraction at maximum and minimum RC.
+SRAMs included. Layout runs (P, R) give the flow's own figures, with its
+nominal extraction once routed up to run P4 and on each corner's RC from
+run R1; sign-off runs (S, C, E) give the sign-off command's, on its own
+extraction at maximum and minimum RC.
 
 .. list-table::
    :header-rows: 1
@@ -104,3 +105,48 @@ on its own extraction at maximum and minimum RC.
      - 0
      - 2,438,080
      - signoff_s3.rst
+   * - E1
+     - kit's extra DRC rules on S3's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2,438,080
+     - extra_rules.rst
+   * - C0
+     - sign-off timing of S3's layout, for correlation
+     - +0.126
+     - 0
+     - +0.227 / +0.087
+     - not judged
+     - not judged
+     - 2,438,080
+     - correlation_c1.rst
+   * - R1
+     - route, one ECO round on corner RC
+     - +0.253
+     - 0
+     - +0.240 / +0.080
+     - not kept
+     - 0
+     - 2,426,467
+     - correlation_c1.rst
+   * - R2
+     - GDS, two ECO rounds on corner RC
+     - +0.291
+     - 0
+     - +0.264 / +0.096
+     - 181
+     - 0
+     - 2,426,262
+     - correlation_c1.rst, worst_paths_r2.rst
+   * - C1
+     - sign-off timing of R2's layout
+     - +0.305
+     - 0
+     - +0.263 / +0.096
+     - not judged
+     - not judged
+     - 2,426,262
+     - correlation_c1.rst

@@ -1,0 +1,26 @@
+===========================================
+Runs E1 and E2: the kit's extra DRC rules
+===========================================
+
+The sign-off configuration leaves IHP's extra DRC rules out, as the
+sign-off command allows for a block of over 10,000 cells, so they had not
+run on the layout before. They run from a configuration of their own,
+signoff/rovuma_bse_extra.toml, which shares every other entry and sets
+``extra_rules = true``:
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_extra.toml -j 4 --only drc --out build/signoff_runs/extra_e1
+
+1 Run E1, run S3's layout
+=========================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3742 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck ran 862 rules (590 in the main set) and left no marker in any of
+its nine result files. Density was not checked, since the block carries no
+metal fill (see the integration notes, section 9).
