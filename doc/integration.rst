@@ -17,15 +17,15 @@ each sign-off run. The main figures are given below.
    * - Item
      - Value
    * - Outline
-     - 2,535.36 x 1,950.48 um (run S3)
+     - 2,535.36 x 1,950.48 um (run R2)
    * - Contents
-     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 101,763 placed cells (run S3)
+     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 100,482 cells without fill (run R2)
    * - Layers
-     - Metal1 to TopMetal1, no wire on TopMetal2 (run S3)
+     - Metal1 to TopMetal1, no wire on TopMetal2 (run R2)
    * - Supplies
      - VDD and VSS, 1.2 V nominal, 1.08 V at the slow and 1.32 V at the fast corner
    * - Power on the sign-off workload
-     - 72.25 mW (run S3)
+     - 72.65 mW (run S4)
    * - Clocks
      - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
    * - Sign-off
@@ -235,24 +235,24 @@ pin.
      - Models' clock tree, earliest to latest
    * - clk_core
      - slow
-     - 2.148 ns (run S3)
-     - 1.595 to 1.832 ns (Views check)
+     - 2.187 ns (run R2)
+     - 1.652 to 1.975 ns (run R2)
    * - clk_core
      - fast
-     - 0.923 ns (run S3)
-     - 0.693 to 0.798 ns (Views check)
+     - 0.940 ns (run R2)
+     - 0.720 to 0.862 ns (run R2)
    * - clk_fab
      - slow
-     - 1.498 ns (run S3)
-     - 1.172 to 1.269 ns (Views check)
+     - 1.458 ns (run R2)
+     - 1.159 to 1.253 ns (run R2)
    * - clk_fab
      - fast
-     - 0.642 ns (run S3)
-     - 0.518 to 0.566 ns (Views check)
+     - 0.606 ns (run R2)
+     - 0.509 to 0.547 ns (run R2)
 
-The sign-off command gives a clock latency of 2.059 ns with a skew of
-0.179 ns, and the registers on port paths lie within 0.047 ns of the mean
-arrival (run S3).
+The sign-off command gives a mean clock arrival of 1.934 ns for clk_core
+and 1.333 ns for clk_fab at the slow corner, and the registers on port
+paths lie within 0.045 ns of the mean arrival (run C1).
 
 5.3 Balancing on the chip's tree
 --------------------------------
@@ -266,8 +266,8 @@ the block's clock pin as a sink with the delay of the models' clock tree
 arcs at each corner and balances it against those registers. A chip tree
 planned with the cap of 2.7 ns for the block's branch adds the difference
 between the cap and the block's own delay ahead of the block's pin. The
-latest sink of clk_core lies 0.552 ns below the cap at the slow corner
-(run S3).
+latest sink of clk_core lies 0.513 ns below the cap at the slow corner
+(run R2).
 
 6 Port budgets
 ==============
@@ -374,9 +374,9 @@ with.
    * - Slew and fanout limits
      - 1.0 ns, 8
    * - Slack in func, slow / fast
-     - setup +0.126 / +2.765 ns, hold +0.227 / +0.087 ns (run S3)
+     - setup +0.305 / +2.704 ns, hold +0.263 / +0.096 ns (run C1)
    * - Slack in shift, slow / fast
-     - setup +2.698 / +4.792 ns, hold +0.220 / +0.048 ns (run S3)
+     - setup +3.069 / +4.899 ns, hold +0.251 / +0.065 ns (run C1)
 
 7 Resets
 ========
@@ -421,19 +421,19 @@ latch, so the tester drives both clocks in phase in shift.
      - Clocks
    * - 0
      - scan_in[0] to scan_out[0]
-     - 1,890 (run S3)
+     - 1,890 (run R2)
      - 748 on clk_fab, lockup latch scan_lockup_0, 1,142 on clk_core
    * - 1 to 4
      - scan_in[i] to scan_out[i]
-     - 1,890 each (run S3)
+     - 1,890 each (run R2)
      - clk_core
    * - 5 to 7
      - scan_in[i] to scan_out[i]
-     - 1,889 each (run S3)
+     - 1,889 each (run R2)
      - clk_core
 
 All eight chains were shifted through in simulation of the routed netlist
-(run S3). The test controls are set as below in each phase.
+(run R2). The test controls are set as below in each phase.
 
 .. list-table::
    :header-rows: 1
@@ -552,9 +552,9 @@ database and SPEF, at ideal edges with no load and at 0.3294 ns slews with
 0.18 pF in total on each output, for every setup, hold, clock-to-output and
 clock tree arc. The tolerance is 10 ps, a fifth of the 50 ps hold
 uncertainty, so that a model error within it takes at most a fifth of the
-margin that the uncertainty gives a hold check at the chip. The worst differences were 3.3 ps at the slow
-and 1.7 ps at the fast corner, both on late clock-to-output arcs
-(Views check).
+margin that the uncertainty gives a hold check at the chip. The worst
+differences were 4.8 ps at the slow and 1.7 ps at the fast corner, both on
+late clock-to-output arcs (run R2, ``make view-checks``).
 
 11 Open items
 =============
@@ -562,12 +562,12 @@ and 1.7 ps at the fast corner, both on late clock-to-output arcs
 The items below are open.
 
 - The cell count is 2.6 times the requirements' estimate of about 31,000
-  cells (run T1). A lane takes about 9,800 cells in this kit, and six lanes
-  are the fewest that give the 384 required slots.
-- The kit's extra DRC rules and its density rules were not run (run S3), and
-  the block has no metal fill (section 9).
+  cells after synthesis and 3.2 times once routed (run R2, Rovuma-BSE
+  specification, section 2.1). A lane takes 9,937 synthesized cells in this
+  kit, and six lanes are the fewest that give the 384 required slots.
+- The kit's density rules were not run, and the block has no metal fill
+  (section 9).
 - IR drop was measured with every TopMetal1 pin fed (run S3). The drop along
   the straps between the chip's crossings is a calculation (section 4.2).
-- Two mutants survive, neither reachable from the ports (run S3).
-- The per-pin insertion report read the flow's nominal SPEF at both corners
-  (run S3), and the models were compared on that SPEF alone (Views check).
+- Two mutants survive, neither reachable from the ports (Rovuma-BSE
+  specification, section 19.2).
