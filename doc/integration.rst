@@ -7,8 +7,9 @@ Rovuma-BSE integration notes
 
 Rovuma-BSE is delivered as one flat hard macro, rovuma_bse, on IHP SG13G2. It
 uses Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 to the chip grid.
-Figures marked with a run come from that run's record and are refreshed by
-each sign-off run. The main figures are given below.
+Figures marked with a run come from that run's record. The release run S5
+rebuilt run R2's layout byte for byte, so the figures of runs R2, C1, S4, E2
+and S5 all hold for release 1.0. The main figures are given below.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +26,11 @@ each sign-off run. The main figures are given below.
    * - Supplies
      - VDD and VSS, 1.2 V nominal, 1.08 V at the slow and 1.32 V at the fast corner
    * - Power on the sign-off workload
-     - 72.65 mW (run S4)
+     - 72.65 mW (run S5)
    * - Clocks
      - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
    * - Sign-off
-     - SIGNOFF PASS (run S3)
+     - SIGNOFF PASS with the release bars (run S5, release 1.0)
 
 2 Hand-off views
 ================
@@ -167,8 +168,8 @@ their drops add. The shares are given below, at 1.2 V.
      - 24 mV
      - 2%
    * - Block, measured from its TopMetal1 pins, worst rail
-     - 0.66 mV (run S3)
-     - 0.055% (run S3)
+     - 0.93 mV (run S5)
+     - 0.077% (run S5)
    * - Block's share
      - 6 mV
      - 0.5%
@@ -176,12 +177,12 @@ their drops add. The shares are given below, at 1.2 V.
      - 18 mV
      - 1.5%
 
-The block's drop was measured on the sign-off workload of 72.25 mW (run S3)
+The block's drop was measured on the sign-off workload of 72.65 mW (run S5)
 with every TopMetal1 pin shape fed, so it leaves out the drop along the
-straps between the chip's crossings. A rail carries 60 mA over 35 straps
-(run S3), 0.89 uA per um of strap, and a 3.2 um TopMetal1 strap has
+straps between the chip's crossings. A rail carries 61 mA over 35 straps
+(run S5), 0.90 uA per um of strap, and a 3.2 um TopMetal1 strap has
 6.6 mohm/um at 0.021 ohm/sq, so crossings 300 um apart add 0.07 mV. The
-block's share holds nine times its measured drop, which covers that and a
+block's share holds six times its measured drop, which covers that and a
 busier workload. The chip's drop is taken at the worst block pin with the
 block drawing the power above.
 
@@ -476,13 +477,13 @@ The results of the layout checks are given below.
    * - Check
      - Result
    * - DRC, the kit's main rules
-     - 0 markers (run S3)
+     - 0 markers (run S5)
    * - Router violations
-     - 0 (run S3)
+     - 0 (run S5)
    * - LVS
-     - Clean (run S3)
+     - Clean (run S5)
    * - DRC, the kit's extra rules
-     - Not run (run S3)
+     - 0 markers of 862 rules (run E2, on the released layout)
    * - Density rules
      - Not run, left to the chip
    * - Metal fill
@@ -567,7 +568,7 @@ The items below are open.
   kit, and six lanes are the fewest that give the 384 required slots.
 - The kit's density rules were not run, and the block has no metal fill
   (section 9).
-- IR drop was measured with every TopMetal1 pin fed (run S3). The drop along
+- IR drop was measured with every TopMetal1 pin fed (run S5). The drop along
   the straps between the chip's crossings is a calculation (section 4.2).
 - Two mutants survive, neither reachable from the ports (Rovuma-BSE
   specification, section 19.2).

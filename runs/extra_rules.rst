@@ -24,3 +24,17 @@ signoff/rovuma_bse_extra.toml, which shares every other entry and sets
 The deck ran 862 rules (590 in the main set) and left no marker in any of
 its nine result files. Density was not checked, since the block carries no
 metal fill (see the integration notes, section 9).
+
+2 Run E2, run R2's layout
+=========================
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4010 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The same 862 rules left no marker on run R2's GDS, and the GDS held every
+cell and wire of the database. The release run (S5) rebuilt R2's layout
+from a clean checkout to the same DEF, byte for byte, so this result holds
+for the released block. Nothing needed a fix, and the kit allows no waiver.

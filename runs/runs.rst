@@ -150,3 +150,30 @@ extraction at maximum and minimum RC.
      - not judged
      - 2,426,262
      - correlation_c1.rst
+   * - S4
+     - recorded figures of R2's layout
+     - +0.305
+     - 0
+     - +0.263 / +0.096
+     - not judged
+     - not judged
+     - 2,426,262
+     - signoff_s4.rst
+   * - E2
+     - kit's extra DRC rules on R2's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2,426,262
+     - extra_rules.rst
+   * - S5
+     - release 1.0, make signoff --release, clean checkout of c3f9bae, SIGNOFF PASS
+     - +0.305
+     - 0
+     - +0.263 / +0.096
+     - not judged
+     - 0
+     - 2,426,262
+     - release_s5.rst
