@@ -41,17 +41,7 @@ proc region_of {pin_name} {
     expr {$x < $spine_lx ? "west" : ($x > $spine_ux ? "east" : "spine")}
 }
 
-proc unit_of {name} {
-    if {[regexp {^(u_lane\[\d+\]\.lane)\.(\w+)} $name -> lane part]} {
-        return "$lane.$part"
-    }
-    if {[regexp {^(u_\w+)} $name -> unit]} {
-        return $unit
-    }
-    return top
-}
-
-# One row a path: slack, ends, units, logic and wire delay, stages, fanout
+# One row a path: slack, logic and wire delay, stages, fanout, ends
 proc summarize {kind corner out} {
     global count
     with_output_to_variable text [list report_checks -path_delay $kind -group_path_count $count \
@@ -97,7 +87,7 @@ proc summarize {kind corner out} {
         set from [region_of $first_pin]
         set to   [region_of $last_pin]
         set crosses [expr {$from ne $to && "port" ni [list $from $to] ? "yes" : "no"}]
-        lappend rows [list $slack $start $end [unit_of $start] [unit_of $end] $logic $wire $stages $fanout_max $from $to $crosses]
+        lappend rows [list $slack $start $end $logic $wire $stages $fanout_max $from $to $crosses]
     }
     if {![llength $rows]} {
         error "no $kind paths found at $corner"
@@ -106,7 +96,7 @@ proc summarize {kind corner out} {
     puts $out [format "\n%s paths at %s, the worst %d endpoints over all path groups" [expr {$kind eq "max" ? "Setup" : "Hold"}] $corner [llength $rows]]
     puts $out [format "%8s %8s %8s %6s %6s %-6s %-6s %-6s  %s" slack logic wire stages fanout from to spine "startpoint -> endpoint"]
     foreach row $rows {
-        lassign $row slack start end start_unit end_unit logic wire stages fanout from to crosses
+        lassign $row slack start end logic wire stages fanout from to crosses
         puts $out [format "%8.3f %8.3f %8.3f %6d %6d %-6s %-6s %-6s  %s -> %s" $slack $logic $wire $stages $fanout $from $to $crosses $start $end]
     }
 }
