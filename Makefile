@@ -150,7 +150,7 @@ $(B)/parasitics/%_rcmax.spef: $(B)/%.odb flow/extract.tcl flow/settings/route.tc
 	@mkdir -p $(@D) $(B)/logs
 	$(ROUTED_LEF) ROUTED_DEF=$(B)/$*.def SPEF_DIR=$(@D) SPEF_NAME=$* \
 	    $(EXTRACT) flow/extract.tcl > $(B)/logs/extract_$*.log 2>&1 || { tail -20 $(B)/logs/extract_$*.log; exit 1; }
-$(B)/parasitics/%_rcmin.spef: $(B)/parasitics/%_rcmax.spef ;
+$(B)/parasitics/%_rcmin.spef $(B)/parasitics/%_rcnom.spef: $(B)/parasitics/%_rcmax.spef ;
 
 # Timing of the repaired route on its own extraction
 $(B)/reports/5_4_eco.rpt: $(B)/parasitics/5_4_eco_rcmax.spef flow/report.tcl
@@ -246,6 +246,43 @@ paths: $(B)/reports/paths.rpt
 $(B)/reports/paths.rpt: $(FINAL_ODB) $(B)/parasitics/6_1_fill_rcmax.spef flow/paths.tcl
 	STAGE_INPUT=$(abspath $(FINAL_ODB)) SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=6_1_fill \
 	    FUNC_SDC=$(abspath $(FUNC_SDC)) REPORT=$(abspath $@) $(call run_layout,flow/paths.tcl,$(B)/logs/paths.log)
+
+# ------------------------------------------------------------------
+# Power estimate of a stage on the workload
+# ------------------------------------------------------------------
+# The stage's own netlist runs the bench's workload test at zero delay, and
+# its activity is read back at the typical corner: with placement parasitics
+# before routing, with the nominal extraction after it
+POWER_STAGE   ?= 4_cts
+P             := $(B)/power
+CELL_LIB_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIB_TYP  := $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
+POWER_ENV      = CELL_LIB_TYP=$(CELL_LIB_TYP) SRAM_LIB_TYP=$(SRAM_LIB_TYP) POWER_DIR=$(abspath $(P))
+power_parasitics = $(if $(filter 5_2% 5_3% 5_4% 6_%,$(1)),$(abspath $(B))/parasitics/$(1)_rcnom.spef,placement)
+
+.PHONY: power-estimate
+.PRECIOUS: $(P)/%.v $(P)/%.saif $(P)/%.tsv
+power-estimate: $(P)/$(POWER_STAGE)_breakdown.rpt
+	@cat $<
+
+$(P)/%.v: $(B)/%.odb flow/power.tcl
+	@mkdir -p $(@D) $(B)/logs
+	STAGE_INPUT=$(abspath $<) POWER_STEP=netlist $(POWER_ENV) $(call run_layout,flow/power.tcl,$(B)/logs/power_netlist_$*.log)
+
+$(P)/%.saif: $(P)/%.v $(CELL_MODELS) tb/bse_ref.sv tb/rovuma_bse_tb.sv
+	@printf '%s\n' $(abspath tests/clock_gate_cell.v) $(CELL_MODELS) $(SRAM_MODEL) $(abspath $<) \
+	    $(abspath tb/bse_ref.sv) $(abspath tb/rovuma_bse_tb.sv) > $(P)/$*.files
+	$(ACTIVITY) $(P)/$*.files rovuma_bse_tb $(TOP) $@ $(P)/$*_workload.log +test=workload +period_ns=6.944
+
+$(P)/%.tsv: $(P)/%.saif $(B)/%.odb flow/power.tcl
+	STAGE_INPUT=$(abspath $(B)/$*.odb) POWER_STEP=report POWER_PARASITICS=$(call power_parasitics,$*) \
+	    SAIF_SCOPE=rovuma_bse_tb/dut $(POWER_ENV) $(call run_layout,flow/power.tcl,$(B)/logs/power_$*.log)
+
+$(foreach stage,5_2_route 5_3_eco 5_4_eco 6_1_fill,$(eval $(P)/$(stage).tsv: $(B)/parasitics/$(stage)_rcnom.spef))
+
+$(P)/%_breakdown.rpt: $(P)/%.tsv scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py --power $< --netlist $(P)/$*.v --liberty $(CELL_LIB_TYP) $(SRAM_LIB_TYP) \
+	    --title "power estimate of stage $* at typical, test=workload" --output $@
 
 # ------------------------------------------------------------------
 # Pictures

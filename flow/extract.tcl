@@ -15,7 +15,7 @@ set name     $::env(SPEF_NAME)
 file mkdir $spef_dir
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $rc_rules
-set nominal $spef_dir/$name.nominal.spef
+set nominal $spef_dir/${name}_rcnom.spef.part
 write_spef $nominal
 
 # Each corner's copy with its capacitance scaled
@@ -41,4 +41,5 @@ foreach corner [dict keys $rc_spread] {
     }
     file rename -force $spef_dir/${name}_rc$rc.spef.part $spef_dir/${name}_rc$rc.spef
 }
-file delete $nominal
+# The nominal extraction is kept for the power estimate at typical
+file rename -force $nominal $spef_dir/${name}_rcnom.spef
