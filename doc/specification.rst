@@ -633,6 +633,160 @@ zero-extended and curve differences are 17 bits, so no operand wraps.
 The lane multiplier is fully used and the interpolation multiplier has two free
 issue cycles per cell.
 
+7.3 Clock gating
+----------------
+
+From release 1.1 the two multipliers of each lane, their operand registers,
+the curve lookup registers and the SRAM address register are clocked through
+bse_clock_gate, as every other lane register bank with an enable already was.
+The gates open in every cycle whose loads are used, so the lane's results and
+SRAM accesses and the block's outputs are those of release 1.0.
+
+In release 1.0 these registers ran on the ungated clk_core tree. The sign-off
+power report of the release 1.0 layout (run S5, 72.65 mW at the typical
+corner on the workload) gives each flop on that tree about 8 uW and each
+gated flop about 0.5 uW. Grouped by instance, it gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 20 22
+
+   * - Flops on clk_core, release 1.0
+     - Flops (6 lanes)
+     - Flop power
+   * - Lane multiplier pipeline
+     - 1,068
+     - 9.19 mW
+   * - Interpolation multiplier pipeline
+     - 876
+     - 7.01 mW
+   * - Other lane flops on the ungated clock (operand registers, curve
+       lookup, SRAM address, counters and flags)
+     - 696
+     - 5.50 mW
+   * - Gated lane flops
+     - 6,834
+     - 4.80 mW
+   * - Ungated flops of the other units
+     - about 190
+     - about 1.1 mW
+
+The ungated tree's 560 leaf buffers, about 18 uW each, take a further 10 mW,
+mostly to feed these flops, and the multipliers' logic takes 12.1 mW. In the
+workload a step comes about every 1,890 core cycles and a lane is busy for
+about 552 of them (64 slots of 8 cycles and the pipeline drain), so in
+release 1.0 the multipliers and their operand registers were clocked, and
+their logic toggled, for about 70% of the time with no cell in flight.
+
+The gated register groups are listed below. Here active is the OR of the
+five cell_valid bits, phase[k] is 1 in window cycle k, and write_now and
+read_now are the write and read issued to the SRAM pin registers in that
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 24 26
+
+   * - Registers
+     - Gate
+     - Enable
+     - Cycles that load
+   * - lane_a, lane_b, lane_shift and the three stages of lane_multiplier
+     - lane_multiply_gate
+     - active
+     - Every cycle while active
+   * - interpolation_a, interpolation_b, interpolation_shift
+     - interpolation_load_gate
+     - active & ~(phase[2] | phase[5])
+     - Window cycles 6, 7, 0, 1, 3 and 4 while active
+   * - Product stage of interpolation_multiplier (product_sum,
+       product_carry, product_shift)
+     - interpolation_product_gate
+     - active & ~(phase[3] | phase[6])
+     - Window cycles 7, 0, 1, 2, 4 and 5 while active
+   * - Sum stage of interpolation_multiplier (sum, sum_shift)
+     - interpolation_sum_gate
+     - active & ~(phase[4] | phase[7])
+     - Window cycles 0, 1, 2, 3, 5 and 6 while active
+   * - Rounding stage of interpolation_multiplier (rounded)
+     - interpolation_rounded_gate
+     - active & ~(phase[5] | phase[0])
+     - Window cycles 1, 2, 3, 4, 6 and 7 while active
+   * - curve_bin, curve_point
+     - window1_gate
+     - phase[1] & active
+     - Window cycle 1 while active
+   * - memory_address
+     - address_gate
+     - write_now | read_now
+     - Every cycle that issues an SRAM access
+
+bse_multiplier takes one clock for each of its three stages (product_clk,
+sum_clk, rounded_clk). The lane multiplier gets lane_multiply_clock on all
+three. Each new gate has its test enable on scan_en, so shift mode clocks
+every flop (section 14).
+
+The SRAM was already enabled only in cycles that read or write. memory_enable,
+the A_MEN pin register, is loaded with write_now | read_now, and A_REN and
+A_WEN follow read_now and write_now.
+
+The enables cover every load whose value is used. Cycle 0 of cell n is the
+window cycle 0 with slot_start in which its state word is read, and cycle c
+is c cycles later. The loads of cell n in each multiplier are given below,
+with the cycles in which a register reads the results. A result read in
+cycle t was in the operand registers in cycle t - 3, so the chain loads the
+operands in cycle t - 4 and the three stages in cycles t - 3 to t - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Multiplier
+     - Operands loaded in cycle
+     - Result read in cycle
+   * - Interpolation
+     - 14 (R0), 15 (R1), 16 (OCV), 17 (H), 27 (cooling), 28 (coupling)
+     - 18, 19, 20, 21, 31, 32
+   * - Lane
+     - 17 (aI x hyst_rate), 18 (I x R0), 19 (I x R1), 21 (m x dh),
+       22 (I x kq), 23 (dv x rc_factor), 24 (I x IR0s), 28 (W x heat_coef)
+     - 21, 22, 23, 25, 26, 27, 28, 32
+
+1. cell_valid[k] holds cell n in cycles 8k + 1 to 8k + 8, so active is 1
+   in cycles 1 to 40 of every cell, whatever the cells before and after it
+   do. A core reset clears cell_valid, and no register reads a result of a
+   cut cell after it.
+2. Every load of the two chains of cell n falls in cycles 14 to 31, inside
+   cycles 1 to 40. The first cell after an idle period therefore has its
+   whole chain clocked, 13 cycles after the gates open, and the last cell's
+   last result, read in cycle 32, is loaded in cycle 31, while active stays
+   1 until cycle 40. By induction on the cycle, each such load takes the
+   same inputs as in release 1.0, because the operands come from registers
+   that this change leaves alone (curve, state and temperature stages,
+   neighbour temperatures, current, drop_limited and the configuration
+   registers) or from results of the same cell read in the cycles listed.
+3. interpolation_result is read only in window cycles 2 (resistance and
+   lane_b), 3 (lane_b), 4 (terminal_partial), 5 (lane_b through the
+   hysteresis step), 7 (temperature_partial) and 0 (temperature_sum into
+   second_result). A result read in window cycle v needs the operand
+   registers in v - 4, the product stage in v - 3, the sum stage in v - 2
+   and the rounding stage in v - 1, and these are the window cycles that
+   the four interpolation enables keep. The operand loads of window cycles
+   2 and 5 would reach interpolation_result in window cycles 6 and 1, where
+   nothing reads it.
+4. Outside these cycles the gated registers hold older values, which reach
+   only registers that are loaded again before their next use, and the lane
+   outputs res_v and res_r0, which the exchange network takes only with
+   res_valid.
+5. curve_bin and curve_point reach only the SRAM address of window cycles 2
+   and 3, which the SRAM takes only when cell_valid[1] is 1 in that cycle.
+   cell_valid changes only at the end of window cycle 0 or at a core reset,
+   which clears it, so active was 1 in the window cycle 1 before.
+6. The SRAM takes its address only in a cycle with A_MEN at 1, and
+   memory_enable is loaded with write_now | read_now on the same edge as
+   memory_address. During a core reset memory_enable is forced to 0, and
+   the address is then not used.
+
 8 Exchange network
 ==================
 
@@ -1419,7 +1573,7 @@ mutants.
 
 - Mutant 8, rtl/bse_exchange.v line 151, bit 2 of the constant 32'hFFFFFFFF
   inverted in 'sum[32] ? 32'hFFFFFFFF : sum[31:0]' (string 2).
-- Mutant 15, rtl/bse_lane.v line 589, bit 9 of the constant of a saturating
+- Mutant 16, rtl/bse_lane.v line 636, bit 9 of the constant of a saturating
   arm inverted in the assignment of voltage_next (lane 1).
 
 The mutant numbers are those of the default draw. The bounds below are checked
@@ -1447,7 +1601,7 @@ sum[32] is 1, that is when a string sum reaches 2^32.
    a sum is at most 64 x 393,210 = 25,165,440, far below 2^32 - 1 =
    4,294,967,295.
 
-RC-branch voltage (mutant 15). Section 6, step 5, gives
+RC-branch voltage (mutant 16). Section 6, step 5, gives
 Vx' = sat24(Vx + floor16(e + d)) with e = rnd(dv x rc_factor, rc_shift) and
 dv = u - Vx, where u and Vx are 24-bit signed values. With
 a = rc_factor / 2^rc_shift, 0 <= a <= 65,535, rounding gives

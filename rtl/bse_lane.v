@@ -310,11 +310,9 @@ module bse_lane (
 
   wire [1:0] lookup_bin = (lookup_temperature >= $signed(th0)) + (lookup_temperature >= $signed(th1)) + (lookup_temperature >= $signed(th2));
 
-  always @(posedge clk) begin
-    if (phase[1]) begin
-      curve_bin   <= lookup_bin;
-      curve_point <= lookup_point;
-    end
+  always @(posedge window1_clock) begin
+    curve_bin   <= lookup_bin;
+    curve_point <= lookup_point;
   end
 
   wire [4:0] curve_next = (curve_point == 5'd31) ? 5'd31 : curve_point + 5'd1;
@@ -367,11 +365,47 @@ module bse_lane (
 
   assign coupling_operand = (coupling_sum > 18'sd65535) ? 17'sd65535 : (coupling_sum < -18'sd65536) ? -17'sd65536 : coupling_sum[16:0];
 
+  // Issue cycles 3 and 6 carry no product, so the operands hold in window
+  // cycles 2 and 5 and each later stage holds in the cycle that would pass
+  // such a product on.
+  wire interpolation_load_clock;
+  wire interpolation_product_clock;
+  wire interpolation_sum_clock;
+  wire interpolation_rounded_clock;
+
+  bse_clock_gate interpolation_load_gate (
+    .clk         (clk),
+    .enable      (active & ~(phase[2] | phase[5])),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation_load_clock)
+  );
+
+  bse_clock_gate interpolation_product_gate (
+    .clk         (clk),
+    .enable      (active & ~(phase[3] | phase[6])),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation_product_clock)
+  );
+
+  bse_clock_gate interpolation_sum_gate (
+    .clk         (clk),
+    .enable      (active & ~(phase[4] | phase[7])),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation_sum_clock)
+  );
+
+  bse_clock_gate interpolation_rounded_gate (
+    .clk         (clk),
+    .enable      (active & ~(phase[5] | phase[0])),
+    .test_enable (scan_en),
+    .gated_clk   (interpolation_rounded_clock)
+  );
+
   reg  signed [16:0] interpolation_a;
   reg         [15:0] interpolation_b;
   reg         [4:0]  interpolation_shift;
 
-  always @(posedge clk) begin
+  always @(posedge interpolation_load_clock) begin
     case (lane_window)
       3'd3: begin
         interpolation_a     <= cooling_operand;
@@ -414,12 +448,14 @@ module bse_lane (
     .B_WIDTH   (17),
     .SUM_WIDTH (34)
   ) interpolation_multiplier (
-    .clk       (clk),
-    .operand_a (interpolation_a),
-    .operand_b ({1'b0, interpolation_b}),
-    .shift     (interpolation_shift),
-    .addend    (interpolation_addend),
-    .rounded   (interpolation_result)
+    .product_clk (interpolation_product_clock),
+    .sum_clk     (interpolation_sum_clock),
+    .rounded_clk (interpolation_rounded_clock),
+    .operand_a   (interpolation_a),
+    .operand_b   ({1'b0, interpolation_b}),
+    .shift       (interpolation_shift),
+    .addend      (interpolation_addend),
+    .rounded     (interpolation_result)
   );
 
   // -------------------------------------------------------------- cell current
@@ -491,11 +527,20 @@ module bse_lane (
     drop_limited <= drop_next;
   end
 
+  wire lane_multiply_clock;
+
+  bse_clock_gate lane_multiply_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (lane_multiply_clock)
+  );
+
   reg  signed [24:0] lane_a;
   reg  signed [16:0] lane_b;
   reg         [4:0]  lane_shift;
 
-  always @(posedge clk) begin
+  always @(posedge lane_multiply_clock) begin
     case (lane_window)
       3'd0: begin
         lane_a     <= current_operand;
@@ -545,12 +590,14 @@ module bse_lane (
     .B_WIDTH   (17),
     .SUM_WIDTH (42)
   ) lane_multiplier (
-    .clk       (clk),
-    .operand_a (lane_a),
-    .operand_b (lane_b),
-    .shift     (lane_shift),
-    .addend    (42'sd0),
-    .rounded   (lane_result)
+    .product_clk (lane_multiply_clock),
+    .sum_clk     (lane_multiply_clock),
+    .rounded_clk (lane_multiply_clock),
+    .operand_a   (lane_a),
+    .operand_b   (lane_b),
+    .shift       (lane_shift),
+    .addend      (42'sd0),
+    .rounded     (lane_result)
   );
 
   // ------------------------------------------------------------- state updates
@@ -754,6 +801,7 @@ module bse_lane (
     endcase
   end
 
+  wire address_clock;
   wire data_low_clock;
   wire data_high_clock;
   wire mask_clock;
@@ -761,6 +809,13 @@ module bse_lane (
   wire load_charge  = phase[2] & cell_valid[3];
   wire load_voltage = phase[3] & cell_valid[3];
   wire load_second  = phase[5] & cell_valid[4];
+
+  bse_clock_gate address_gate (
+    .clk         (clk),
+    .enable      (write_now | read_now),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
 
   bse_clock_gate data_low_gate (
     .clk         (clk),
@@ -783,7 +838,7 @@ module bse_lane (
     .gated_clk   (mask_clock)
   );
 
-  always @(posedge clk) begin
+  always @(posedge address_clock) begin
     memory_address <= next_address;
   end
 

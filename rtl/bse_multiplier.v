@@ -5,7 +5,9 @@ module bse_multiplier #(
   parameter B_WIDTH   = 17,
   parameter SUM_WIDTH = 42
 ) (
-  input  wire                        clk,
+  input  wire                        product_clk,
+  input  wire                        sum_clk,
+  input  wire                        rounded_clk,
   input  wire signed [A_WIDTH-1:0]   operand_a,
   input  wire signed [B_WIDTH-1:0]   operand_b,
   input  wire        [4:0]           shift,
@@ -138,7 +140,7 @@ module bse_multiplier #(
   reg [SUM_WIDTH-1:0] product_carry;
   reg [4:0]           product_shift;
 
-  always @(posedge clk) begin
+  always @(posedge product_clk) begin
     product_sum   <= save_sum(fourth_sum, fourth_carry, third_carry[1]);
     product_carry <= save_carry(fourth_sum, fourth_carry, third_carry[1]);
     product_shift <= shift;
@@ -171,14 +173,14 @@ module bse_multiplier #(
   reg signed [SUM_WIDTH-1:0] sum;
   reg        [4:0]           sum_shift;
 
-  always @(posedge clk) begin
+  always @(posedge sum_clk) begin
     sum       <= carry_propagate[0] ^ {carry_generate[LEVELS][SUM_WIDTH-2:0], 1'b0};
     sum_shift <= product_shift;
   end
 
   // ------------------------------------------------------------ rounding shift
 
-  always @(posedge clk) begin
+  always @(posedge rounded_clk) begin
     rounded <= sum >>> sum_shift;
   end
 
