@@ -557,7 +557,107 @@ margin that the uncertainty gives a hold check at the chip. The worst
 differences were 4.8 ps at the slow and 1.7 ps at the fast corner, both on
 late clock-to-output arcs (run R2, ``make view-checks``).
 
-11 Open items
+11 Spare cells
+==============
+
+The block holds 1,008 spare cells in 18 clusters, so that a fix can be made
+in the metal layers alone (Rovuma-BSE specification, section 15.4). Each
+cluster holds 10 inverters, 8 NAND2, 8 NOR2, 4 multiplexers, 4 AND-OR
+gates (a21o), 2 XOR2, 4 buffers, 4 scan flip-flops and 12 tie cells. There
+are two clusters in each lane band, four along the spine, one by the host
+link's port registers and one by the DAC stream's output stage. The table
+gives the middle of each cluster and the gated clock of its flops. The
+cells of a cluster lie in a box of at most 70 x 45 um around that point
+(routed layout of the release 1.0 RTL with the spare cells added). The flow
+writes the sites of every build to build/flow/reports/3_3_spares.rpt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Cluster
+     - Middle, x and y (um)
+     - Clock of the spare flops
+   * - spare_host_0
+     - 49.3, 872.7
+     - u_host_link.out_skid_gate, clk_fab
+   * - spare_dac_0
+     - 2,479.3, 862.7
+     - u_dac_stream.skid_gate, clk_core
+   * - spare_lane0_0
+     - 329.3, 1,592.7
+     - u_lane[0].lane.current_gate, clk_core
+   * - spare_lane0_1
+     - 719.3, 1,462.7
+     - u_lane[0].lane.current_gate, clk_core
+   * - spare_lane1_0
+     - 179.3, 782.7
+     - u_lane[1].lane.current_gate, clk_core
+   * - spare_lane1_1
+     - 689.3, 802.7
+     - u_lane[1].lane.current_gate, clk_core
+   * - spare_lane2_0
+     - 309.3, 212.7
+     - u_lane[2].lane.current_gate, clk_core
+   * - spare_lane2_1
+     - 629.3, 202.7
+     - u_lane[2].lane.current_gate, clk_core
+   * - spare_lane3_0
+     - 1,909.3, 1,412.7
+     - u_lane[3].lane.current_gate, clk_core
+   * - spare_lane3_1
+     - 2,229.3, 1,512.7
+     - u_lane[3].lane.current_gate, clk_core
+   * - spare_lane4_0
+     - 1,969.3, 812.7
+     - u_lane[4].lane.current_gate, clk_core
+   * - spare_lane4_1
+     - 2,179.3, 842.7
+     - u_lane[4].lane.current_gate, clk_core
+   * - spare_lane5_0
+     - 1,909.3, 202.7
+     - u_lane[5].lane.current_gate, clk_core
+   * - spare_lane5_1
+     - 2,189.3, 302.7
+     - u_lane[5].lane.current_gate, clk_core
+   * - spare_spine_0
+     - 1,209.3, 352.7
+     - u_decoder.bleed_gate, clk_core
+   * - spare_spine_1
+     - 1,279.3, 922.7
+     - u_decoder.load_gate, clk_core
+   * - spare_spine_2
+     - 1,209.3, 1,232.7
+     - u_exchange.snapshot_gate, clk_core
+   * - spare_spine_3
+     - 1,249.3, 1,622.7
+     - u_solver.current_bank[3].current_gate, clk_core
+
+Every spare cell is named after its cluster, kind and index
+(spare_lane3_1_nand2_5), so a cluster is found by a name match in the
+database or the timer (get_cells spare_lane3_1_*). Every input is tied to a
+tie cell of its own cluster, at most eight inputs to one tie cell, and every
+output is open. The flops have RESET_B high and D, SCD and SCE low, and are
+on no scan chain. Each flop is already a sink of the clock tree, on a leaf
+of a gate that is enabled once a step or less often, or only under
+back-pressure, so its clock costs next to no power. The spares' leakage at
+their tie levels is about 0.43 uW by the slow Liberty's state tables, a
+calculation and not a measurement.
+
+A fix on the routed database takes the spares nearest to the logic that it
+changes. It moves each spare input from its tie net to the fix's net and
+routes the open output to its loads. A constant comes from a tie cell of the
+same cluster, which holds both kinds. A spare flop that the fix needs on
+another clock or enable has its CLK pin moved to a nearby leaf of that
+clock's tree, and the skew to its new peers is then checked. A fix flop
+keeps SCD and SCE tied, so it stays off the chains and is not scan tested.
+The gates and tie cells are dont_touch in the database. The ECO removes that
+mark from the cells it rewires, destroys the wires of the touched nets and
+routes them again incrementally. The sign-off configuration of the fix holds
+its base layers to the released layout by a [frozen] table that keeps
+base_layers, which fails if any cell is added, moved or removed.
+
+12 Open items
 =============
 
 The items below are open.

@@ -1389,6 +1389,128 @@ pins on Metal2.
      - clk_core, rst_core_n, scan_en, scan_mode, scan_in[7:0], scan_out[7:0]
      - Within the spine
 
+15.4 Spare cells
+----------------
+
+Release 1.1 places clusters of spare cells in every unit's region, so that a
+later fix can be made in the metal layers alone. There are 18 clusters of
+56 cells, 1,008 cells in all, which is 1.0% of the 100,482 cells of release
+1.0 without SRAMs and fill. The gates are all cells that synthesis may use,
+and the flip-flop is the scan flop of every register of the design. One
+cluster holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 12 38
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied to
+   * - Inverter
+     - sg13g2_inv_1
+     - 10
+     - 0
+   * - NAND
+     - sg13g2_nand2_1
+     - 8
+     - 0
+   * - NOR
+     - sg13g2_nor2_1
+     - 8
+     - 1
+   * - Multiplexer
+     - sg13g2_mux2_1
+     - 4
+     - 0
+   * - AND-OR
+     - sg13g2_a21o_1
+     - 4
+     - 1
+   * - XOR
+     - sg13g2_xor2_1
+     - 2
+     - 0
+   * - Buffer
+     - sg13g2_buf_2
+     - 4
+     - 1
+   * - Scan flip-flop
+     - sg13g2_sdfrbpq_1
+     - 4
+     - 0 on D, SCD and SCE, 1 on RESET_B
+   * - Tie low
+     - sg13g2_tielo
+     - 7
+     -
+   * - Tie high
+     - sg13g2_tiehi
+     - 5
+     -
+
+Each input is tied to the level at which the slow Liberty gives its cell
+the least leakage. RESET_B is held high, as on every flop of the design,
+whose core reset acts through D. A tie cell drives at most eight inputs,
+which is the kit's fanout limit, and every cluster holds both kinds, so a fix
+finds either constant close by. The clusters are spread over the regions of
+the floorplan as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Region
+     - Clusters
+     - Cells
+     - Clock of the spare flops
+   * - Lane bands 0 to 5
+     - 2 each
+     - 672
+     - The lane's step input gate (current_gate), clk_core
+   * - Spine
+     - 4
+     - 224
+     - Decoder configuration, exchange snapshot and solver string current
+       gates, clk_core
+   * - Host link, by the west pins
+     - 1
+     - 56
+     - Output skid stage gate (out_skid_gate), clk_fab
+   * - DAC stream, by the east pins
+     - 1
+     - 56
+     - Output skid stage gate (skid_gate), clk_core
+   * - Total
+     - 18
+     - 1,008
+     -
+
+The clusters are added after the global placement with the chains in, and
+the detailed placement legalizes them with the other cells. The flow finds
+each site from the database. A lane band or the spine is divided along its
+longer side into shares of equal numbers of the unit's placed cells, and
+each cluster is aimed at the middle of its share, so the spares follow the
+logic. The cluster then takes the least filled 40 um window within 120 um
+of that point inside the region. The host link and the DAC stream have one
+cluster each, at the middle of their port cells.
+
+The spare flops are created after the scan stitch, so no chain passes
+through them, and their SCE and SCD are tied low. Each one is clocked from
+a gated clock that is enabled once a step or less often, or only under
+back-pressure, and the flow takes the gate of the region's own clock whose
+net comes nearest the cluster. The spare flops are therefore sinks of the
+clock tree, balanced with the other registers, and their clock pins toggle
+only with those rare enables. A tied clock pin was rejected, because the
+flop would be an unclocked register in every timing check, and a fix would
+have to bring it a clock off the balanced tree.
+
+The gates and tie cells are held from repair and removal (dont_touch). The
+flops are left free, because the tree builder must connect their clock
+pins. Every spare cell is named spare_REGION_CLUSTER_KIND_INDEX, where
+REGION is lane0 to lane5, spine, host or dac and KIND is inv, nand2, nor2,
+mux2, a21o, xor2, buf, flop, tielo or tiehi (spare_lane3_1_nand2_5, for
+example). The tie nets carry the name of their tie cell.
+
 16 Power grid
 =============
 

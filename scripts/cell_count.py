@@ -13,7 +13,9 @@ LANE_PARTS = [("lane_multiplier", "lane multiplier"), ("interpolation_multiplier
 
 # Cells that the layout flow adds, by instance name. Fill, antenna and tap
 # cells are also recognized by their masters, since their names vary.
+# Spare cells come first, so that their ties and flops count with them.
 FLOW_NAMES = [
+    (r"spare_\w+$", "spare cells"),
     (r"input\d+$", "port buffers"),
     (r"output\d+$", "port buffers"),
     (r"(load_slew|max_cap)\d+$", "slew and capacitance buffers"),

@@ -513,9 +513,12 @@ proc clock_port {inst pin} {
 check chains {
     set scan_flops {}
     set plain_flops {}
+    set spare_flops {}
     foreach inst $cells {
         set master [$inst getMaster]
-        if {[$master findMTerm SCD] ne "NULL"} {
+        if {[$master findMTerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {
+            lappend spare_flops [$inst getName]
+        } elseif {[$master findMTerm SCD] ne "NULL"} {
             dict set scan_flops [$inst getName] $inst
         } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
             lappend plain_flops [$inst getName]
@@ -606,6 +609,11 @@ check chains {
     if {[llength $off]} {
         lappend wrong "[llength $off] scan flops on no chain, such as [lrange $off 0 2]"
     }
+    foreach name $spare_flops {
+        if {[dict exists $seen $name]} {
+            lappend wrong "spare flop $name on chain [dict get $seen $name]"
+        }
+    }
     if {[llength $plain_flops]} {
         lappend wrong "[llength $plain_flops] flops without scan, such as [lrange $plain_flops 0 2]"
     }
@@ -621,8 +629,8 @@ check chains {
     if {[llength $wrong]} {
         result FAIL chains "[llength $wrong] faults: [join [lrange $wrong 0 4] {; }]"
     } else {
-        result PASS chains [format "%d chains of %s flops (within %.1f of %.1f), %d lockup latches, every flop on a chain" \
-            $chain_count [join $lengths /] $bound $mean $lockups]
+        result PASS chains [format "%d chains of %s flops (within %.1f of %.1f), %d lockup latches, every flop on a chain but %d spares" \
+            $chain_count [join $lengths /] $bound $mean $lockups [llength $spare_flops]]
     }
 }
 
