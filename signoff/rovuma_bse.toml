@@ -5,3 +5,9 @@ include = "signoff/rovuma_bse_base.toml"
 [decks]
 extra_rules = false
 
+
+# Release 1.1 power recovery: 10.5% below release 1.0's 72.65 mW on the
+# workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 65.0
