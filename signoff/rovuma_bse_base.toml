@@ -149,6 +149,14 @@ command = "make check-floorplan-final"
 needs   = ["build/flow/final/rovuma_bse.def", "build/flow/2_3_pdn.def"]
 says    = "chain 7 breaks after scan_in[7]"
 
+# floorplan check: a spare flop spliced into scan chain 0 of the final DEF
+[[fault]]
+name    = "spare_on_chain"
+build   = "tclsh tests/faults/spare_on_chain.tcl build/flow/final/rovuma_bse.def build/flow/scan_chains.txt"
+command = "make check-floorplan-final"
+needs   = ["build/flow/final/rovuma_bse.def", "build/flow/2_3_pdn.def", "build/flow/scan_chains.txt"]
+says    = "spare flop spare_dac_0_flop_0 on chain 0"
+
 # insertion delay: clk_core root buffer at the smallest size, slow corner
 [[fault]]
 name    = "clock_root_downsized"
