@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 run_hook pre_cts
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -max_skew $max_skew
+    -max_skew $max_skew -sink_clustering_buffer $leaf_buffer
 
 # ------------------------------------------------------------------
 # SRAM clocks on the register tree, a little ahead of the registers
