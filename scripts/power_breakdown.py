@@ -216,7 +216,8 @@ def breakdown(rows, cells, units, spare_prefix):
 
 
 def mw(watts):
-    return f"{watts * 1e3:.2f}"
+    # Fill cells can read a few picowatts below zero
+    return f"{max(watts, 0.0) * 1e3:.2f}"
 
 
 def write_report(out, title, by_kind, by_unit, by_part, part_flops):
@@ -225,7 +226,7 @@ def write_report(out, title, by_kind, by_unit, by_part, part_flops):
     out.write(f"{'kind':<20} {'cells':>8} {'mW':>8} {'share':>7}\n")
     for kind in KINDS:
         count, power = by_kind.get(kind, (0, 0.0))
-        out.write(f"{kind:<20} {count:>8,} {mw(power):>8} {100 * power / total:>6.1f}%\n")
+        out.write(f"{kind:<20} {count:>8,} {mw(power):>8} {max(100 * power / total, 0.0):>6.1f}%\n")
 
     columns = [kind for kind in KINDS if kind != "physical"]
     labels = ["flops", "logic", "clk buf", "SRAM", "clk gate", "hold", "tie", "spare"]
