@@ -145,3 +145,188 @@ registers, which reload from the multipliers' own results while a lane is
 idle, carry those states through the whole run. The flow's figure is
 therefore used only to compare layouts of one netlist kind with each other,
 and every figure of a release is the sign-off command's.
+
+2 Release 1.1
+=============
+
+2.1 Changes
+-----------
+
+Each change below was judged on the flow's estimate of one layout against
+another, and the kept set was then run through the sign-off command (run
+C3, on layout P12 of commit af65c34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 16 32
+
+   * - Run
+     - Change
+     - Flow estimate (mW)
+     - Saving
+   * - W0
+     - Release 1.0, clock tree stage
+     - 69.68
+     -
+   * - W1
+     - Lane multipliers, their operand registers, the curve lookup and the
+       SRAM address gated by the cells in flight (specification, section
+       7.3), with the spare cells, clock tree stage
+     - 35.62
+     - 34.06 mW, 48.9%
+   * - W2
+     - The same, routed (layout P11), nominal extraction
+     - 35.57
+     - 33.23 mW against W0's final layout (68.80)
+   * - W3
+     - Sink clusters driven by buf_4 in place of buf_8, routed (layout P12)
+     - 33.81
+     - 1.76 mW, clock tree 10.21 to 8.47 mW
+
+The gating took the flip-flops from 21.59 to 9.61 mW, the logic from 27.38 to
+12.16 mW and the clock tree from 16.28 to 10.21 mW in the flow's estimate on
+the routed layout. The multipliers' own share fell from 26.5 to 7.7 mW. The
+1,008 spare cells take no power, since their inputs are tied and their flops
+sit behind gates that open once a step.
+
+2.2 Tried and dropped
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 44
+
+   * - Run
+     - Idea
+     - Outcome
+   * - X1
+     - Copies of the clock gates made by the tree builder, so that a gate
+       drives its sinks with fewer buffer levels
+     - The builder's option made no copy, and the tree was identical to
+       W1's. Copies would also have added gates whose clock pins switch in
+       every cycle, where the gated trees below them take 1.5 mW in all.
+       Dropped.
+   * - X2
+     - Power recovery by the timing repair after the clock tree, to shrink
+       cells that repair had left large on paths with slack
+     - The repair changed nothing and was taken back (worst setup +0.214 ns
+       at slow against a 0.1 ns margin). Dropped.
+   * - none
+     - A narrower enable for the lane multiplier (the cells of stages 1 to
+       3 in place of all five)
+     - Not laid out. The OR of cell_valid[3:1] also matched release 1.0 in
+       a side-by-side simulation of every test, but it would save about
+       0.2 mW by an estimate from the breakdown, against a smaller margin in
+       the cycles that the gate covers. Kept at active.
+
+The SRAMs were already enabled only in cycles that read or write, so their
+2.8 mW is unchanged. Only their address register loaded in every cycle, which
+is now gated.
+
+2.3 Sign-off figures
+--------------------
+
+The sign-off command's power of layout P12 (run C3) is 38.94 mW on the
+workload at the typical corner, 46.4% below release 1.0 and 26.06 mW below
+the goal of 65.0 mW. The activity comes from a simulation without cell
+delays, so glitch power is not in the figure, in either release. The saving
+claimed is the difference of two such figures, and any glitch power of the
+multipliers while they worked is in neither.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11
+
+   * - Kind (mW)
+     - 1.0, S5
+     - 1.1, C3
+     - Cells, 1.0
+     - Cells, 1.1
+   * - Flip-flops
+     - 29.84
+     - 14.92
+     - 15,118
+     - 15,118
+   * - Logic, repair buffers included
+     - 22.91
+     - 11.90
+     - 75,529
+     - 76,060
+   * - Clock tree buffers
+     - 16.28
+     - 8.47
+     - 4,190
+     - 5,217
+   * - SRAMs
+     - 2.82
+     - 2.80
+     - 6
+     - 6
+   * - Clock gates
+     - 0.52
+     - 0.67
+     - 208
+     - 244
+   * - Hold buffers
+     - 0.27
+     - 0.18
+     - 2,689
+     - 2,756
+   * - Spare cells
+     - 0
+     - 0.00
+     - 0
+     - 1,008
+   * - Total
+     - 72.65
+     - 38.94
+     -
+     -
+
+Each lane now takes about 4.9 mW in place of 10.2 mW. The lane parts are
+given below for run C3.
+
+::
+
+    lane parts, six lanes (mW)    flops    logic  clk buf     SRAM clk gate     hold    total   flops
+    lane multiplier                3.07     2.71     0.00     0.00     0.00     0.00     5.78   1,068
+    interpolation multiplier       1.94     1.54     0.00     0.00     0.00     0.00     3.49     876
+    rest of lane                   6.57     3.79     0.00     2.80     0.44     0.00    13.59   7,530
+    flow cells                     0.00     2.17     4.13     0.00     0.00     0.01     6.31
+
+The flow's estimate read 33.81 mW on the same layout, 13% below the sign-off
+figure, against 5% below it on release 1.0. The flip-flops again account for
+the gap (9.60 against 14.92 mW), which section 1.2 discusses.
+
+2.4 Timing before and after
+---------------------------
+
+The timing, hold and insertion figures of the two releases are given below.
+The 1.1 column is the sign-off command's run C3 for slack and the project's
+insertion check on layout P12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Figure
+     - 1.0 (S5)
+     - 1.1 (C3, P12)
+   * - Worst setup, func, slow corner (ns)
+     - +0.305
+     - +0.229
+   * - Worst hold over both modes and every corner (ns)
+     - +0.065
+     - +0.037
+   * - Insertion delay clk_core, slow / fast (ns)
+     - 2.187 / 0.940
+     - 2.530 / 1.046
+   * - Insertion delay clk_fab, slow / fast (ns)
+     - 1.458 / 0.606
+     - 1.591 / 0.678
+
+The insertion delay of clk_core at the slow corner rose by 0.343 ns and stays
+under its cap of 2.7 ns by 0.170 ns. Each gated multiplier branch has three
+buffer levels below its gate, and the tree builder balances every other
+branch to it. Setup and hold margins are those of run C1's settings, which
+were not changed.
