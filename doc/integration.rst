@@ -9,7 +9,10 @@ Rovuma-BSE is delivered as one flat hard macro, rovuma_bse, on IHP SG13G2. It
 uses Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 to the chip grid.
 Figures marked with a run come from that run's record. The release run S5
 rebuilt run R2's layout byte for byte, so the figures of runs R2, C1, S4, E2
-and S5 all hold for release 1.0. The main figures are given below.
+and S5 all hold for release 1.0. The layout of release 1.1 is run P12, built
+from commit af65c34. Its figures are the flow's, before sign-off, and the
+sign-off figures of runs S5, C1 and E2 stand for release 1.0 until release
+1.1 is signed off. The main figures are given below.
 
 .. list-table::
    :header-rows: 1
@@ -18,11 +21,12 @@ and S5 all hold for release 1.0. The main figures are given below.
    * - Item
      - Value
    * - Outline
-     - 2,535.36 x 1,950.48 um (run R2)
+     - 2,535.36 x 1,950.48 um (run P12)
    * - Contents
-     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 100,482 cells without fill (run R2)
+     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 103,152 cells without fill,
+       1,008 of them spare cells (run P12)
    * - Layers
-     - Metal1 to TopMetal1, no wire on TopMetal2 (run R2)
+     - Metal1 to TopMetal1, no wire on TopMetal2 (run P12)
    * - Supplies
      - VDD and VSS, 1.2 V nominal, 1.08 V at the slow and 1.32 V at the fast corner
    * - Power on the sign-off workload
@@ -81,7 +85,7 @@ of section 10.3 (Views check, section 2).
 The signal pins are placed on three edges, as listed below. Every pin is a
 0.20 x 0.72 um rectangle that touches its edge, and the span is the range of
 pin centres along the edge, measured from the south-west corner in the LEF
-(Views check).
+of run P12.
 
 .. list-table::
    :header-rows: 1
@@ -96,11 +100,11 @@ pin centres along the edge, measured from the south-west corner in the LEF
      - host_in_tdata[31:0], host_in_tvalid, host_in_tlast, host_in_tready,
        host_out_tdata[31:0], host_out_tvalid, host_out_tlast,
        host_out_tready, step_strobe, clk_fab, rst_fab_n (73 pins)
-     - y 733.74 to 1,019.76
+     - y 731.22 to 1,007.16
    * - East
      - Metal3
      - dac_tdata[63:0], dac_tvalid, dac_tlast, dac_tready (67 pins)
-     - y 707.28 to 925.26
+     - y 706.02 to 952.98
    * - South
      - Metal2
      - clk_core, rst_core_n, scan_en, scan_mode, scan_in[7:0],
@@ -236,24 +240,31 @@ pin.
      - Models' clock tree, earliest to latest
    * - clk_core
      - slow
-     - 2.187 ns (run R2)
-     - 1.652 to 1.975 ns (run R2)
+     - 2.530 ns (run P12)
+     - 1.802 to 2.303 ns (run P12)
    * - clk_core
      - fast
-     - 0.940 ns (run R2)
-     - 0.720 to 0.862 ns (run R2)
+     - 1.046 ns (run P12)
+     - 0.746 to 0.963 ns (run P12)
    * - clk_fab
      - slow
-     - 1.458 ns (run R2)
-     - 1.159 to 1.253 ns (run R2)
+     - 1.591 ns (run P12)
+     - 1.381 to 1.437 ns (run P12)
    * - clk_fab
      - fast
-     - 0.606 ns (run R2)
-     - 0.509 to 0.547 ns (run R2)
+     - 0.678 ns (run P12)
+     - 0.584 to 0.619 ns (run P12)
 
-The sign-off command gives a mean clock arrival of 1.934 ns for clk_core
-and 1.333 ns for clk_fab at the slow corner, and the registers on port
-paths lie within 0.045 ns of the mean arrival (run C1).
+The latest sinks of release 1.0 were 2.187 and 0.940 ns on clk_core and
+1.458 and 0.606 ns on clk_fab, at the slow and the fast corner (run R2). The
+clock gates of release 1.1 lengthen the tree (Rovuma-BSE specification,
+section 17), so a chip tree balanced to the release 1.0 models must be
+balanced again to the release 1.1 models.
+
+In release 1.0 the sign-off command gave a mean clock arrival of 1.934 ns
+for clk_core and 1.333 ns for clk_fab at the slow corner, and the registers
+on port paths lay within 0.045 ns of the mean arrival (run C1). Release
+1.1 has no sign-off figures yet.
 
 5.3 Balancing on the chip's tree
 --------------------------------
@@ -267,8 +278,8 @@ the block's clock pin as a sink with the delay of the models' clock tree
 arcs at each corner and balances it against those registers. A chip tree
 planned with the cap of 2.7 ns for the block's branch adds the difference
 between the cap and the block's own delay ahead of the block's pin. The
-latest sink of clk_core lies 0.513 ns below the cap at the slow corner
-(run R2).
+latest sink of clk_core lies 0.170 ns below the cap at the slow corner
+(run P12), against 0.513 ns in release 1.0 (run R2).
 
 6 Port budgets
 ==============
@@ -355,8 +366,8 @@ from clk_core, and the functional ports keep their budgets, as given below.
 6.3 Conditions of both modes
 ----------------------------
 
-The budgets hold under the conditions below, which the block was signed off
-with.
+The budgets hold under the conditions below, which are those of the block's
+constraints.
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +386,11 @@ with.
    * - Slew and fanout limits
      - 1.0 ns, 8
    * - Slack in func, slow / fast
-     - setup +0.305 / +2.704 ns, hold +0.263 / +0.096 ns (run C1)
+     - setup +0.230 / +2.733 ns, hold +0.208 / +0.084 ns (run P12, the
+       flow's extracted timing before sign-off)
    * - Slack in shift, slow / fast
-     - setup +3.069 / +4.899 ns, hold +0.251 / +0.065 ns (run C1)
+     - setup +3.069 / +4.899 ns, hold +0.251 / +0.065 ns (run C1, release
+       1.0)
 
 7 Resets
 ========
@@ -422,19 +435,20 @@ latch, so the tester drives both clocks in phase in shift.
      - Clocks
    * - 0
      - scan_in[0] to scan_out[0]
-     - 1,890 (run R2)
+     - 1,890 (run P12)
      - 748 on clk_fab, lockup latch scan_lockup_0, 1,142 on clk_core
    * - 1 to 4
      - scan_in[i] to scan_out[i]
-     - 1,890 each (run R2)
+     - 1,890 each (run P12)
      - clk_core
    * - 5 to 7
      - scan_in[i] to scan_out[i]
-     - 1,889 each (run R2)
+     - 1,889 each (run P12)
      - clk_core
 
-All eight chains were shifted through in simulation of the routed netlist
-(run R2). The test controls are set as below in each phase.
+The 72 spare flops are on no chain (section 11). All eight chains were
+shifted through in simulation of the routed netlist (run P12). The test
+controls are set as below in each phase.
 
 .. list-table::
    :header-rows: 1
@@ -554,8 +568,9 @@ database and SPEF, at ideal edges with no load and at 0.3294 ns slews with
 clock tree arc. The tolerance is 10 ps, a fifth of the 50 ps hold
 uncertainty, so that a model error within it takes at most a fifth of the
 margin that the uncertainty gives a hold check at the chip. The worst
-differences were 4.8 ps at the slow and 1.7 ps at the fast corner, both on
-late clock-to-output arcs (run R2, ``make view-checks``).
+differences were 9.3 ps at the slow and 2.1 ps at the fast corner, both on
+late clock-to-output arcs of scan_out[6] (run P12, ``make view-checks``).
+Release 1.0 had 4.8 and 1.7 ps (run R2).
 
 11 Spare cells
 ==============
@@ -566,10 +581,11 @@ cluster holds 10 inverters, 8 NAND2, 8 NOR2, 4 multiplexers, 4 AND-OR
 gates (a21o), 2 XOR2, 4 buffers, 4 scan flip-flops and 12 tie cells. There
 are two clusters in each lane band, four along the spine, one by the host
 link's port registers and one by the DAC stream's output stage. The table
-gives the middle of each cluster and the gated clock of its flops. The
-cells of a cluster lie in a box of at most 70 x 45 um around that point
-(routed layout of the release 1.0 RTL with the spare cells added). The flow
-writes the sites of every build to build/flow/reports/3_3_spares.rpt.
+gives the middle of the window that each cluster was placed in and the gated
+clock of its flops, as run P12 placed them. The cells of a cluster lie in a
+box of at most 72 x 42 um, whose middle is within 7 um of that point, in the
+routed layout of run P12. The flow writes the sites of every build to
+build/flow/reports/3_3_spares.rpt.
 
 .. list-table::
    :header-rows: 1
@@ -579,58 +595,58 @@ writes the sites of every build to build/flow/reports/3_3_spares.rpt.
      - Middle, x and y (um)
      - Clock of the spare flops
    * - spare_host_0
-     - 49.3, 872.7
+     - 59.3, 742.7
      - u_host_link.out_skid_gate, clk_fab
    * - spare_dac_0
-     - 2,479.3, 862.7
+     - 2,479.3, 922.7
      - u_dac_stream.skid_gate, clk_core
    * - spare_lane0_0
-     - 329.3, 1,592.7
+     - 329.3, 1,392.7
      - u_lane[0].lane.current_gate, clk_core
    * - spare_lane0_1
-     - 719.3, 1,462.7
+     - 539.3, 1,582.7
      - u_lane[0].lane.current_gate, clk_core
    * - spare_lane1_0
-     - 179.3, 782.7
+     - 299.3, 922.7
      - u_lane[1].lane.current_gate, clk_core
    * - spare_lane1_1
-     - 689.3, 802.7
+     - 549.3, 812.7
      - u_lane[1].lane.current_gate, clk_core
    * - spare_lane2_0
-     - 309.3, 212.7
+     - 249.3, 242.7
      - u_lane[2].lane.current_gate, clk_core
    * - spare_lane2_1
-     - 629.3, 202.7
+     - 599.3, 252.7
      - u_lane[2].lane.current_gate, clk_core
    * - spare_lane3_0
-     - 1,909.3, 1,412.7
+     - 1,999.3, 1,582.7
      - u_lane[3].lane.current_gate, clk_core
    * - spare_lane3_1
-     - 2,229.3, 1,512.7
+     - 2,349.3, 1,602.7
      - u_lane[3].lane.current_gate, clk_core
    * - spare_lane4_0
-     - 1,969.3, 812.7
+     - 1,969.3, 952.7
      - u_lane[4].lane.current_gate, clk_core
    * - spare_lane4_1
-     - 2,179.3, 842.7
+     - 2,289.3, 862.7
      - u_lane[4].lane.current_gate, clk_core
    * - spare_lane5_0
-     - 1,909.3, 202.7
+     - 1,969.3, 232.7
      - u_lane[5].lane.current_gate, clk_core
    * - spare_lane5_1
-     - 2,189.3, 302.7
+     - 2,249.3, 212.7
      - u_lane[5].lane.current_gate, clk_core
    * - spare_spine_0
-     - 1,209.3, 352.7
-     - u_decoder.bleed_gate, clk_core
+     - 1,359.3, 482.7
+     - u_dac_stream.skid_gate, clk_core
    * - spare_spine_1
-     - 1,279.3, 922.7
-     - u_decoder.load_gate, clk_core
+     - 1,229.3, 892.7
+     - u_exchange.snapshot_gate, clk_core
    * - spare_spine_2
-     - 1,209.3, 1,232.7
+     - 1,259.3, 1,362.7
      - u_exchange.snapshot_gate, clk_core
    * - spare_spine_3
-     - 1,249.3, 1,622.7
+     - 1,439.3, 1,802.7
      - u_solver.current_bank[3].current_gate, clk_core
 
 Every spare cell is named after its cluster, kind and index
@@ -662,10 +678,16 @@ base_layers, which fails if any cell is added, moved or removed.
 
 The items below are open.
 
+- Release 1.1 is not signed off. Its layout figures are those of run P12 in
+  the flow, and the sign-off figures in these notes are release 1.0's.
 - The cell count is 2.6 times the requirements' estimate of about 31,000
-  cells after synthesis and 3.2 times once routed (run R2, Rovuma-BSE
-  specification, section 2.1). A lane takes 9,937 synthesized cells in this
-  kit, and six lanes are the fewest that give the 384 required slots.
+  cells after synthesis and 3.3 times once routed, with 1,008 spare cells
+  among the routed cells (run P12, Rovuma-BSE specification, section 2.1).
+  A lane takes 9,961 synthesized cells in this kit, and six lanes are the
+  fewest that give the 384 required slots.
+- The clock insertion delay of clk_core is 2.530 ns at the slow corner
+  (run P12), 0.170 ns below the 2.7 ns cap, against 0.513 ns of margin in
+  release 1.0 (section 5.2).
 - The kit's density rules were not run, and the block has no metal fill
   (section 9).
 - IR drop was measured with every TopMetal1 pin fed (run S5). The drop along

@@ -94,17 +94,20 @@ section 2.1.
 2.1 Measured size
 -----------------
 
-The planned size at six lanes is 80,876 synthesized cells, 93,642 cells after
-placement and 100,482 cells in the routed design, without the six SRAMs and
-without fill. That is 2.6 times the estimate of the Rovuma-BSE requirements
-after synthesis and 3.2 times once routed. Six lanes are still the fewest that
+The size of release 1.1 at six lanes is 81,000 synthesized cells, 94,867 cells
+after placement and 103,152 cells in the routed design, without the six SRAMs
+and without fill. The placed and routed counts include the 1,008 spare cells
+of section 15.4, which are counted apart from the units. That is 2.6 times the
+estimate of the Rovuma-BSE requirements after synthesis and 3.3 times once
+routed, with or without the spare cells. Six lanes are still the fewest that
 give the 384 slots (run T1), so the design is neither cut nor padded to meet
 the estimate.
 
 The counts below come from scripts/cell_count.py, which sorts the instances of
-a flat netlist or a DEF by their name prefixes and cell masters. It was run on
-the synthesized netlist of the frozen RTL and on the placed (before the clock
-tree) and routed layouts of run R2, from a build folder as below.
+a flat netlist or a DEF by their name prefixes and cell masters, and lists the
+spare cells as a kind of their own. It was run on the synthesized netlist of
+the release 1.1 RTL and on the placed (before the clock tree) and routed
+layouts of run P12, built from commit af65c34, from a build folder as below.
 
 ::
 
@@ -127,82 +130,82 @@ sg13g2_dfrbpq, which the layout swaps for its scan twin.
      - Routed
    * - Lane, each of u_lane[0] to u_lane[5]
      - 4,000
-     - 9,937
+     - 9,961
      - 1,579
-     - 9,367 to 9,397
-     - 9,311 to 9,352
+     - 9,400 to 9,448
+     - 9,357 to 9,414
    * - Lane multiplier, in each lane
      -
-     - 2,790
+     - 2,802
      - 178
-     - 2,560 to 2,591
-     - 2,543 to 2,580
+     - 2,584 to 2,607
+     - 2,555 to 2,596
    * - Interpolation multiplier, in each lane
      -
-     - 2,135
+     - 2,156
      - 146
-     - 1,984 to 2,001
-     - 1,969 to 1,988
+     - 1,981 to 2,016
+     - 1,971 to 2,005
    * - Rest of each lane
      -
-     - 5,012
+     - 5,003
      - 1,255
-     - 4,798 to 4,825
-     - 4,772 to 4,789
+     - 4,806 to 4,848
+     - 4,777 to 4,839
    * - Six lanes
      - 24,000
-     - 59,622
+     - 59,766
      - 9,474
-     - 56,301
-     - 55,953
+     - 56,556
+     - 56,304
    * - Exchange network (u_exchange)
      - 1,500
-     - 5,562
+     - 5,550
      - 1,085
-     - 5,284
-     - 5,263
+     - 5,211
+     - 5,198
    * - String solver (u_solver)
      - 1,200
-     - 5,874
+     - 5,855
      - 693
-     - 5,513
-     - 5,466
+     - 5,489
+     - 5,428
    * - Packet decoder (u_decoder)
      - 2,500
-     - 3,600
+     - 3,578
      - 1,202
-     - 3,444
-     - 3,422
+     - 3,435
+     - 3,423
    * - DAC stream (u_dac_stream)
      - 1,000
-     - 3,048
+     - 3,069
      - 1,256
-     - 2,929
-     - 2,879
+     - 2,950
+     - 2,893
    * - Host link (u_host_link)
      - 2,000
-     - 2,510
+     - 2,518
      - 1,323
-     - 2,436
-     - 2,420
+     - 2,438
+     - 2,416
    * - Sequencer (u_sequencer)
      - 300
-     - 303
+     - 304
      - 80
-     - 299
-     - 299
+     - 301
+     - 301
    * - Core reset (u_core_reset) and top-level glue
      -
-     - 357
+     - 360
      - 4
-     - 222
-     - 206
+     - 259
+     - 237
    * - Design logic
      - 32,500
-     - 80,876
+     - 81,000
      - 15,117
-     - 76,428
-     - 75,908
+     - 76,639
+     - 76,200
 
 The layout adds the cells below to the design logic. Fill is listed but is
 not counted in the totals.
@@ -214,21 +217,24 @@ not counted in the totals.
    * - Cells added by the layout
      - Placed
      - Routed
+   * - Spare cells (section 15.4), 72 of them flip-flops
+     - 1,008
+     - 1,008
    * - Port buffers
      - 157
      - 157
    * - Slew, capacitance and fanout buffers of placement repair
-     - 5,640
-     - 5,604
+     - 5,565
+     - 5,688
    * - Timing rebuffers
-     - 4,238
-     - 4,712
+     - 4,278
+     - 4,915
    * - Gates of logic cones rebuilt by timing repair
-     - 2,279
-     - 2,323
+     - 2,318
+     - 2,312
    * - Tie cells
-     - 2,735
-     - 2,735
+     - 2,734
+     - 2,734
    * - Scan enable tree
      - 2,162
      - 2,162
@@ -237,26 +243,99 @@ not counted in the totals.
      - 2
    * - Clock tree buffers
      - 0
-     - 4,190
+     - 5,217
    * - Hold buffers
-     - 1
-     - 2,689
+     - 4
+     - 2,756
    * - Antenna diodes
      - 0
-     - 0
+     - 1
    * - Tap cells
      - 0
      - 0
    * - Total with the design logic
-     - 93,642
-     - 100,482
+     - 94,867
+     - 103,152
+   * - Total without the spare cells
+     - 93,859
+     - 102,144
    * - Fill cells (not counted)
      - 0
-     - 199,829
+     - 202,854
+
+The routed design has 2,670 cells more than release 1.0 (run R2), and the
+placed design 1,225 more. The routed counts of both releases are compared
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells, routed unless named
+     - Release 1.0 (run R2)
+     - Release 1.1 (run P12)
+     - Difference
+   * - Design logic, synthesized
+     - 80,876
+     - 81,000
+     - +124
+   * - Design logic
+     - 75,908
+     - 76,200
+     - +292
+   * - Spare cells
+     - 0
+     - 1,008
+     - +1,008
+   * - Clock tree buffers
+     - 4,190
+     - 5,217
+     - +1,027
+   * - Hold buffers
+     - 2,689
+     - 2,756
+     - +67
+   * - Timing rebuffers
+     - 4,712
+     - 4,915
+     - +203
+   * - Slew, capacitance and fanout buffers
+     - 5,604
+     - 5,688
+     - +84
+   * - Other cells added by the layout
+     - 7,379
+     - 7,368
+     - -11
+   * - Total
+     - 100,482
+     - 103,152
+     - +2,670
+
+The differences have the causes below.
+
+- Clock gates. The clock gating of section 7.3 adds six clock gates to each
+  lane, so the design has 244 clock gates against 208 in release 1.0. With
+  their enables a lane takes 24 more synthesized cells. The other units
+  differ from release 1.0 by 22 synthesized cells or fewer, and the
+  flip-flops are the same 15,117.
+- Spare cells. The 1,008 spare cells are placed after the global placement
+  and counted apart. They account for all but 217 of the difference after
+  placement.
+- Leaf buffers. The clock tree's sink clusters are driven by sg13g2_buf_4
+  instead of sg13g2_buf_8 (section 17). On the same netlist this adds about
+  935 clock tree buffers and removes about 619 hold buffers (run W3). The
+  other 92 or so clock tree buffers come with the 36 new gated clocks and
+  the 72 spare flops, which are sinks of the tree. Hold buffers are 67 more
+  than in release 1.0 after the buf_4 leaves have taken about 619 off.
+- Repair. The remaining 568 routed cells come from synthesis and repair of
+  the changed netlist. The design logic has 292 cells more, because
+  synthesis gives 124 more and repair removes 168 fewer, and repair adds 287
+  more buffers and 11 fewer other cells.
 
 The large shares have the causes below.
 
-- Multipliers. The two multipliers take 4,925 of a lane's 9,937 cells. The
+- Multipliers. The two multipliers take 4,958 of a lane's 9,961 cells. The
   kit has no full-adder or half-adder cell, so every bit of their carry-save
   trees is built from two XOR gates and about three AND-OR gates for the
   carry, some five cells where a full adder would be one. The carry network
@@ -272,19 +351,19 @@ The large shares have the causes below.
   divider and the exchange network's four masked adder trees and 32-bit
   saturating accumulators are built from the same small gates as the
   multipliers, which puts the two units at 4.9 and 3.7 times their estimates.
-- Placement repair. Placement replaces 4,448 cells of synthesis, buffers,
-  inverters and the logic cones that timing repair rebuilds as 2,279 new
-  gates, and adds 10,035 buffers for the ports and for slew, capacitance,
+- Placement repair. Placement replaces 4,361 cells of synthesis, buffers,
+  inverters and the logic cones that timing repair rebuilds as 2,318 new
+  gates, and adds 10,000 buffers for the ports and for slew, capacitance,
   fanout and setup. Each tie cell serves at most eight pins, so the unused
   asynchronous reset pins of the flip-flops and the SRAMs' BIST inputs take
-  2,735 tie cells. The scan enable tree drives the scan enable of every
+  2,734 tie cells. The scan enable tree drives the scan enable of every
   flip-flop in clusters of at most eight.
 - Clock tree. Leaf clusters hold at most eight sinks (section 17) and every
-  gated clock has a tree of its own, so the 15,117 flip-flops, 208 clock gates
-  and six SRAM clock pins take 4,190 buffers.
-- Hold repair. Hold repair adds 2,689 buffers. The worst hold paths at the
-  fast corner end at the SRAM input pins, which ask for more hold than a
-  flip-flop does (run R2, worst paths).
+  gated clock has a tree of its own, so the 15,117 flip-flops, 72 spare
+  flops, 244 clock gates and six SRAM clock pins take 5,217 buffers.
+- Hold repair. Hold repair adds 2,756 buffers. In release 1.0 the worst hold
+  paths at the fast corner ended at the SRAM input pins, which ask for more
+  hold than a flip-flop does (run R2, worst paths).
 
 3 Data formats
 ==============
@@ -1470,7 +1549,7 @@ the floorplan as below.
    * - Spine
      - 4
      - 224
-     - Decoder configuration, exchange snapshot and solver string current
+     - DAC stream skid stage, exchange snapshot and solver string current
        gates, clk_core
    * - Host link, by the west pins
      - 1
@@ -1492,7 +1571,9 @@ longer side into shares of equal numbers of the unit's placed cells, and
 each cluster is aimed at the middle of its share, so the spares follow the
 logic. The cluster then takes the least filled 40 um window within 120 um
 of that point inside the region. The host link and the DAC stream have one
-cluster each, at the middle of their port cells.
+cluster each, at the middle of their port cells. The flop clocks in the
+table above are those of run P12, whose sites are listed in the Rovuma-BSE
+integration notes, section 11.
 
 The spare flops are created after the scan stitch, so no chain passes
 through them, and their SCE and SCD are tied low. Each one is clocked from
@@ -1536,16 +1617,82 @@ from the TopMetal1 pins (Rovuma-BSE requirements, Targets).
 
 Clock insertion delay must be at most 2.7 ns to every flop and SRAM clock pin of
 both clocks at both corners, to match the DAC sequencer and the timebase on the
-chip's tree. The tree is planned at 2.4 ns at the slow corner, which leaves
-0.3 ns of margin.
+chip's tree. The tree was planned at 2.4 ns at the slow corner, which left
+0.3 ns of margin. In release 1.1 the latest sink is measured at 2.530 ns at the
+slow corner (run P12), so the margin is reduced to 0.170 ns. The cap is still
+met at every sink of both clocks at both corners.
 
 The clk_core pin sits at the south end of the spine, and the tree is built
 from there by the clock tree step, which chooses its own topology. Leaf
-clusters hold at most eight sinks, the kit's fanout limit, within 100 um. Each
-SRAM clock is taken from the branch that arrives about 0.25 ns ahead of the
-lane's registers, which helps both the SRAM read path and the hold at the SRAM
-inputs. clk_fab serves the host link's pin registers and its FIFOs' clk_fab
-sides.
+clusters hold at most eight sinks, the kit's fanout limit, within 100 um, and
+each is driven by an sg13g2_buf_4. Each SRAM clock is taken from the branch
+that arrives about 0.25 ns ahead of the lane's registers, which helps both the
+SRAM read path and the hold at the SRAM inputs. clk_fab serves the host link's
+pin registers and its FIFOs' clk_fab sides.
+
+The latest sink of each clock is given below at both corners, from the per-pin
+insertion reports of the routed layouts, which time the block with the SDC's
+5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Release 1.0 (run R2)
+     - Release 1.1 (run P12)
+     - Margin to 2.7 ns, 1.1
+   * - clk_core
+     - slow
+     - 2.187 ns
+     - 2.530 ns
+     - 0.170 ns
+   * - clk_core
+     - fast
+     - 0.940 ns
+     - 1.046 ns
+     - 1.654 ns
+   * - clk_fab
+     - slow
+     - 1.458 ns
+     - 1.591 ns
+     - 1.109 ns
+   * - clk_fab
+     - fast
+     - 0.606 ns
+     - 0.678 ns
+     - 2.022 ns
+
+The margin is smaller because of the lane clock gates of section 7.3. The
+lane_multiply_gate of each lane drives about 225 sinks, and the branches below
+it have three buffer levels. The tree builder balances every other branch of
+clk_core to these gated branches, which raised the latest arrival at the clock
+tree stage from 2.11 ns in release 1.0 to about 2.5 ns.
+
+The tree of run P12 holds the buffers below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Cell
+     - Count
+   * - sg13g2_buf_4
+     - 4,431
+   * - sg13g2_buf_8
+     - 470
+   * - sg13g2_buf_16
+     - 316
+   * - Total
+     - 5,217
+
+The sg13g2_buf_4 leaves are chosen for clock power. Against sg13g2_buf_8
+leaves on the same netlist, they lower the clock tree's power on the workload
+from 10.21 to 8.47 mW in the flow's estimate, for about 935 more buffers and
+about 619 fewer hold buffers (run W3). Cloning the clock gates, so that each
+copy drives a share of a gate's sinks, was tried with the tree builder's gate
+copying option (run X1). The tree came out identical, so cloning is not used.
 
 18 Timing budgets
 =================

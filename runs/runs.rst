@@ -177,3 +177,75 @@ extraction at maximum and minimum RC.
      - 0
      - 2,426,262
      - release_s5.rst
+   * - W0
+     - power estimate of R2's layout (flow), clock tree stage and final
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 2,426,262
+     - power.rst
+   * - P11
+     - GDS, release 1.1 RTL (gated multipliers) with spare cells
+     - +0.291
+     - 0
+     - +0.264 / +0.096
+     - not kept
+     - 0
+     - not kept
+     - power.rst (W1, W2)
+   * - C2
+     - sign-off power, slack, electrical and clocks of P11's layout
+     - +0.338
+     - 0
+     - +0.239 / +0.083
+     - not judged
+     - not judged
+     - not kept
+     - power.rst
+   * - X1
+     - clock tree stage, clock gate copies allowed
+     - +0.130
+     - 0
+     - +0.226 / +0.100
+     - not judged
+     - not judged
+     - 2,432,774
+     - power.rst (dropped)
+   * - X2
+     - clock tree stage, buf_4 leaves and power recovery
+     - +0.214
+     - 0
+     - +0.171 / +0.100
+     - not judged
+     - not judged
+     - 2,412,495
+     - power.rst (dropped)
+   * - P12
+     - GDS, buf_4 leaves (run W3 on the flow's estimate)
+     - +0.230
+     - 0
+     - +0.208 / +0.084
+     - 262
+     - 0
+     - 2,431,143
+     - power.rst
+   * - C3
+     - recorded figures of P12's layout (--record)
+     - +0.229
+     - 0
+     - +0.207 / +0.084
+     - not judged
+     - not judged
+     - 2,431,143
+     - power.rst
+   * - E3
+     - kit's extra DRC rules on P12's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - see record
+     - 2,431,143
+     - extra_rules.rst
