@@ -1,5 +1,5 @@
 ===========================================
-Runs E1 and E2: the kit's extra DRC rules
+Runs E1 to E3: the kit's extra DRC rules
 ===========================================
 
 The sign-off configuration leaves IHP's extra DRC rules out, as the
@@ -38,3 +38,25 @@ The same 862 rules left no marker on run R2's GDS, and the GDS held every
 cell and wire of the database. The release run (S5) rebuilt R2's layout
 from a clean checkout to the same DEF, byte for byte, so this result holds
 for the released block. Nothing needed a fix, and the kit allows no waiver.
+
+Run E3 took the same configuration to release 1.1's layout, a copy of run
+P12's final folder, with the command below.
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_extra.toml -j 4 --only drc \
+       -D synthesis=build/flow/synth/rovuma_bse.v -D layout=<copy of build/flow/final> \
+       --out build/signoff_runs/extra_e3
+
+It gave the result below, with 862 rules run and no marker. It ran beside
+the release run S6 and took longer than E2 for that reason.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5525 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The release run S6 rebuilt the same DEF byte for byte, and its GDS differs
+from E3's only in the date fields of the library and cell headers, so the
+result holds for release 1.1.

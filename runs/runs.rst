@@ -246,6 +246,6 @@ extraction at maximum and minimum RC.
      - not judged
      - not judged
      - not judged
-     - see record
+     - 0
      - 2,431,143
      - extra_rules.rst
