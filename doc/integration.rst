@@ -10,9 +10,9 @@ uses Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 to the chip grid.
 Figures marked with a run come from that run's record. The release run S5
 rebuilt run R2's layout byte for byte, so the figures of runs R2, C1, S4, E2
 and S5 all hold for release 1.0. The layout of release 1.1 is run P12, built
-from commit af65c34. Its figures are the flow's, before sign-off, and the
-sign-off figures of runs S5, C1 and E2 stand for release 1.0 until release
-1.1 is signed off. The main figures are given below.
+from commit af65c34. The release run S6 of commit 1091fcf rebuilt it byte for
+byte, so the figures of runs P12, C3, E3 and S6 all hold for release 1.1. The
+main figures are given below.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +30,11 @@ sign-off figures of runs S5, C1 and E2 stand for release 1.0 until release
    * - Supplies
      - VDD and VSS, 1.2 V nominal, 1.08 V at the slow and 1.32 V at the fast corner
    * - Power on the sign-off workload
-     - 72.65 mW (run S5)
+     - 38.94 mW at the typical corner (run S6), 72.65 mW in release 1.0
    * - Clocks
      - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
    * - Sign-off
-     - SIGNOFF PASS with the release bars (run S5, release 1.0)
+     - SIGNOFF PASS with the release bars (run S6, release 1.1)
 
 2 Hand-off views
 ================
@@ -172,8 +172,8 @@ their drops add. The shares are given below, at 1.2 V.
      - 24 mV
      - 2%
    * - Block, measured from its TopMetal1 pins, worst rail
-     - 0.93 mV (run S5)
-     - 0.077% (run S5)
+     - 0.57 mV (run S6)
+     - 0.048% (run S6)
    * - Block's share
      - 6 mV
      - 0.5%
@@ -181,11 +181,12 @@ their drops add. The shares are given below, at 1.2 V.
      - 18 mV
      - 1.5%
 
-The block's drop was measured on the sign-off workload of 72.65 mW (run S5)
+The block's drop was measured on the sign-off workload of 38.94 mW (run S6)
 with every TopMetal1 pin shape fed, so it leaves out the drop along the
-straps between the chip's crossings. A rail carries 61 mA over 35 straps
-(run S5), 0.90 uA per um of strap, and a 3.2 um TopMetal1 strap has
-6.6 mohm/um at 0.021 ohm/sq, so crossings 300 um apart add 0.07 mV. The
+straps between the chip's crossings. A rail carries about 32 mA over 35
+straps (38.94 mW at 1.2 V), 0.48 uA per um of strap, and a 3.2 um TopMetal1
+strap has 6.6 mohm/um at 0.021 ohm/sq, so crossings 300 um apart add
+0.04 mV. Release 1.0 drew 61 mA and dropped 0.93 mV (run S5). The
 block's share holds six times its measured drop, which covers that and a
 busier workload. The chip's drop is taken at the worst block pin with the
 block drawing the power above.
@@ -264,7 +265,7 @@ balanced again to the release 1.1 models.
 In release 1.0 the sign-off command gave a mean clock arrival of 1.934 ns
 for clk_core and 1.333 ns for clk_fab at the slow corner, and the registers
 on port paths lay within 0.045 ns of the mean arrival (run C1). Release
-1.1 has no sign-off figures yet.
+1.1's figures are given in the README (run S6).
 
 5.3 Balancing on the chip's tree
 --------------------------------
@@ -386,11 +387,9 @@ constraints.
    * - Slew and fanout limits
      - 1.0 ns, 8
    * - Slack in func, slow / fast
-     - setup +0.230 / +2.733 ns, hold +0.208 / +0.084 ns (run P12, the
-       flow's extracted timing before sign-off)
+     - setup +0.229 / +2.731 ns, hold +0.207 / +0.084 ns (run S6)
    * - Slack in shift, slow / fast
-     - setup +3.069 / +4.899 ns, hold +0.251 / +0.065 ns (run C1, release
-       1.0)
+     - setup +3.260 / +4.991 ns, hold +0.199 / +0.037 ns (run S6)
 
 7 Resets
 ========
@@ -491,13 +490,13 @@ The results of the layout checks are given below.
    * - Check
      - Result
    * - DRC, the kit's main rules
-     - 0 markers (run S5)
+     - 0 markers (run S6)
    * - Router violations
-     - 0 (run S5)
+     - 0 (run S6)
    * - LVS
-     - Clean (run S5)
+     - Clean (run S6)
    * - DRC, the kit's extra rules
-     - 0 markers of 862 rules (run E2, on the released layout)
+     - 0 markers of 862 rules (run E3, on the released layout)
    * - Density rules
      - Not run, left to the chip
    * - Metal fill
@@ -678,8 +677,6 @@ base_layers, which fails if any cell is added, moved or removed.
 
 The items below are open.
 
-- Release 1.1 is not signed off. Its layout figures are those of run P12 in
-  the flow, and the sign-off figures in these notes are release 1.0's.
 - The cell count is 2.6 times the requirements' estimate of about 31,000
   cells after synthesis and 3.3 times once routed, with 1,008 spare cells
   among the routed cells (run P12, Rovuma-BSE specification, section 2.1).
@@ -690,7 +687,7 @@ The items below are open.
   release 1.0 (section 5.2).
 - The kit's density rules were not run, and the block has no metal fill
   (section 9).
-- IR drop was measured with every TopMetal1 pin fed (run S5). The drop along
+- IR drop was measured with every TopMetal1 pin fed (run S6). The drop along
   the straps between the chip's crossings is a calculation (section 4.2).
 - Two mutants survive, neither reachable from the ports (Rovuma-BSE
   specification, section 19.2).

@@ -249,3 +249,12 @@ extraction at maximum and minimum RC.
      - 0
      - 2,431,143
      - extra_rules.rst
+   * - S6
+     - release 1.1, make signoff --release, clean checkout of 1091fcf, SIGNOFF PASS
+     - +0.229
+     - 0
+     - +0.207 / +0.084
+     - not judged
+     - 0
+     - 2,431,143
+     - release_s6.rst
