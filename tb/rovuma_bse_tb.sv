@@ -1186,6 +1186,9 @@ module rovuma_bse_tb;
   task automatic test_workload();
     longint sample_cycle;
     longint first_cycle;
+    longint window_cycle;
+    realtime window_start;
+    realtime window_end;
 
     replay("workload");
     pulse_reset(1, 0);
@@ -1196,6 +1199,10 @@ module rovuma_bse_tb;
     for (int n = 0; n < 10; n++) begin
       wait_until_cycle(first_cycle + n * STEP_PERIOD - 1);
       start_step(sample_cycle);
+      if (n == 0) begin
+        window_start = $realtime;
+        window_cycle = sample_cycle;
+      end
       load_write(24'(random_range(-400000, 900000)));
       bitmap_write(random_bitmap());
       fence();
@@ -1205,6 +1212,10 @@ module rovuma_bse_tb;
         fence();
       end
     end
+
+    // Power window of ten whole step periods, from the first sample edge
+    wait_until_cycle(window_cycle + 10 * STEP_PERIOD);
+    window_end = $realtime;
     reg_write(REG_CONTROL, 32'd0);
     fence();
     check_engine_registers();
@@ -1213,6 +1224,8 @@ module rovuma_bse_tb;
       check_memory($urandom_range(lanes - 1), 8'($urandom_range(127)));
     $display("FIGURE step_cycles %0d", figure_step_cycles);
     $display("FIGURE slots_per_step %0d", figure_slots_per_step);
+    $display("FIGURE window_start_ns %0.3f", window_start);
+    $display("FIGURE window_end_ns %0.3f", window_end);
   endtask
 
   // ================================================================
@@ -2306,6 +2319,174 @@ module rovuma_bse_tb;
   // Run: overrun
   // ================================================================
 
+  // Clear trials launch their CONTROL write on clk_fab edges that repeat
+  // the clock phase of a reference edge, with the host link idle, so the
+  // write crosses to clk_core in the same number of cycles every time.
+  // Strobes are placed at core-cycle offsets from the launch edge.
+  longint  trial_fab_cycle;
+  longint  trial_core_cycle;
+  realtime trial_time;
+  longint  trial_fab_spacing;
+  longint  trial_core_spacing;
+  longint  core_period_ps;
+
+  task automatic strobe_at(longint raise_cycle);
+    wait_until_cycle(raise_cycle);
+    step_strobe <= 1;
+    wait_until_cycle(raise_cycle + 1);
+    step_strobe <= 0;
+  endtask
+
+  // Trial spacing: whole periods of both clocks, long enough for a step
+  // and the reads after it
+  task automatic align_trials();
+    realtime first;
+    longint  fab_period_ps;
+    longint  fab_cycles;
+
+    @(posedge clk_core);
+    first = $realtime;
+    @(posedge clk_core);
+    core_period_ps = longint'(($realtime - first) * 1000.0);
+    @(posedge clk_fab);
+    first = $realtime;
+    @(posedge clk_fab);
+    fab_period_ps = longint'(($realtime - first) * 1000.0);
+    fab_cycles = 1;
+    while ((fab_cycles * fab_period_ps) % core_period_ps != 0 && fab_cycles <= 4000)
+      fab_cycles++;
+    if (fab_cycles > 4000)
+      fail("clk_core and clk_fab share no period below 4,000 clk_fab cycles");
+    trial_fab_spacing  = 0;
+    trial_core_spacing = 0;
+    while (trial_core_spacing < STEP_PERIOD + 400) begin
+      trial_fab_spacing  += fab_cycles;
+      trial_core_spacing += fab_cycles * fab_period_ps / core_period_ps;
+    end
+    @(negedge clk_fab);
+    trial_fab_cycle = fab_cycle;
+    @(posedge clk_fab);
+    trial_core_cycle = core_cycle;
+    trial_time       = $realtime;
+  endtask
+
+  // A busy step with two overruns, then a CONTROL write and strobes
+  // raised at first_raise, first_raise + 2 and so on from the write's
+  // launch edge. Returns OVERRUN_COUNT after the step.
+  task automatic clear_trial(int index, logic [31:0] control, int first_raise, int raise_count,
+                             output int count);
+    longint      sample_cycle;
+    longint      fab_target;
+    longint      launch;
+    longint      launch_ps;
+    logic [31:0] value;
+
+    fab_target = trial_fab_cycle + index * trial_fab_spacing;
+    launch     = trial_core_cycle + index * trial_core_spacing;
+    wait_until_cycle(launch - 48);
+    start_step(sample_cycle);
+    strobe_at(sample_cycle + 10);
+    strobe_at(sample_cycle + 14);
+    model.overrun_count += 2;
+
+    do
+      @(negedge clk_fab);
+    while (fab_cycle < fab_target);
+    if (fab_cycle != fab_target || tx_queue.size() != 0 || host_in_tvalid)
+      fail($sformatf("clear trial %0d: host link not idle at its launch edge", index));
+    reg_write(REG_CONTROL, control);
+    @(posedge clk_fab);
+    launch_ps = longint'(($realtime - trial_time) * 1000.0);
+    if (core_cycle != launch || launch_ps != index * trial_core_spacing * core_period_ps)
+      fail($sformatf("clear trial %0d: launch edge at core cycle %0d, %0d ps after the reference, expected cycle %0d",
+                     index, core_cycle, launch_ps, launch));
+
+    // both beats taken on the next two clk_fab edges
+    fork
+      begin
+        repeat (2) begin
+          @(posedge clk_fab);
+          if (!(host_in_tvalid && host_in_tready))
+            fail($sformatf("clear trial %0d: CONTROL write held at host_in", index));
+        end
+      end
+    join_none
+
+    for (int i = 0; i < raise_count; i++)
+      strobe_at(launch + first_raise + 2 * i);
+    check_frame(sample_cycle, $sformatf("clear trial %0d", index), 0);
+    reg_read(REG_OVERRUN_COUNT, value);
+    count = int'(value);
+  endtask
+
+  // Strobes every other cycle while a write clears run. Those sampled up
+  // to the write's own cycle are judged by the old run bit and counted,
+  // so the last counted one marks that cycle.
+  task automatic calibrate_clear(int index, int parity, output int last_counted);
+    int count;
+    int counted;
+
+    clear_trial(index, 32'd0, 1 + parity, 100, count);
+    counted = count - model.overrun_count;
+    if (counted < 1 || counted >= 100)
+      fail($sformatf("calibration trial %0d: %0d of 100 strobes counted, so the train missed the CONTROL write",
+                     index, counted));
+    last_counted = 1 + parity + 2 * (counted - 1);
+    model.overrun_count = count;
+    reg_write(REG_CONTROL, 32'd1);
+    fence();
+  endtask
+
+  // Overrun strobes sampled before, in and after the cycle of a clear write.
+  // The clear acts in the cycle after the write, so an event up to the
+  // write's own cycle is cleared and one from the next cycle on is kept.
+  // The write's cycle comes from identical writes that clear run.
+  task automatic test_overrun_clear();
+    int    last_odd;
+    int    last_even;
+    int    coincident;
+    int    repeat_odd;
+    int    repeat_even;
+    int    counts [5];
+    int    expected [5];
+    bit    mismatch;
+    int    index;
+    string outcomes;
+
+    align_trials();
+    index = 1;
+    calibrate_clear(index++, 0, last_odd);
+    calibrate_clear(index++, 1, last_even);
+    if (last_odd - last_even != 1 && last_even - last_odd != 1)
+      fail($sformatf("calibration trains disagree: last counted strobes at offsets %0d and %0d", last_odd, last_even));
+    coincident = (last_odd > last_even) ? last_odd : last_even;
+
+    for (int offset = -2; offset <= 2; offset++) begin
+      clear_trial(index++, 32'd3, coincident + offset, 1, counts[offset + 2]);
+      expected[offset + 2] = (offset < 1) ? 0 : 1;
+      model.overrun_count = counts[offset + 2];
+    end
+
+    // the write's cycle has not moved over the trials
+    calibrate_clear(index++, 0, repeat_odd);
+    calibrate_clear(index++, 1, repeat_even);
+    if (repeat_odd != last_odd || repeat_even != last_even)
+      fail($sformatf("CONTROL write moved between trials: calibration at offsets %0d and %0d, repeat at %0d and %0d",
+                     last_odd, last_even, repeat_odd, repeat_even));
+
+    mismatch = 0;
+    outcomes = "";
+    foreach (counts[i]) begin
+      outcomes = {outcomes, $sformatf(" %0d (expected %0d)", counts[i], expected[i])};
+      if (counts[i] != expected[i])
+        mismatch = 1;
+    end
+    $display("bench: clear lands with the strobe at offset %0d, trials every %0d core cycles", coincident, trial_core_spacing);
+    $display("bench: OVERRUN_COUNT for strobes 2 and 1 cycles before, in, 1 and 2 after the clear write's cycle:%s", outcomes);
+    if (mismatch)
+      fail("overrun strobes around a clear: the event in the cycle in which the clear acts must be kept, those up to the write cleared");
+  endtask
+
   task automatic test_overrun();
     longint sample_cycle;
     longint extra_cycle;
@@ -2398,6 +2579,12 @@ module rovuma_bse_tb;
     run_step("third step after the reset");
     reg_check_model(REG_STEP_COUNT);
     reg_check_model(REG_OVERRUN_COUNT);
+
+    // clear in the cycle of an overrun
+    test_overrun_clear();
+    reg_check_model(REG_STEP_COUNT);
+    reg_check_model(REG_OVERRUN_COUNT);
+    reg_check_model(REG_STATUS);
   endtask
 
   // ================================================================
