@@ -617,10 +617,16 @@ dac_tready held high no beat is ever dropped.
 8.10 Status counters and clear
 ------------------------------
 
-When a CONTROL write with clear = 1 is applied in the same cycle as an event that
-would increment a counter or set STATUS.dac_overflow, the event is kept. The
-counter restarts at 1 and dac_overflow stays set, so that no event is lost to a
-clear. No testbench run applies a clear in the cycle of an event. The
+A CONTROL write with clear = 1 is applied in the cycle in which its tlast beat
+is consumed, like every write, and the clear acts on OVERRUN_COUNT,
+DROPPED_FRAMES and STATUS.dac_overflow in the cycle after it. An event in the
+write's own cycle or earlier is cleared. An event in the cycle in which the
+clear acts is kept, so the counter restarts at 1 and dac_overflow stays set,
+and no event after the write is lost to the clear. PACKET_ERRORS is cleared in
+the write's own cycle, which no packet error can share, since packets are
+handled one at a time. The overrun run of the testbench applies a clear with
+an overrun strobe two cycles before, one cycle before, in, one cycle after and
+two cycles after the write's cycle, and checks OVERRUN_COUNT for each. The
 counters saturate at 65,535. STEP_COUNT wraps and is cleared only by a core
 reset. A CONTROL write with run and clear both 1 does both.
 
