@@ -5,9 +5,14 @@ include = "signoff/rovuma_bse_base.toml"
 [decks]
 extra_rules = false
 
+# Power and IR drop at the operating point: the ten steps of the workload
+# run at the 720-cycle period, with their host traffic
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
 
-# Release 1.1 power recovery: 10.5% below release 1.0's 72.65 mW on the
-# workload at the typical corner
+# Release 1.2: at least 5% below release 1.1's 81.73 mW in the power window
+# (run P2, the release 1.1 layout with this bench)
 [[goal]]
 figure = "power_mw"
-max = 65.0
+max = 77.6
