@@ -899,6 +899,12 @@ its two neighbour lanes in the same slot row, as the adjacency registers select.
 A thermal group is therefore one slot row. The neighbour values reach the lane
 exactly two cycles after the lane presents its own.
 
+In simulation the exchange network asserts that all lanes present their results
+in the same cycle and that each row reaches its accumulator within the latency
+above. These assertions are held off until the core reset has acted, because a
+simulation from random start values has no defined lane state before it.
+Assertions are not synthesized, and holding them off changes no netlist.
+
 9 String solver
 ===============
 
@@ -1027,6 +1033,11 @@ The output FIFO has 16 entries, two of which are kept for the total beats. The
 engine cannot stop within a step, so a voltage beat that finds no room is
 dropped instead of waiting. The drop and frame rules are given in the Rovuma-BSE
 interface, section 8.9.
+
+In simulation the DAC stream asserts that it never writes a full FIFO and never
+writes a total beat and a voltage beat in the same cycle. As in the exchange
+network, these assertions are held off until the core reset has acted, and
+holding them off changes no netlist.
 
 12 Slow-state resolution
 ========================

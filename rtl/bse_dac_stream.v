@@ -272,8 +272,16 @@ module bse_dac_stream #(
 
   // ------------------------------------------------------------------ checks
 
+  // Registers start at random values in simulation, so the checks wait until
+  // the core reset has acted. Nothing reads the flag, and synthesis drops it.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!write || (count != DEPTH));
       assert (!(total_write && voltage_write));
     end

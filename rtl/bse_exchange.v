@@ -252,8 +252,16 @@ module bse_exchange #(
       row_pending <= {row_pending[4:0] & {5{!resistance_add}}, row_arrives};
   end
 
+  // Registers start at random values in simulation, so the checks wait until
+  // the core reset has acted. Nothing reads the flag, and synthesis drops it.
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= reset_seen | !rst_n;
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!row_pending[5]);
       assert (!resistance_add || (row_pending[4:0] != 5'd0));
       assert ((res_valid == {LANES{1'b0}}) || (res_valid == {LANES{1'b1}}));
