@@ -117,6 +117,14 @@ command = "SIMULATE_THREADS=1 make check-scan-shift"
 needs   = ["build/flow/final/rovuma_bse.v", "build/flow/models/sg13g2_stdcell.v", "build/flow/scan_chains.txt"]
 says    = "scan shift failed"
 
+# scan shift: two neighbouring flops of chain 3 swapped in the chain listing
+[[fault]]
+name    = "scan_flops_swapped"
+build   = "tclsh tests/faults/scan_flops_swapped.tcl build/flow/scan_chains.txt"
+command = "SIMULATE_THREADS=1 make check-scan-shift"
+needs   = ["build/flow/final/rovuma_bse.v", "build/flow/models/sg13g2_stdcell.v", "build/flow/scan_chains.txt"]
+says    = "holds the bits of position"
+
 # reset x-check: dac_tlast register without its reset in the final netlist
 [[fault]]
 name    = "reset_removed"

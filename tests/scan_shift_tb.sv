@@ -8,6 +8,7 @@ module scan_shift_tb;
   localparam integer MAX_BITS  = 16384;
   localparam integer EXTRA     = 256;
   localparam real    HALF_NS   = 20.0;
+  localparam integer SAMPLES   = 64;
 
   // ------------------------------------------------------------------- design
 
@@ -47,6 +48,9 @@ module scan_shift_tb;
     .scan_out        (scan_out)
   );
 
+  // Listed flops and their outputs, written from the stitch record
+  `include "scan_flops.svh"
+
   // ---------------------------------------------------------- chain lengths
 
   integer length [0:CHAINS-1];
@@ -80,6 +84,7 @@ module scan_shift_tb;
   integer inverted [0:CHAINS-1];
   integer cycle;
   integer total_wrong;
+  integer total_misplaced;
   reg     expected;
 
   initial begin
@@ -123,7 +128,12 @@ module scan_shift_tb;
           compared[c] = compared[c] + 1;
         end
       end
+      if (cycle >= longest - 1 && cycle < longest - 1 + SAMPLES) begin
+        sample_flops(cycle - longest + 1);
+      end
     end
+
+    check_positions();
 
     // ------------------------------------------------------------ verdict
     for (c = 0; c < CHAINS; c = c + 1) begin
@@ -137,10 +147,113 @@ module scan_shift_tb;
     end
     if (total_wrong != 0) begin
       $error("scan shift failed: %0d bits wrong", total_wrong);
-    end else begin
-      $display("scan shift passed: every chain returns its stream after its length");
+    end
+    if (total_misplaced != 0) begin
+      $error("scan position check failed: %0d flops out of place", total_misplaced);
+    end
+    if (total_wrong == 0 && total_misplaced == 0) begin
+      $display("scan shift passed: every chain returns its stream after its length, and every flop holds its listed position");
     end
     $finish;
   end
+
+  // ------------------------------------------------------------ positions
+
+  // Once every chain is full, each listed flop is read after each of the
+  // next SAMPLES edges and must follow the stream bit of its own stage,
+  // either way up. A flop of another stage matches only by chance, with
+  // odds of 2^-SAMPLES.
+  localparam integer MAX_REPORT = 10;
+
+  reg     [SAMPLES-1:0] seen    [0:FLOPS-1];
+  reg                   unknown [0:FLOPS-1];
+
+  task automatic sample_flops(input integer sample);
+    integer flop;
+    for (flop = 0; flop < FLOPS; flop = flop + 1) begin
+      if (sample == 0) begin
+        unknown[flop] = 1'b0;
+      end
+      if (flop_q[flop] !== 1'b0 && flop_q[flop] !== 1'b1) begin
+        unknown[flop] = 1'b1;
+      end
+      seen[flop][sample] = flop_q[flop];
+    end
+  endtask
+
+  function automatic [SAMPLES-1:0] window(input integer chain, input integer stage);
+    integer sample;
+    for (sample = 0; sample < SAMPLES; sample = sample + 1) begin
+      window[sample] = stream[chain][longest - 1 + sample - stage];
+    end
+  endfunction
+
+  task automatic check_positions();
+    integer               flop;
+    integer               chain;
+    integer               stage;
+    integer               found;
+    integer               match;
+    reg     [SAMPLES-1:0] expected;
+    reg     [SAMPLES-1:0] other;
+    integer               misplaced [0:CHAINS-1];
+    integer               flipped   [0:CHAINS-1];
+    integer               reported  [0:CHAINS-1];
+
+    total_misplaced = 0;
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      misplaced[chain] = 0;
+      flipped[chain]   = 0;
+      reported[chain]  = 0;
+    end
+
+    for (flop = 0; flop < FLOPS; flop = flop + 1) begin
+      chain    = flop_chain[flop];
+      expected = window(chain, flop_stage[flop]);
+      if (!unknown[flop] && seen[flop] === expected) begin
+        continue;
+      end
+      if (!unknown[flop] && seen[flop] === ~expected) begin
+        flipped[chain] = flipped[chain] + 1;
+        continue;
+      end
+
+      misplaced[chain] = misplaced[chain] + 1;
+      total_misplaced  = total_misplaced + 1;
+      if (reported[chain] >= MAX_REPORT) begin
+        continue;
+      end
+      reported[chain] = reported[chain] + 1;
+
+      // Stage whose stream the flop follows
+      found = -1;
+      if (!unknown[flop]) begin
+        for (stage = 0; stage < length[chain] && found < 0; stage = stage + 1) begin
+          other = window(chain, stage);
+          if (seen[flop] === other || seen[flop] === ~other) begin
+            found = stage;
+          end
+        end
+      end
+      if (unknown[flop]) begin
+        $display("chain %0d position %0d  %s is unknown", chain, flop_position[flop], flop_name[flop]);
+      end else if (found >= 0) begin
+        for (match = 0; match < FLOPS; match = match + 1) begin
+          if (flop_chain[match] == chain && flop_stage[match] == found) begin
+            $display("chain %0d position %0d  %s holds the bits of position %0d", chain, flop_position[flop],
+                     flop_name[flop], flop_position[match]);
+          end
+        end
+      end else begin
+        $display("chain %0d position %0d  %s follows no stage of its chain", chain, flop_position[flop],
+                 flop_name[flop]);
+      end
+    end
+
+    for (chain = 0; chain < CHAINS; chain = chain + 1) begin
+      $display("chain %0d  %5d flops  %2d samples  %4d out of place  %4d inverted", chain, length[chain], SAMPLES,
+               misplaced[chain], flipped[chain]);
+    end
+  endtask
 
 endmodule
