@@ -126,7 +126,7 @@ $(eval $(call layout_stage,3_2_stitch,flow/scan_stitch.tcl,$(B)/3_1_place_scan.o
 $(eval $(call layout_stage,3_3_global,flow/place.tcl,$(B)/3_2_stitch.odb,$(B)/stamps/3_2_stitch.sum,flow/checks.tcl $(S)/place.tcl $(S)/floorplan.tcl,PLACE_STEP=global))
 $(eval $(call layout_stage,3_3_spares,flow/spares.tcl,$(B)/3_3_global.odb,$(B)/stamps/3_3_global.sum,$(S)/spares.tcl))
 $(eval $(call layout_stage,3_4_place,flow/place.tcl,$(B)/3_3_spares.odb,$(B)/stamps/3_3_spares.sum,flow/checks.tcl $(S)/place.tcl $(S)/floorplan.tcl,PLACE_STEP=detail))
-$(eval $(call layout_stage,4_cts,flow/cts.tcl,$(B)/3_4_place.odb,$(B)/stamps/3_4_place.sum,$(S)/cts.tcl $(S)/place.tcl))
+$(eval $(call layout_stage,4_cts,flow/cts.tcl,$(B)/3_4_place.odb,$(B)/stamps/3_4_place.sum,flow/clock_tree.tcl $(S)/cts.tcl $(S)/place.tcl))
 $(eval $(call layout_stage,5_1_global_route,flow/route.tcl,$(B)/4_cts.odb,$(B)/stamps/4_cts.sum,$(S)/route.tcl $(S)/place.tcl,ROUTE_STEP=global))
 $(eval $(call layout_stage,5_2_route,flow/route.tcl,$(B)/5_1_global_route.odb,$(B)/stamps/5_1_global_route.sum,$(S)/route.tcl $(S)/place.tcl,ROUTE_STEP=detail))
 # Two rounds of repair on the routed database, each on a fresh extraction:
@@ -248,14 +248,35 @@ $(B)/reports/paths.rpt: $(FINAL_ODB) $(B)/parasitics/6_1_fill_rcmax.spef flow/pa
 	STAGE_INPUT=$(abspath $(FINAL_ODB)) SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=6_1_fill \
 	    FUNC_SDC=$(abspath $(FUNC_SDC)) REPORT=$(abspath $@) $(call run_layout,flow/paths.tcl,$(B)/logs/paths.log)
 
+# Clock tree by level, cell and unit at one corner: a stage's database on
+# placement parasitics, or the final layout on its extraction
+.PHONY: clock-tree-report
+TREE_STAGE ?= 6_1_fill
+TREE_slow   = CORNER=slow LIBERTY="$(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)" SPEF=$(if $(filter 6_1_fill,$(TREE_STAGE)),$(abspath $(V))/$(TOP)_rcmax.spef)
+TREE_fast   = CORNER=fast LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" SPEF=$(if $(filter 6_1_fill,$(TREE_STAGE)),$(abspath $(V))/$(TOP)_rcmin.spef)
+clock-tree-report: $(B)/reports/clock_tree_$(TREE_STAGE)_slow.rpt $(B)/reports/clock_tree_$(TREE_STAGE)_fast.rpt \
+                   $(B)/reports/clock_tree_$(TREE_STAGE).png
+$(B)/reports/clock_tree_$(TREE_STAGE)_%.rpt: $(B)/$(TREE_STAGE).odb scripts/clock_tree_report.tcl
+	$(TREE_$*) STAGE_DB=$(abspath $<) SDC=$(abspath $(FUNC_SDC)) RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl REPORT=$(abspath $@) \
+	    SEGMENTS=$(abspath $(B))/reports/clock_tree_$(TREE_STAGE)_$*.segments \
+	    $(call run_layout,scripts/clock_tree_report.tcl,$(B)/logs/clock_tree_$(TREE_STAGE)_$*.log)
+
+# Picture of the tree over the floorplan
+$(B)/reports/clock_tree_$(TREE_STAGE).png: $(B)/reports/clock_tree_$(TREE_STAGE)_slow.rpt scripts/clock_tree_picture.py
+	klayout -zz -rd def_file=$(B)/$(TREE_STAGE).def -rd segments=$(B)/reports/clock_tree_$(TREE_STAGE)_slow.segments \
+	    -rd lefs="$(SRAM_LEF)" -rd png=$@ -rd pixels=1000 -r scripts/clock_tree_picture.py
+
 # ------------------------------------------------------------------
 # Power estimate of a stage on the workload
 # ------------------------------------------------------------------
 # The stage's own netlist runs the bench's workload test at zero delay, and
 # its activity is read back at the typical corner: with placement parasitics
 # before routing, with the nominal extraction after it
+# POWER_FROM_NS starts the activity at the power window, as the simulator's
+# own workload log gives window_start_ns, with a folder of its own (P)
 POWER_STAGE   ?= 4_cts
-P             := $(B)/power
+POWER_FROM_NS ?=
+P             ?= $(B)/power
 CELL_LIB_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LIB_TYP  := $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
 POWER_ENV      = CELL_LIB_TYP=$(CELL_LIB_TYP) SRAM_LIB_TYP=$(SRAM_LIB_TYP) POWER_DIR=$(abspath $(P))
@@ -273,7 +294,7 @@ $(P)/%.v: $(B)/%.odb flow/power.tcl
 $(P)/%.saif: $(P)/%.v $(CELL_MODELS) tb/bse_ref.sv tb/rovuma_bse_tb.sv
 	@printf '%s\n' $(abspath tests/clock_gate_cell.v) $(CELL_MODELS) $(SRAM_MODEL) $(abspath $<) \
 	    $(abspath tb/bse_ref.sv) $(abspath tb/rovuma_bse_tb.sv) > $(P)/$*.files
-	$(ACTIVITY) $(P)/$*.files rovuma_bse_tb $(TOP) $@ $(P)/$*_workload.log +test=workload +period_ns=6.944
+	ACTIVITY_FROM_NS=$(POWER_FROM_NS) $(ACTIVITY) $(P)/$*.files rovuma_bse_tb $(TOP) $@ $(P)/$*_workload.log +test=workload +period_ns=6.944
 
 $(P)/%.tsv: $(P)/%.saif $(B)/%.odb flow/power.tcl
 	STAGE_INPUT=$(abspath $(B)/$*.odb) POWER_STEP=report POWER_PARASITICS=$(call power_parasitics,$*) \

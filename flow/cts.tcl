@@ -40,9 +40,7 @@ foreach inst [$block getInsts] {
 # Trees
 # ------------------------------------------------------------------
 run_hook pre_cts
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-    -max_skew $max_skew -sink_clustering_buffer $leaf_buffer
+source $flow_dir/clock_tree.tcl
 
 # ------------------------------------------------------------------
 # SRAM clocks on the register tree, a little ahead of the registers
@@ -71,7 +69,7 @@ proc tree_nets {root} {
         set next [lrange $next 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [[$inst getMaster] getName] in $::clock_buffers} {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 lappend nets [list $output $inst]
                 lappend next $output

@@ -25,7 +25,7 @@ MASTER_KINDS = [
     (r"\w*tap\w*$", "physical"),
 ]
 NAME_KINDS = [
-    (r"(clkbuf|clkload|delaybuf)_?\w*$", "clock tree buffers"),
+    (r"(clkbuf|clkload|delaybuf|clock)_?\w*$", "clock tree buffers"),
     (r"hold\d+$", "hold buffers"),
 ]
 
