@@ -82,6 +82,7 @@ proc centre_of {inst} {
 
 set buffers  {}
 set segments {}
+set leaves   [dict create]
 set gates   {}
 set sinks   {}
 set clocks  {}
@@ -117,6 +118,7 @@ foreach clock_port {clk_core clk_fab} {
                 lappend queue [list $output [expr {$level + 1}] $gate [centre_of $inst]]
             } elseif {$pin in {CLK A_CLK GATE GATE_N}} {
                 lappend sinks [list $clock_port $name/$pin $level [unit_of $name] [expr {$gate ne ""}] [arrival $name/$pin] $gate]
+                dict set leaves $clock_port [$net getName] 1
             }
         }
     }
@@ -134,8 +136,8 @@ foreach clock_port $clocks {
     set clock_sinks   [lmap row $sinks   {expr {[lindex $row 0] eq $clock_port ? $row : [continue]}}]
     set clock_gates   [lmap row $gates   {expr {[lindex $row 0] eq $clock_port ? $row : [continue]}}]
     set times [lmap row $clock_sinks {lindex $row 5}]
-    puts $out [format "%s  sinks %d  gates %d  buffers %d  insertion min %.3f max %.3f ns  spread %.3f ns" \
-        $clock_port [llength $clock_sinks] [llength $clock_gates] [llength $clock_buffers] \
+    puts $out [format "%s  sinks %d  gates %d  buffers %d  leaf nets %d  insertion min %.3f max %.3f ns  spread %.3f ns" \
+        $clock_port [llength $clock_sinks] [llength $clock_gates] [llength $clock_buffers] [dict size [dict get $leaves $clock_port]] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 
