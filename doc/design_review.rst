@@ -155,3 +155,102 @@ testbench, and runs are the records in runs/.
        before any register that feeds the SRAM pins changes (spec 13)
      - test=reset_core (reset in each cycle of the window, then a readback of
        every slot)
+
+2 Clock changes of releases 1.1 and 1.2
+=======================================
+
+The lane clock gates and spare cells of release 1.1 and the clock tree plan of
+release 1.2 were reviewed in the same way, against the requirements and the
+plan alone, before the tree was scripted. The cases worked were a gate's enable
+in its last cycle of work, scan shift through a gated branch, the insertion
+delay of the deepest branch at the slow corner, hold at the fast corner across
+taps and gated trees, and a spare flop used in a fix. Rows CR-1 to CR-9 are the
+faults that were shown. The gate enables cycle by cycle, a core reset in the
+middle of a cell, scan shift and capture through the gate copies, the enable
+timing of a gate far from its source and the spare cells' tie levels were
+worked through and found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CR-1
+     - The interpolation multiplier's operand, product, sum and rounding
+       registers sit behind four gates whose trees are not balanced against
+       each other. Skew and clock-path derating could take a stage path below
+       the 0.04 ns that the budget of spec 18 leaves.
+     - High
+     - No RTL change. The trees are built and timed, and the flow repairs
+       setup with the built tree. The routed layout keeps every func setup
+       path at or above +0.10 ns at the slow corner.
+     - Sign-off timing at the slow corner (runs K6, C4)
+   * - CR-2
+     - Level by level with Liberty delays at their real loads, the planned
+       path to the deepest sink takes 2.5 to 2.76 ns at the slow corner, not
+       2.4 ns.
+     - High
+     - Each level was measured in trial trees (runs K0 to K6). The region
+       drivers are placed by the script with sg13g2_buf_8 cells, every tap
+       has its own buffer, gates are copied by region, and the tree below
+       each gate starts on an sg13g2_buf_8 (spec 17). Layout K6 gives
+       2.365 ns, 0.335 ns inside the cap and 0.035 ns inside the plan.
+     - make check-insertion-slow (runs K6, C4)
+   * - CR-3
+     - A spare flop gets no clock edge while the core reset is held, since its
+       gate opens only once a step, so a flop used in a fix stays unknown
+       after reset.
+     - Medium
+     - None in release 1.2. Spec 15.4 states that a spare flop loads only
+       when its gate opens, and that a fix needing a reset value must use a
+       flop whose gate opens during reset.
+     - Not covered, since no fix uses a spare flop
+   * - CR-4
+     - A fix that needs a flop loaded every cycle, or in another cycle than
+       its gate's one cycle a step, must move the flop's clock pin to another
+       clock net.
+     - Medium
+     - None in release 1.2. A spare clock gate in each cluster, with its
+       enable tied low, would let a fix choose the enable. It is listed as
+       open in spec 15.4.
+     - Not covered
+   * - CR-5
+     - The spine has no clk_fab spare flop, although the clk_fab sides of
+       both host FIFOs are there.
+     - Medium
+     - None in release 1.2, listed as open in spec 15.4
+     - Not covered
+   * - CR-6
+     - A spare flop used in a fix is on no scan chain, and no re-stitch is
+       described.
+     - Low
+     - Spec 15.4 states that a used spare flop stays off the chains unless a
+       metal fix re-stitches it next to its neighbour on a chain
+     - Floorplan check, fault spare_on_chain
+   * - CR-7
+     - The power figure and the IR drop at that power come from a workload
+       with a step every 1,890 cycles, where a lane works 29% of the time. At
+       the specified 200 kHz step rate it works 77% of the time.
+     - Medium
+     - The sign-off power window covers ten steps at the 720-cycle period
+       with their host traffic (spec 19.1, runs/power.rst)
+     - Sign-off power and drop in the window (runs Q1, Q2, C4)
+   * - CR-8
+     - The 1,008 spare cells drive nothing, against the requirement that every
+       cell serves the function.
+     - High
+     - No change. The requirement binds the RTL, and the spare cells are a
+       layout provision for metal-only fixes, counted apart from the logic in
+       spec 2.1 and 15.4 and kept off the scan chains.
+     - scripts/cell_count.py, floorplan check
+   * - CR-9
+     - Spec 15.4 named the spare flops' clocks before the gates were copied by
+       region.
+     - Low
+     - Spec 15.4 now says that each spare flop hangs on the copy of its gate
+       for its own region
+     - Floorplan check (spares off chains)

@@ -1594,7 +1594,18 @@ net comes nearest the cluster. The spare flops are therefore sinks of the
 clock tree, balanced with the other registers, and their clock pins toggle
 only with those rare enables. A tied clock pin was rejected, because the
 flop would be an unclocked register in every timing check, and a fix would
-have to bring it a clock off the balanced tree.
+have to bring it a clock off the balanced tree. From release 1.2 each clock
+gate is copied for every region of its registers (section 17.1), and a spare
+flop hangs on the copy of its gate for its own region.
+
+A spare flop loads only when its gate opens. While the core reset is held no
+step is broadcast, so a spare flop keeps its value through a reset, and a fix
+that needs a reset value or a load in another cycle must move the flop's
+clock pin to another gate. The spine has no clk_fab spare flop, although the
+clk_fab sides of both host FIFOs lie there. A spare clock gate in each
+cluster, with its enable tied low, would remove both limits and is left open.
+A spare flop used in a fix stays off the scan chains unless the fix also
+re-stitches it next to a neighbour on a chain.
 
 The gates and tie cells are held from repair and removal (dont_touch). The
 flops are left free, because the tree builder must connect their clock
@@ -1628,18 +1639,135 @@ from the TopMetal1 pins (Rovuma-BSE requirements, Targets).
 
 Clock insertion delay must be at most 2.7 ns to every flop and SRAM clock pin of
 both clocks at both corners, to match the DAC sequencer and the timebase on the
-chip's tree. The tree was planned at 2.4 ns at the slow corner, which left
-0.3 ns of margin. In release 1.1 the latest sink is measured at 2.530 ns at the
-slow corner (run P12), so the margin is reduced to 0.170 ns. The cap is still
-met at every sink of both clocks at both corners.
+chip's tree. The tree is planned at 2.4 ns at the slow corner, which leaves
+0.3 ns of margin.
 
-The clk_core pin sits at the south end of the spine, and the tree is built
-from there by the clock tree step, which chooses its own topology. Leaf
-clusters hold at most eight sinks, the kit's fanout limit, within 100 um, and
-each is driven by an sg13g2_buf_4. Each SRAM clock is taken from the branch
-that arrives about 0.25 ns ahead of the lane's registers, which helps both the
-SRAM read path and the hold at the SRAM inputs. clk_fab serves the host link's
-pin registers and its FIFOs' clk_fab sides.
+17.1 Structure
+--------------
+
+The clk_core tree follows the floorplan of section 15. Its upper levels are
+placed by the clock tree script from the positions of the SRAMs, the spine and
+the registers, which it finds by query, and the tree builder builds only the
+trees below the clock gates. The levels are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Level
+     - Cells
+     - Placement
+   * - Root
+     - 1 sg13g2_buf_16
+     - At the clk_core pin, at the south end of the spine
+   * - Trunk
+     - sg13g2_buf_16, at most 700 um apart
+     - Up the middle of the spine to the split, at the height of the middle
+       row's tap
+   * - Taps
+     - 1 sg13g2_buf_16 for each row of tiles
+     - On the spine at the mean height of the row's two lane branches
+   * - Branches
+     - sg13g2_buf_16, at most 700 um apart
+     - From the tap to the middle of the gates of each region of the row
+   * - Region drivers
+     - sg13g2_buf_8 for each group of at most 8 gates, sg13g2_buf_16 above
+     - At the middle of each group, the groups found by halving the region's
+       gates along the longer side
+   * - Clock gates
+     - sg13g2_slgcp_1, copied for each further region with 8 or more of its
+       registers
+     - At the middle of the gate's own registers
+   * - Gate trees
+     - Tree builder, an sg13g2_buf_8 root, leaves of at most 8 sinks within
+       200 um on sg13g2_buf_4, sg13g2_buf_8 between
+     - Below each clock gate
+
+A row of tiles holds a west lane, an east lane and the part of the spine
+between them, and each of the three is a region, so a tap feeds three branches
+and the tree has nine. A lane band holds about 1,580 sinks and 40 to 60 gates,
+the spine's part of a row about 1,900 sinks.
+
+The register banks behind one clock gate are often spread over several
+regions. The decoder's bitmap registers, for example, lie along the whole
+spine, so a single gate would need a tree of five levels below it to reach
+them. A gate is therefore copied for each further region that holds 8 or more
+of its registers. A copy has the same enable and test enable as its gate,
+drives only the registers of its region, and is placed at their middle. Fewer
+than 8 registers in a region join the nearest copy. The 224 gates of clk_core
+become 296 (run K6).
+
+The registers without a gate (counters, flags, pipeline registers that load in
+every cycle) are put behind an sg13g2_buf_8 in each region, which the region
+drivers treat as a gate. The tree builder builds their tree as deep as a
+gate's, so they are clocked with the gated registers around them and not a
+gate and a gate tree earlier.
+
+clk_fab has its own tree, built by the tree builder from the clk_fab pin at the
+west edge to the host link's pin registers and the clk_fab sides of the two
+FIFOs. Each SRAM clock is taken from the branch that arrives about 0.25 ns
+ahead of the lane's registers, which helps both the SRAM read path and the hold
+at the SRAM inputs.
+
+17.2 Levels and insertion delay
+-------------------------------
+
+At the slow corner a loaded sg13g2_buf_16 with 700 um of wire, an sg13g2_buf_4
+leaf with eight flops and the clock gate each take 0.17 to 0.27 ns, so the
+insertion delay is about 0.2 ns for each level. The deepest sinks are in the
+corner regions of the north and south rows, about 2.6 mm of wire from the
+clk_core pin. The plan and the routed layout K6 are compared below for the
+slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 18 18
+
+   * - Stage
+     - Levels
+     - Plan
+     - Layout K6
+   * - Root and trunk to the split (1,060 um)
+     - 3
+     - 0.55 ns
+     - 0.32 ns
+   * - North or south tap (550 to 630 um)
+     - 1
+     - 0.72 ns
+     - 0.52 ns
+   * - Branch to a corner region (up to 1,200 um)
+     - 2
+     - 1.13 ns
+     - 0.88 ns
+   * - Region drivers to the clock gate
+     - 1 or 2
+     - 1.55 ns
+     - 1.26 ns
+   * - Clock gate and gate tree to the register
+     - 4 or 5
+     - 2.40 ns
+     - 2.365 ns
+
+The arrivals of layout K6 are those of its latest sink, a memory_mask register
+of lane 5, on the sign-off extraction at maximum RC. Its gate's registers lie
+between the SRAM pins at the spine end of the band and the middle of the band,
+so the gate tree spends 0.35 ns on one 400 um branch.
+
+The 14,443 clk_core sinks need at least 1,806 leaves of eight. The gates and
+the regions split them into 316 groups whose sinks lie up to 200 um apart, so
+layout K6 has 3,433 leaf nets, 4.2 sinks each, and 4,616 clk_core buffers in
+all. Release 1.1 had 3,658 leaf nets and 4,901 clk_core buffers.
+
+The gated trees are not balanced against each other, so the registers of a
+small gate are clocked up to about 0.6 ns ahead of those of a deep gate in the
+same region at the slow corner, 0.3 ns at the fast corner. Hold repair covers
+the paths from early to late registers, and the setup repair on the built tree
+covers the others. Balancing the gated trees by delay cells at the gate inputs
+would put about 1.5 mW of buffers on the ungated clock, against about 0.1 mW
+for the hold buffers, so it is not done.
+
+17.3 Measured delay and cells
+-----------------------------
 
 The latest sink of each clock is given below at both corners, from the per-pin
 insertion reports of the routed layouts, which time the block with the SDC's
@@ -1651,59 +1779,61 @@ insertion reports of the routed layouts, which time the block with the SDC's
 
    * - Clock
      - Corner
-     - Release 1.0 (run R2)
      - Release 1.1 (run P12)
-     - Margin to 2.7 ns, 1.1
+     - Release 1.2 (run K6)
+     - Margin to 2.7 ns, 1.2
    * - clk_core
      - slow
-     - 2.187 ns
      - 2.530 ns
-     - 0.170 ns
+     - 2.365 ns
+     - 0.335 ns
    * - clk_core
      - fast
-     - 0.940 ns
      - 1.046 ns
-     - 1.654 ns
+     - 0.996 ns
+     - 1.704 ns
    * - clk_fab
      - slow
-     - 1.458 ns
      - 1.591 ns
-     - 1.109 ns
+     - 2.022 ns
+     - 0.678 ns
    * - clk_fab
      - fast
-     - 0.606 ns
      - 0.678 ns
-     - 2.022 ns
+     - 0.791 ns
+     - 1.909 ns
 
-The margin is smaller because of the lane clock gates of section 7.3. The
-lane_multiply_gate of each lane drives about 225 sinks, and the branches below
-it have three buffer levels. The tree builder balances every other branch of
-clk_core to these gated branches, which raised the latest arrival at the clock
-tree stage from 2.11 ns in release 1.0 to about 2.5 ns.
+clk_fab is later than in release 1.1 because its gated trees are built apart
+from its pin registers, which the tree builder no longer balances to them. The
+pin registers are clocked about 1 ns before the FIFO entries, which the host
+port budgets favour. Putting them behind a buffer as in clk_core moved them
+0.5 ns later and broke the host output budget at the clock tree stage (run
+K4), so they stay on the clk_fab pin's tree.
 
-The tree of run P12 holds the buffers below.
+The tree of layout K6 holds the cells below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20
+   :widths: 40 20 20
 
    * - Cell
-     - Count
+     - Release 1.1
+     - Release 1.2
    * - sg13g2_buf_4
      - 4,431
+     - 3,692
    * - sg13g2_buf_8
      - 470
+     - 1,158
    * - sg13g2_buf_16
      - 316
-   * - Total
+     - 21
+   * - Clock buffers in all
      - 5,217
-
-The sg13g2_buf_4 leaves are chosen for clock power. Against sg13g2_buf_8
-leaves on the same netlist, they lower the clock tree's power on the workload
-from 10.21 to 8.47 mW in the flow's estimate, for about 935 more buffers and
-about 619 fewer hold buffers (run W3). Cloning the clock gates, so that each
-copy drives a share of a gate's sinks, was tried with the tree builder's gate
-copying option (run X1). The tree came out identical, so cloning is not used.
+     - 4,871
+   * - Clock gates
+     - 244
+     - 316
 
 18 Timing budgets
 =================

@@ -12,7 +12,7 @@ from_ns = "window_start_ns"
 to_ns   = "window_end_ns"
 
 # Release 1.2: at least 5% below release 1.1's 81.73 mW in the power window
-# (run P2, the release 1.1 layout with this bench)
+# (run Q2, the release 1.1 layout with this bench)
 [[goal]]
 figure = "power_mw"
 max = 77.6
