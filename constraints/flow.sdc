@@ -14,3 +14,13 @@ set test_ports [get_ports {scan_en scan_mode}]
 set_input_delay  0.0          {*}$core_edge $test_ports
 set_max_delay  $crossing_ns -ignore_clock_latency -from $test_ports
 set_false_path -hold                              -from $test_ports
+
+# ------------------------------------------------------------------
+# Scan inputs
+# ------------------------------------------------------------------
+# Shift mode gives scan_in[*] a minimum delay of 0 from the mean clk_core
+# arrival, where the functional constraints leave their hold out. A chain's
+# first flop on a late gated tree then misses hold from its port (-0.044 ns
+# at the slow corner, run C4), so the flow times hold from these inputs
+# against the same budget and repairs it.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
