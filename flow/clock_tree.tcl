@@ -270,17 +270,30 @@ proc region_tree {name branch_net sinks} {
 # The tree builder then builds their tree as deep as a gate's, so that they
 # are clocked with the gated registers around them and not a gate and a
 # gate tree earlier, which would need hold repair on every path from them.
+# The free registers of clk_fab, the host pin registers among them, get one
+# such buffer on the clk_fab pin's net, which keeps them near the mean
+# clk_fab arrival that their port budgets count from (run K8).
+set fab_net  [[$block findBTerm clk_fab] getNet]
+set fab_free {}
+foreach iterm [$fab_net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} continue
+    lassign [centre_of [$iterm getInst]] x y
+    lappend fab_free [list $iterm $x $y]
+}
+dict set free fab $fab_free
 dict for {region sinks} $free {
     set x [median [lmap sink $sinks {lindex $sink 1}]]
     set y [median [lmap sink $sinks {lindex $sink 2}]]
     set name clock_free_[string map {" " _} $region]
-    set net [clock_buffer $name $x $y "" $region_master]
+    set net [clock_buffer $name $x $y [expr {$region eq "fab" ? $fab_net : ""}] $region_master]
     foreach sink $sinks {
         [lindex $sink 0] disconnect
         [lindex $sink 0] connect $net
     }
     lappend gate_nets $net
-    dict lappend regions $region [list [[$block findInst $name] findITerm A] $x $y]
+    if {$region ne "fab"} {
+        dict lappend regions $region [list [[$block findInst $name] findITerm A] $x $y]
+    }
 }
 
 # ------------------------------------------------------------------
