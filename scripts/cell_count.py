@@ -24,7 +24,7 @@ FLOW_NAMES = [
     (r"(split|clone|wire|max_length)\d+$", "timing rebuffers"),
     (r"remap\d+$", "logic rebuilt by timing repair"),
     (r"hold\d+$", "hold buffers"),
-    (r"(clkbuf|clkload|delaybuf)_?\w*$", "clock tree"),
+    (r"(clkbuf|clkload|delaybuf|clock)_?\w*$", "clock tree"),
     (r"scan_en_(buffer|root)\w*$", "scan enable tree"),
     (r"scan_lockup\w*$", "scan lockup latch"),
     (r"ANTENNA\w*$", "antenna diodes"),
