@@ -188,18 +188,20 @@ worked through and found correct.
      - No RTL change. The trees are built and timed, and the flow repairs
        setup with the built tree. The routed layout keeps every func setup
        path at or above +0.10 ns at the slow corner.
-     - Sign-off timing at the slow corner (runs K6, C4)
+     - Sign-off timing at the slow corner (runs K8, C5)
    * - CR-2
      - Level by level with Liberty delays at their real loads, the planned
        path to the deepest sink takes 2.5 to 2.76 ns at the slow corner, not
        2.4 ns.
      - High
-     - Each level was measured in trial trees (runs K0 to K6). The region
+     - Each level was measured in trial trees (runs K0 to K8). The region
        drivers are placed by the script with sg13g2_buf_8 cells, every tap
        has its own buffer, gates are copied by region, and the tree below
-       each gate starts on an sg13g2_buf_8 (spec 17). Layout K6 gives
-       2.365 ns, 0.335 ns inside the cap and 0.035 ns inside the plan.
-     - make check-insertion-slow (runs K6, C4)
+       each gate starts on an sg13g2_buf_8 (spec 17). Layout K8 gives
+       2.478 ns, 0.222 ns inside the cap but 0.078 ns over the plan, set by
+       the tree below the exchange's widest gate (spec 17.2), which stays
+       open.
+     - make check-insertion-slow (runs K8, C5)
    * - CR-3
      - A spare flop gets no clock edge while the core reset is held, since its
        gate opens only once a step, so a flop used in a fix stays unknown
@@ -238,7 +240,7 @@ worked through and found correct.
      - Medium
      - The sign-off power window covers ten steps at the 720-cycle period
        with their host traffic (spec 19.1, runs/power.rst)
-     - Sign-off power and drop in the window (runs Q1, Q2, C4)
+     - Sign-off power and drop in the window (runs Q1, Q2, C5)
    * - CR-8
      - The 1,008 spare cells drive nothing, against the requirement that every
        cell serves the function.

@@ -114,6 +114,12 @@ layouts of run P12, built from commit af65c34, from a build folder as below.
   python3 scripts/cell_count.py build/flow/synth/rovuma_bse.v \
       build/flow/3_4_place.def build/flow/final/rovuma_bse.def
 
+Release 1.2 keeps the netlist and the placement up to the clock tree, and its
+routed layout K8 has 104,126 cells, 974 more than run P12. The clock tree has
+4,960 buffers (257 fewer), the clock gates 72 copies more, counted in their
+units (design logic 76,257 against 76,200), and hold repair 3,967 buffers
+(1,211 more); timing and slew repair take 36 cells fewer.
+
 The lane figures are the smallest and largest of the six lanes, which are
 equal after synthesis. Every flip-flop is one cell, and synthesis maps each to
 sg13g2_dfrbpq, which the layout swaps for its scan twin.
@@ -1695,7 +1701,7 @@ them. A gate is therefore copied for each further region that holds 8 or more
 of its registers. A copy has the same enable and test enable as its gate,
 drives only the registers of its region, and is placed at their middle. Fewer
 than 8 registers in a region join the nearest copy. The 224 gates of clk_core
-become 296 (run K6).
+become 296 (run K8).
 
 The registers without a gate (counters, flags, pipeline registers that load in
 every cycle) are put behind an sg13g2_buf_8 in each region, which the region
@@ -1714,48 +1720,56 @@ at the SRAM inputs.
 
 At the slow corner a loaded sg13g2_buf_16 with 700 um of wire, an sg13g2_buf_4
 leaf with eight flops and the clock gate each take 0.17 to 0.27 ns, so the
-insertion delay is about 0.2 ns for each level. The deepest sinks are in the
-corner regions of the north and south rows, about 2.6 mm of wire from the
-clk_core pin. The plan and the routed layout K6 are compared below for the
-slow corner.
+insertion delay is about 0.2 ns for each level. The plan put the deepest sinks
+in the corner regions of the north and south rows, about 2.6 mm of wire from
+the clk_core pin. In the routed layout K8, which is release 1.2's, the latest
+sink is a row_voltage register of the exchange network in the middle row's
+part of the spine. The plan's corner path and K8's latest path are compared
+below for the slow corner, on the sign-off extraction at maximum RC.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 18 18
+   :widths: 40 18 18 18
 
    * - Stage
-     - Levels
-     - Plan
-     - Layout K6
-   * - Root and trunk to the split (1,060 um)
-     - 3
+     - Plan, corner region
+     - K8, latest sink of lane 5
+     - K8, latest sink
+   * - Root and trunk to the split (3 levels)
      - 0.55 ns
      - 0.32 ns
-   * - North or south tap (550 to 630 um)
-     - 1
+     - 0.32 ns
+   * - Tap
      - 0.72 ns
      - 0.52 ns
-   * - Branch to a corner region (up to 1,200 um)
-     - 2
+     - 0.50 ns
+   * - Branch
      - 1.13 ns
      - 0.88 ns
+     - 0.71 ns
    * - Region drivers to the clock gate
-     - 1 or 2
      - 1.55 ns
-     - 1.26 ns
+     - 1.29 ns
+     - 1.15 ns
    * - Clock gate and gate tree to the register
-     - 4 or 5
      - 2.40 ns
-     - 2.365 ns
+     - 2.29 ns
+     - 2.478 ns
 
-The arrivals of layout K6 are those of its latest sink, a memory_mask register
-of lane 5, on the sign-off extraction at maximum RC. Its gate's registers lie
-between the SRAM pins at the spine end of the band and the middle of the band,
-so the gate tree spends 0.35 ns on one 400 um branch.
+The latest sink's gate, the exchange's spine_gate, clocks 167 registers spread
+over about 700 um of the spine, and the tree builder takes 1.33 ns below it in
+five levels, where the plan allowed 0.85 ns. The target of 2.4 ns is therefore
+missed by 0.078 ns in layout K8, while the cap of 2.7 ns is met with 0.222 ns
+to spare. Layout K7, built by the same clk_core script on the same placement
+before the clk_fab change of section 17.3, gave 2.351 ns: the tree builder's
+topology below a wide gate moves the latest sink by about 0.1 ns with small
+changes of its input. Cutting the spine into two regions, so that the
+exchange's gate is copied per half, gave 2.618 ns at the clock tree stage and
+was not kept.
 
 The 14,443 clk_core sinks need at least 1,806 leaves of eight. The gates and
 the regions split them into 316 groups whose sinks lie up to 200 um apart, so
-layout K6 has 3,433 leaf nets, 4.2 sinks each, and 4,616 clk_core buffers in
+layout K8 has 3,428 leaf nets, 4.2 sinks each, and 4,693 clk_core buffers in
 all. Release 1.1 had 3,658 leaf nets and 4,901 clk_core buffers.
 
 The gated trees are not balanced against each other, so the registers of a
@@ -1780,37 +1794,38 @@ insertion reports of the routed layouts, which time the block with the SDC's
    * - Clock
      - Corner
      - Release 1.1 (run P12)
-     - Release 1.2 (run K6)
+     - Release 1.2 (run K8)
      - Margin to 2.7 ns, 1.2
    * - clk_core
      - slow
      - 2.530 ns
-     - 2.365 ns
-     - 0.335 ns
+     - 2.478 ns
+     - 0.222 ns
    * - clk_core
      - fast
      - 1.046 ns
-     - 0.996 ns
-     - 1.704 ns
+     - 1.001 ns
+     - 1.699 ns
    * - clk_fab
      - slow
      - 1.591 ns
-     - 2.022 ns
-     - 0.678 ns
+     - 2.163 ns
+     - 0.537 ns
    * - clk_fab
      - fast
      - 0.678 ns
-     - 0.791 ns
-     - 1.909 ns
+     - 0.845 ns
+     - 1.855 ns
 
-clk_fab is later than in release 1.1 because its gated trees are built apart
-from its pin registers, which the tree builder no longer balances to them. The
-pin registers are clocked about 1 ns before the FIFO entries, which the host
-port budgets favour. Putting them behind a buffer as in clk_core moved them
-0.5 ns later and broke the host output budget at the clock tree stage (run
-K4), so they stay on the clk_fab pin's tree.
+The free registers of clk_fab, the host pin registers among them, are put
+behind a buffer on the clk_fab pin's net, as those of clk_core are put behind
+one in each region. Left on the pin's own tree, they were clocked 0.72 ns
+before the mean clk_fab arrival, over the sign-off limit of 0.5 ns on skew at
+port registers (runs C4 and K7). clk_fab is later than in release 1.1 because
+its gated trees and its free registers' tree are built apart and not balanced
+to each other.
 
-The tree of layout K6 holds the cells below.
+The tree of layout K8 holds the cells below.
 
 .. list-table::
    :header-rows: 1
@@ -1821,16 +1836,16 @@ The tree of layout K6 holds the cells below.
      - Release 1.2
    * - sg13g2_buf_4
      - 4,431
-     - 3,692
+     - 3,710
    * - sg13g2_buf_8
      - 470
-     - 1,158
+     - 1,229
    * - sg13g2_buf_16
      - 316
      - 21
    * - Clock buffers in all
      - 5,217
-     - 4,871
+     - 4,960
    * - Clock gates
      - 244
      - 316

@@ -1,12 +1,12 @@
-=======================================
-Clock tree from the floorplan, runs K0-K6
-=======================================
+=========================================
+Clock tree from the floorplan, runs K0-K8
+=========================================
 
 Release 1.1 let the tree builder build clk_core from its pin. The latest sink
 was at 2.530 ns at the slow corner (run P12), above the 2.4 ns plan of the
 Rovuma-BSE specification, section 17, and the tree took 5,217 buffers. Every
 clk_core branch was balanced to the deepest gated branch, and the upper tree
-reached the 224 clock gates between 1.18 and 1.99 ns. Runs K0 to K6 replaced it
+reached the 224 clock gates between 1.18 and 1.99 ns. Runs K0 to K8 replaced it
 with the structure of section 17.1, scripted in flow/clock_tree.tcl. The
 figures come from scripts/clock_tree_report.tcl (make clock-tree-report) and
 the per-pin insertion reports of the routed layouts.
@@ -15,7 +15,7 @@ the per-pin insertion reports of the routed layouts.
 ================
 
 Runs K0, K2, K4 and K5 stop at the clock tree stage of the release 1.1
-placement, with placement parasitics. K1, K3 and K6 are routed to GDS. From K5
+placement, with placement parasitics. K1, K3, K6, K7 and K8 are routed to GDS. From K5
 on, each variant's power was estimated in the operating-point window with
 make power-estimate (the simulator's own workload run, activity from its
 window start), so the variants are compared on one stimulus.
@@ -76,7 +76,19 @@ window start), so the variants are compared on one stimulus.
        region a band, gate copies for 8 or more registers
      - 2.359 (2.365 routed)
      - 4,871
-     - Kept: layout of release 1.2
+     - Kept. Sign-off run C4 on it failed hold from scan_in[4] in shift mode
+       (-0.044 ns) and skew at the clk_fab port registers (0.72 ns).
+   * - K7
+     - K6 with hold from the scan inputs timed in the flow
+     - 2.351 routed
+     - 4,871
+     - Kept: slack 36 of 36 items. Port skew on clk_fab still 0.72 ns.
+   * - K8
+     - K7 with the free clk_fab registers behind a buffer on the clk_fab tree
+     - 2.448 (2.478 routed)
+     - 4,960
+     - Kept: layout of release 1.2. Slack, clocks and electrical items all
+       pass; the latest clk_core sink moved 0.127 ns later.
 
 Own trees below the gates, by the same bisection as the region drivers, took
 the clock buffers down to about 3,200, but the slow corner reached 2.79 ns
@@ -154,13 +166,13 @@ the extra leaves that their drive needs, a root sg13g2_buf_4 below the gates
 broke setup (-0.815 ns), and the tree builder's skew limit of 0.08 or 0.3 ns in
 place of 0.15 ns changed nothing.
 
-3 Layout K6 against release 1.1
+3 Layout K8 against release 1.1
 ===============================
 
-.. image:: clock_tree_k6.png
+.. image:: clock_tree_k8.png
    :width: 600
 
-The picture shows the routed layout K6 with the SRAMs in grey. Red lines join
+The picture shows the routed layout K8 with the SRAMs in grey. Red lines join
 each buffer of the trunk, taps, branches and region drivers of clk_core to its
 driver, orange lines the clock gates, blue lines the gated trees, and green
 lines the clk_fab tree from its west pin.
@@ -171,47 +183,52 @@ lines the clk_fab tree from its west pin.
 
    * - Figure
      - Release 1.1 (P12)
-     - Layout K6
+     - Layout K8
    * - Latest clk_core sink, slow / fast (ns)
      - 2.530 / 1.046
-     - 2.365 / 0.996
+     - 2.478 / 1.001
    * - Latest clk_fab sink, slow / fast (ns)
      - 1.591 / 0.678
-     - 2.022 / 0.791
+     - 2.163 / 0.845
    * - Earliest clk_core sink, slow (ns)
      - 2.004
-     - 1.245
+     - 1.247
    * - Clock buffers (sg13g2_buf_4, _8, _16)
      - 5,217 (4,431, 470, 316)
-     - 4,871 (3,692, 1,158, 21)
+     - 4,960 (3,710, 1,229, 21)
    * - clk_core leaf nets for 14,443 sinks
      - 3,658
-     - 3,433
+     - 3,428
    * - Clock gates
      - 244
      - 316
    * - Hold buffers
      - 2,756
-     - 4,090
+     - 3,967
    * - Clock buffers and gates in the window, flow estimate (mW)
      - 13.24
-     - 12.45
+     - 12.75
 
-The insertion target of 2.4 ns is met on clk_core at the slow corner with
-0.035 ns to spare, and on clk_fab. The clock tree and gates take 0.79 mW
-(6%) less in the window in the flow's estimate; the sign-off figures are
-those of run C4 in runs/power.rst.
+The insertion delay of clk_core stays 0.222 ns inside its cap, 0.052 ns
+earlier than in release 1.1, but misses the 2.4 ns plan by 0.078 ns. The
+latest sink hangs on the exchange's spine_gate, whose 167 registers spread
+over about 700 um of the middle spine; the tree builder took 1.33 ns below
+that gate in five levels. Layout K7 had the same clk_core script and placement
+and gave 2.351 ns, so the builder's topology below a wide gate moves the
+latest sink by about 0.1 ns with small changes of its input. The sign-off
+power of the clock network is in runs/power.rst.
 
-Two targets are missed. The hold repair grew from 2,756 to 4,090 buffers,
-because the gated trees are not balanced against each other: the registers of
-a small gate are clocked up to 0.6 ns before those of a deep gate in the same
-region at the slow corner (spread 1.12 ns over clk_core against 0.53 ns in
-release 1.1). Balancing them with delay cells ahead of the small gates would
-put about 1.5 mW on the ungated clock, where the hold buffers take 0.55 mW in
-the window, so the repair is left to hold buffers. clk_fab is later than in
-release 1.1 (2.022 ns), since its gated trees are no longer balanced to its pin
-registers; it stays 0.678 ns inside the cap.
+Two more targets are missed. The hold repair grew from 2,756 to 3,967
+buffers, because the gated trees are not balanced against each other: the
+registers of a small gate are clocked up to 0.6 ns before those of a deep gate
+in the same region at the slow corner (spread 1.23 ns over clk_core against
+0.53 ns in release 1.1). Balancing them with delay cells ahead of the small
+gates would put about 1.5 mW on the ungated clock, where the hold buffers take
+about 0.55 mW in the window, so the repair is left to hold buffers. clk_fab is
+later than in release 1.1 (2.163 ns), since its gated trees and its free
+registers' tree are no longer balanced to each other; it stays 0.537 ns
+inside the cap.
 
-The leaf count is 3,433 nets against the 1,806 that clusters of eight would
+The leaf count is 3,428 nets against the 1,806 that clusters of eight would
 give: the 316 gates split the sinks into groups of 46 on average, spread up to
 200 um, and the tree builder fills 4.2 sinks a leaf net (4.0 in release 1.1).

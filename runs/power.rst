@@ -330,3 +330,180 @@ under its cap of 2.7 ns by 0.170 ns. Each gated multiplier branch has three
 buffer levels below its gate, and the tree builder balances every other
 branch to it. Setup and hold margins are those of run C1's settings, which
 were not changed.
+
+3 Release 1.2: power at the operating point
+===========================================
+
+3.1 The window
+--------------
+
+The sign-off workload runs the configuration load, eleven host-paced steps
+about 1,890 cycles apart, then ten steps at the 720-cycle period with their
+load and bitmap writes. From release 1.2 the workload run prints
+window_start_ns and window_end_ns around those ten steps, and the sign-off
+command takes power and IR drop between them (signoff/rovuma_bse.toml,
+[power]). The window is 49,997 ns, 7,200 core cycles, about 222 us after the
+last core reset. A lane works in 552 of the 720 cycles of a step there, 77%,
+against 29% over the whole run.
+
+Both earlier releases were measured in the window with the new bench, by
+signoff run --only power on their own layouts: release 1.0 rebuilt from
+commit c3f9bae in a build folder of its own (run Q1), and release 1.1 rebuilt
+from commit 92e9771, whose layout files are those of 1091fcf (run Q2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Sign-off figure (mW)
+     - 1.0, whole run (S5)
+     - 1.0, window (Q1)
+     - 1.1, whole run (S6)
+     - 1.1, window (Q2)
+   * - Total
+     - 72.65
+     - 100.53
+     - 38.94
+     - 81.73
+   * - Sequential
+     -
+     - 37.42
+     -
+     - 29.87
+   * - Combinational
+     -
+     - 30.78
+     -
+     - 24.27
+   * - Clock network
+     -
+     - 18.54
+     -
+     - 13.86
+   * - SRAMs
+     - 2.82
+     - 13.79
+     - 2.80
+     - 13.74
+
+At the operating point release 1.1 saves 18.80 mW on release 1.0, 18.7%,
+where the whole run showed 33.71 mW, 46.4%. Most of the whole-run saving came
+from the lanes' idle time, which the window does not have. The SRAMs, which
+are enabled only to read and write, draw 13.7 mW in the window against 2.8 mW
+over the whole run, because the cells are stepped 2.6 times as often.
+
+3.2 The flow's estimate against sign-off
+----------------------------------------
+
+On release 1.1's layout the flow's estimate in the window (activity from its
+own window start to the end of the run) is 65.40 mW against the sign-off
+command's 81.73 mW, 20% low, where it was 13% low over the whole run. The
+instance tables of the two runs on the same layout give the difference by
+cell kind below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Kind (mW, internal and switching)
+     - Sign-off (Q2)
+     - Flow estimate
+   * - Flip-flops
+     - 29.85
+     - 18.46
+   * - Buffers, clock tree included
+     - 18.03
+     - 16.98
+   * - SRAMs
+     - 13.73
+     - 11.92
+   * - Other cells, by difference
+     - 20.12
+     - 18.04
+
+The clock network agrees within 5%, so the clocking of the gated flops is the
+same in both: the gated clock of lane 0's multiplier toggles in 75.6% of the
+core cycles in the sign-off run and 70% in the flow's, whose activity runs on
+3.8 us past the window's end, when the engine has stopped. The data do not
+agree. On lane_shift[0] of each lane, the flip-flop's output toggles 4,080
+times in the window in the sign-off run and 1,360 times in the flow's.
+
+The cause is the bench's random stimulus. bring_up draws the window's
+coefficients, shifts and thresholds, and each step's load current and
+bitmap, from $urandom, and the simulator of the flow and the one of the
+sign-off command give different sequences for the same seed: the first draws
+of the workload run are 685,062,139,615 and 918,414,560,408 on the same
+bench, and the window starts at 222,433.680 ns in one and 222,496.176 ns in the
+other. The two runs therefore apply different coefficients to the same
+netlist, and the multipliers' operands toggle at different rates. The window
+starts 222 us after the last core reset, so states carried from random start
+values are not the cause that section 1.2 suspected. The estimate can't be
+brought within 5% while the two simulators draw different stimulus, and no
+option of the flow's simulator follows the other's random sequence. The flow's
+estimate is therefore used only to compare layouts of one netlist with each
+other, each on the same stimulus, and every release figure is the sign-off
+command's.
+
+3.3 The clock tree of release 1.2
+---------------------------------
+
+The clock tree of section 17 of the specification was judged in the window
+with the flow's estimate (runs K5 to K8, runs/clock_tree.rst). On the routed
+layouts the flow gives the figures below, in the window and over the whole
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Flow estimate (mW)
+     - 1.1, window
+     - K8, window
+     - 1.1, whole run
+     - K8, whole run
+   * - Total
+     - 65.40
+     - 64.86
+     - 33.77
+     - 33.19
+   * - Flip-flops
+     - 18.47
+     - 18.45
+     - 9.59
+     - 9.58
+   * - Logic
+     - 21.35
+     - 21.21
+     - 12.15
+     - 12.05
+   * - Clock tree buffers
+     - 12.43
+     - 11.83
+     - 8.46
+     - 7.80
+   * - Clock gates
+     - 0.81
+     - 0.92
+     - 0.65
+     - 0.78
+   * - Hold buffers
+     - 0.41
+     - 0.52
+     - 0.18
+     - 0.24
+   * - SRAMs
+     - 11.92
+     - 11.92
+     - 2.74
+     - 2.74
+
+In the window the clock tree and its gates take 0.49 mW (3.7%) less, and the
+block 0.54 mW (0.8%) less. No RTL change was made for power in release 1.2.
+The breakdown of run Q2 by register group showed no remaining bank that is
+clocked while it holds: the flops clocked in every cycle with an output that
+toggles under 2% of their clock take 2.44 mW in all, in small counters, flags
+and configuration registers below the eight-bit width at which banks are
+gated. The multiplier pipelines, which take most of the flip-flop power, load
+in every cycle in which a lane works, and the SRAMs draw power only for the
+reads and writes that the schedule needs (their Liberty gives a clock edge
+with every enable low no energy).
