@@ -1934,8 +1934,9 @@ Rovuma-BSE interface given as interface N.
      - Case replayed, then ten steps at the 720-cycle step period on two
        strings with random load currents and bitmaps, bleed changed after the
        seventh step
-     - Registers and SRAM words. Prints step_cycles and slots_per_step and
-       gives the activity for power
+     - Registers and SRAM words. Prints step_cycles and slots_per_step, and
+       window_start_ns and window_end_ns around the ten steps, the window in
+       which power and IR drop are taken
    * - config
      - Register writes, SRAM writes in every lane, writes while running, a
        curve write during a sweep, adjacency values of LANES or more, zero
@@ -1985,8 +1986,11 @@ Rovuma-BSE interface given as interface N.
      - Interface 9.4 and 9.5
    * - overrun
      - Strobes while busy, a long strobe, a strobe already high when run is
-       set, run cleared during a step, strobes during a core reset
-     - OVERRUN_COUNT and the strobe rules (interface 7, 8.5)
+       set, run cleared during a step, strobes during a core reset, and a
+       clear with an overrun strobe in each cycle from two before to two after
+       the CONTROL write, launched on clock phases that repeat
+     - OVERRUN_COUNT and the strobe rules (interface 7, 8.5), and the cycle
+       in which a clear acts (interface 8.10)
 
 19.2 Branches that no input reaches
 -----------------------------------
