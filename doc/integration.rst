@@ -9,10 +9,13 @@ Rovuma-BSE is delivered as one flat hard macro, rovuma_bse, on IHP SG13G2. It
 uses Metal1 to Metal5 and TopMetal1 and leaves TopMetal2 to the chip grid.
 Figures marked with a run come from that run's record. The release run S5
 rebuilt run R2's layout byte for byte, so the figures of runs R2, C1, S4, E2
-and S5 all hold for release 1.0. The layout of release 1.1 is run P12, built
-from commit af65c34. The release run S6 of commit 1091fcf rebuilt it byte for
-byte, so the figures of runs P12, C3, E3 and S6 all hold for release 1.1. The
-main figures are given below.
+and S5 all hold for release 1.0, and the release run S6 rebuilt run P12's, so
+those of runs P12, C3, E3 and S6 hold for release 1.1. The layout of release
+1.2 is run K8; the recorded sign-off run C5 rebuilt it byte for byte, and
+the release run S7 of commit 44489d8 rebuilt it again, so the figures of
+runs K8, C5, E6 and S7 all hold for release 1.2. Its pins, scan chains and spare cell sites are those of run P12,
+since the layouts are the same up to the clock tree. The main figures are
+given below.
 
 .. list-table::
    :header-rows: 1
@@ -21,20 +24,24 @@ main figures are given below.
    * - Item
      - Value
    * - Outline
-     - 2,535.36 x 1,950.48 um (run P12)
+     - 2,535.36 x 1,950.48 um (run K8)
    * - Contents
-     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 103,152 cells without fill,
-       1,008 of them spare cells (run P12)
+     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 104,126 cells without fill,
+       1,008 of them spare cells (run K8)
    * - Layers
-     - Metal1 to TopMetal1, no wire on TopMetal2 (run P12)
+     - Metal1 to TopMetal1, no wire on TopMetal2 (run K8)
    * - Supplies
      - VDD and VSS, 1.2 V nominal, 1.08 V at the slow and 1.32 V at the fast corner
-   * - Power on the sign-off workload
-     - 38.94 mW at the typical corner (run S6), 72.65 mW in release 1.0
+   * - Power at the operating point, 200 kHz steps
+     - 81.17 mW at the typical corner (run C5); 81.73 mW in release 1.1 and
+       100.53 mW in release 1.0 (runs Q2, Q1)
+   * - Power over the whole sign-off workload
+     - 38.32 mW (run W5); 38.94 mW in release 1.1 (S6), 72.65 mW in 1.0 (S5)
    * - Clocks
      - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
    * - Sign-off
-     - SIGNOFF PASS with the release bars (run S6, release 1.1)
+     - All checks pass but the power goal, which is open (runs C5 and S7, release
+       1.2); release 1.1 was signed off with SIGNOFF PASS (run S6)
 
 2 Hand-off views
 ================
@@ -171,9 +178,10 @@ their drops add. The shares are given below, at 1.2 V.
    * - Limit per rail (Rovuma-BSE specification, section 16)
      - 24 mV
      - 2%
-   * - Block, measured from its TopMetal1 pins, worst rail
-     - 0.57 mV (run S6)
-     - 0.048% (run S6)
+   * - Block, measured from its TopMetal1 pins, worst rail, at the
+       operating point
+     - 0.59 mV (run C5)
+     - 0.049% (run C5)
    * - Block's share
      - 6 mV
      - 0.5%
@@ -181,15 +189,16 @@ their drops add. The shares are given below, at 1.2 V.
      - 18 mV
      - 1.5%
 
-The block's drop was measured on the sign-off workload of 38.94 mW (run S6)
-with every TopMetal1 pin shape fed, so it leaves out the drop along the
-straps between the chip's crossings. A rail carries about 32 mA over 35
-straps (38.94 mW at 1.2 V), 0.48 uA per um of strap, and a 3.2 um TopMetal1
-strap has 6.6 mohm/um at 0.021 ohm/sq, so crossings 300 um apart add
-0.04 mV. Release 1.0 drew 61 mA and dropped 0.93 mV (run S5). The
-block's share holds six times its measured drop, which covers that and a
-busier workload. The chip's drop is taken at the worst block pin with the
-block drawing the power above.
+The block's drop was measured at its power at the operating point,
+81.17 mW in ten steps at the 200 kHz step rate (run C5), with every
+TopMetal1 pin shape fed, so it leaves out the drop along the straps between
+the chip's crossings. A rail then carries about 67 mA over 35 straps, 1.9 mA
+a strap and 1.0 uA per um of strap, and a 3.2 um TopMetal1 strap has
+6.6 mohm/um at 0.021 ohm/sq, so crossings 300 um apart add 0.08 mV. Over the
+whole sign-off workload the block draws less than half of that. The block's
+share holds several times its measured drop, which covers that and a busier
+workload. The chip's drop is taken at the worst block pin with the block
+drawing the operating-point power above.
 
 5 Clocks
 ========
@@ -241,31 +250,32 @@ pin.
      - Models' clock tree, earliest to latest
    * - clk_core
      - slow
-     - 2.530 ns (run P12)
-     - 1.802 to 2.303 ns (run P12)
+     - 2.478 ns (run K8)
+     - 1.132 to 2.304 ns (run K8)
    * - clk_core
      - fast
-     - 1.046 ns (run P12)
-     - 0.746 to 0.963 ns (run P12)
+     - 1.001 ns (run K8)
+     - 0.504 to 0.933 ns (run K8)
    * - clk_fab
      - slow
-     - 1.591 ns (run P12)
-     - 1.381 to 1.437 ns (run P12)
+     - 2.163 ns (run K8)
+     - 1.570 to 2.019 ns (run K8)
    * - clk_fab
      - fast
-     - 0.678 ns (run P12)
-     - 0.584 to 0.619 ns (run P12)
+     - 0.845 ns (run K8)
+     - 0.632 to 0.791 ns (run K8)
 
-The latest sinks of release 1.0 were 2.187 and 0.940 ns on clk_core and
-1.458 and 0.606 ns on clk_fab, at the slow and the fast corner (run R2). The
-clock gates of release 1.1 lengthen the tree (Rovuma-BSE specification,
-section 17), so a chip tree balanced to the release 1.0 models must be
-balanced again to the release 1.1 models.
+The latest sinks of release 1.1 were 2.530 and 1.046 ns on clk_core and
+1.591 and 0.678 ns on clk_fab, at the slow and the fast corner (run P12), and
+its models' clock trees ran from 1.802 to 2.303 ns on clk_core at the slow
+corner. Release 1.2 builds the clock trees from the floorplan (Rovuma-BSE
+specification, section 17), and its gated trees are not balanced against each
+other, so the earliest sinks are about 0.7 ns earlier than in release 1.1.
+A chip tree balanced to the release 1.1 models must be balanced again to the
+release 1.2 models.
 
-In release 1.0 the sign-off command gave a mean clock arrival of 1.934 ns
-for clk_core and 1.333 ns for clk_fab at the slow corner, and the registers
-on port paths lay within 0.045 ns of the mean arrival (run C1). Release
-1.1's figures are given in the README (run S6).
+The sign-off command holds the registers on port paths within 0.5 ns of each
+clock's mean arrival, and release 1.2 meets that on both clocks (run C5).
 
 5.3 Balancing on the chip's tree
 --------------------------------
@@ -279,8 +289,9 @@ the block's clock pin as a sink with the delay of the models' clock tree
 arcs at each corner and balances it against those registers. A chip tree
 planned with the cap of 2.7 ns for the block's branch adds the difference
 between the cap and the block's own delay ahead of the block's pin. The
-latest sink of clk_core lies 0.170 ns below the cap at the slow corner
-(run P12), against 0.513 ns in release 1.0 (run R2).
+latest sink of clk_core lies 0.222 ns below the cap at the slow corner
+(run K8), against 0.170 ns in release 1.1 (run P12) and 0.513 ns in release
+1.0 (run R2).
 
 6 Port budgets
 ==============
@@ -387,9 +398,9 @@ constraints.
    * - Slew and fanout limits
      - 1.0 ns, 8
    * - Slack in func, slow / fast
-     - setup +0.229 / +2.731 ns, hold +0.207 / +0.084 ns (run S6)
+     - setup +0.601 / +2.790 ns, hold +0.135 / +0.014 ns (run C5)
    * - Slack in shift, slow / fast
-     - setup +3.260 / +4.991 ns, hold +0.199 / +0.037 ns (run S6)
+     - setup +3.211 / +4.955 ns, hold +0.135 / +0.014 ns (run C5)
 
 7 Resets
 ========
@@ -446,7 +457,8 @@ latch, so the tester drives both clocks in phase in shift.
      - clk_core
 
 The 72 spare flops are on no chain (section 11). All eight chains were
-shifted through in simulation of the routed netlist (run P12). The test
+shifted through in simulation of the routed netlist, each flop at its listed
+place in its chain (run C5). The test
 controls are set as below in each phase.
 
 .. list-table::
@@ -490,11 +502,11 @@ The results of the layout checks are given below.
    * - Check
      - Result
    * - DRC, the kit's main rules
-     - 0 markers (run S6)
+     - 0 markers (run C5)
    * - Router violations
-     - 0 (run S6)
+     - 0 (run C5)
    * - LVS
-     - Clean (run S6)
+     - Clean (run C5)
    * - DRC, the kit's extra rules
      - 0 markers of 862 rules (run E3, on the released layout)
    * - Density rules
@@ -567,9 +579,10 @@ database and SPEF, at ideal edges with no load and at 0.3294 ns slews with
 clock tree arc. The tolerance is 10 ps, a fifth of the 50 ps hold
 uncertainty, so that a model error within it takes at most a fifth of the
 margin that the uncertainty gives a hold check at the chip. The worst
-differences were 9.3 ps at the slow and 2.1 ps at the fast corner, both on
-late clock-to-output arcs of scan_out[6] (run P12, ``make view-checks``).
-Release 1.0 had 4.8 and 1.7 ps (run R2).
+differences were 4.7 ps at the slow and 1.9 ps at the fast corner, both on
+late clock-to-output arcs of scan_out[6] (run C5, ``make view-checks``).
+Release 1.1 had 9.3 and 2.1 ps (run P12) and release 1.0 4.8 and 1.7 ps (run
+R2).
 
 11 Spare cells
 ==============
@@ -583,8 +596,10 @@ link's port registers and one by the DAC stream's output stage. The table
 gives the middle of the window that each cluster was placed in and the gated
 clock of its flops, as run P12 placed them. The cells of a cluster lie in a
 box of at most 72 x 42 um, whose middle is within 7 um of that point, in the
-routed layout of run P12. The flow writes the sites of every build to
-build/flow/reports/3_3_spares.rpt.
+routed layout of run P12, and the sites are the same in layout K8. From
+release 1.2 each spare flop hangs on the copy of its gate that is nearest to
+it (Rovuma-BSE specification, section 17.1). The flow writes the sites of
+every build to build/flow/reports/3_3_spares.rpt.
 
 .. list-table::
    :header-rows: 1
@@ -677,17 +692,21 @@ base_layers, which fails if any cell is added, moved or removed.
 
 The items below are open.
 
+- Power at the operating point is 81.17 mW (run C5), over the release 1.2
+  goal of 77.6 mW (Rovuma-BSE specification, section 17; README).
 - The cell count is 2.6 times the requirements' estimate of about 31,000
-  cells after synthesis and 3.3 times once routed, with 1,008 spare cells
-  among the routed cells (run P12, Rovuma-BSE specification, section 2.1).
+  cells after synthesis and 3.4 times once routed, with 1,008 spare cells
+  among the routed cells (run K8, Rovuma-BSE specification, section 2.1).
   A lane takes 9,961 synthesized cells in this kit, and six lanes are the
   fewest that give the 384 required slots.
-- The clock insertion delay of clk_core is 2.530 ns at the slow corner
-  (run P12), 0.170 ns below the 2.7 ns cap, against 0.513 ns of margin in
-  release 1.0 (section 5.2).
+- The clock insertion delay of clk_core is 2.478 ns at the slow corner
+  (run K8), 0.222 ns below the 2.7 ns cap and 0.078 ns over the plan of
+  2.4 ns (section 5.2).
+- The spare flops load only when their once-a-step gate opens, and the spine
+  has no clk_fab spare flop (section 11).
 - The kit's density rules were not run, and the block has no metal fill
   (section 9).
-- IR drop was measured with every TopMetal1 pin fed (run S6). The drop along
+- IR drop was measured with every TopMetal1 pin fed (run C5). The drop along
   the straps between the chip's crossings is a calculation (section 4.2).
 - Two mutants survive, neither reachable from the ports (Rovuma-BSE
   specification, section 19.2).

@@ -60,3 +60,24 @@ the release run S6 and took longer than E2 for that reason.
 The release run S6 rebuilt the same DEF byte for byte, and its GDS differs
 from E3's only in the date fields of the library and cell headers, so the
 result holds for release 1.1.
+
+Run E6 took the same configuration to release 1.2's layout, a copy of run
+K8's final folder, with the command below, beside run C5.
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_extra.toml -j 4 --only drc \
+       -D synthesis=<copy of build/k8/synth/rovuma_bse.v> -D layout=<copy of build/k8/final> \
+       --out build/signoff_runs/extra_e6
+
+It gave the result below, with 862 rules run and no marker.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3936 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Run C5 rebuilt K8's DEF byte for byte from the flow of the release commit.
+Runs E4 and E5 took the layouts K6 and K7 and were stopped before they
+ended, since those layouts were replaced.

@@ -9,7 +9,9 @@ global router's total, and area the cell area of the database at that stage,
 SRAMs included. Layout runs (P, R) give the flow's own figures, with its
 nominal extraction once routed up to run P4 and on each corner's RC from
 run R1; sign-off runs (S, C, E) give the sign-off command's, on its own
-extraction at maximum and minimum RC.
+extraction at maximum and minimum RC. K runs are layouts of the clock tree of
+release 1.2, several of them stopped at the clock tree stage, and Q and W runs
+are the sign-off command's power check alone.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,133 @@ extraction at maximum and minimum RC.
      - 0
      - 2,431,143
      - release_s6.rst
+   * - Q1
+     - power in the window, release 1.0's layout rebuilt from c3f9bae
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - see record
+     - power.rst
+   * - Q2
+     - power in the window, release 1.1's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 2,431,143
+     - power.rst
+   * - K0
+     - clock tree stage, variants of the tree builder below placed branches
+     - -1.253 to +0.228
+     - see record
+     - +0.16 to +0.24 / +0.099
+     - not run
+     - not run
+     - see record
+     - clock_tree.rst (dropped)
+   * - K1
+     - GDS, region drivers placed by the script
+     - +0.185 before the last repair
+     - 0
+     - +0.256 / +0.082
+     - 201
+     - 0
+     - 2,456,610
+     - clock_tree.rst
+   * - K3
+     - GDS, free registers behind buffers, a buffer at every tap
+     - +0.297 before the last repair
+     - 0
+     - +0.231 / +0.086
+     - 245
+     - 0
+     - 2,460,901
+     - clock_tree.rst
+   * - K4, K5
+     - clock tree stage, clk_fab and power variants with the estimate in
+       the window
+     - -0.879 to +0.285
+     - see record
+     - +0.13 to +0.24 / +0.099
+     - not run
+     - not run
+     - see record
+     - clock_tree.rst
+   * - K6
+     - GDS, cells up to sg13g2_buf_8, 200 um leaves, gate copies
+     - +0.370
+     - 0
+     - +0.225 / +0.073
+     - 161
+     - 0
+     - 2,431,818
+     - clock_tree.rst
+   * - C4
+     - recorded sign-off of K6 (--record), SIGNOFF FAIL on shift hold and
+       clk_fab port skew
+     - +0.36 func; -0.044 hold in shift
+     - 0
+     - see record
+     - not judged
+     - 0
+     - 2,431,818
+     - clock_tree.rst
+   * - K7
+     - GDS, hold from the scan inputs timed in the flow
+     - +0.361 before the last repair
+     - 0
+     - +0.224 / +0.082
+     - 161
+     - 0
+     - 2,431,379
+     - clock_tree.rst
+   * - K8
+     - GDS, free clk_fab registers behind a buffer; release 1.2's layout
+     - +0.592
+     - 0
+     - +0.195 / +0.080
+     - 163
+     - 0
+     - 2,435,917
+     - clock_tree.rst
+   * - C5
+     - recorded sign-off of K8 (--record), SIGNOFF FAIL on the power goal
+       alone
+     - +0.601
+     - 0
+     - +0.135 / +0.014
+     - not judged
+     - 0
+     - 2,435,917
+     - release_s7.rst
+   * - W5
+     - power over the whole run on K8's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 2,435,917
+     - power.rst
+   * - E6
+     - kit's extra DRC rules on K8's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2,435,917
+     - extra_rules.rst
+   * - S7
+     - release 1.2, make signoff --release, clean checkout of 44489d8, SIGNOFF
+       FAIL on the power goal alone
+     - +0.601
+     - 0
+     - +0.135 / +0.014
+     - not judged
+     - 0
+     - 2,435,917
+     - release_s7.rst
