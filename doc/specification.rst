@@ -1489,9 +1489,9 @@ pins on Metal2.
 ----------------
 
 Release 1.1 places clusters of spare cells in every unit's region, so that a
-later fix can be made in the metal layers alone. There are 18 clusters of
-56 cells, 1,008 cells in all, which is 1.0% of the 100,482 cells of release
-1.0 without SRAMs and fill. The gates are all cells that synthesis may use,
+later fix can be made in the metal layers alone. From release 1.3 there are
+19 clusters of 57 cells, 1,083 cells in all, about 1% of the cells without
+SRAMs and fill. The gates are all cells that synthesis may use,
 and the flip-flop is the scan flop of every register of the design. One
 cluster holds the cells below.
 
@@ -1535,6 +1535,10 @@ cluster holds the cells below.
      - sg13g2_sdfrbpq_1
      - 4
      - 0 on D, SCD and SCE, 1 on RESET_B
+   * - Clock gate
+     - sg13g2_slgcp_1
+     - 1
+     - 0 on GATE and SCE, CLK on the clock tree
    * - Tie low
      - sg13g2_tielo
      - 7
@@ -1561,24 +1565,28 @@ the floorplan as below.
      - Clock of the spare flops
    * - Lane bands 0 to 5
      - 2 each
-     - 672
+     - 684
      - The lane's step input gate (current_gate), clk_core
    * - Spine
      - 4
-     - 224
+     - 228
      - DAC stream skid stage, exchange snapshot and solver string current
        gates, clk_core
    * - Host link, by the west pins
      - 1
-     - 56
+     - 57
      - Output skid stage gate (out_skid_gate), clk_fab
    * - DAC stream, by the east pins
      - 1
-     - 56
+     - 57
      - Output skid stage gate (skid_gate), clk_core
+   * - Host FIFOs, by their clk_fab side
+     - 1
+     - 57
+     - Input skid stage gate (in_skid1_gate), clk_fab
    * - Total
-     - 18
-     - 1,008
+     - 19
+     - 1,083
      -
 
 The clusters are added after the global placement with the chains in, and
@@ -1604,20 +1612,44 @@ have to bring it a clock off the balanced tree. From release 1.2 each clock
 gate is copied for every region of its registers (section 17.1), and a spare
 flop hangs on the copy of its gate for its own region.
 
-A spare flop loads only when its gate opens. While the core reset is held no
-step is broadcast, so a spare flop keeps its value through a reset, and a fix
-that needs a reset value or a load in another cycle must move the flop's
-clock pin to another gate. The spine has no clk_fab spare flop, although the
-clk_fab sides of both host FIFOs lie there. A spare clock gate in each
-cluster, with its enable tied low, would remove both limits and is left open.
+From release 1.3 every cluster also holds a spare clock gate, whose GATE and
+SCE are tied low and whose GCLK is left open. Its CLK hangs on a middle buffer
+of the free registers of the cluster's region (section 17.1), in place of a
+leaf, so it runs on the ungated clock of its region at the level of the
+leaves. The host FIFOs' clk_fab side, at the west edge, has a cluster of its
+own whose spare gate is on clk_fab. Unused, the spare gates' clock inputs are
+the only spare pins that toggle in every cycle, and the spare flops toggle
+only with their rare gates.
+
+A fix uses the spare cells as below, by changes of the metal layers alone.
+
+- A gate, inverter, multiplexer or buffer is rewired from its tie nets to the
+  fix's nets, and its output is routed to its loads.
+- A flop that loads on its own gate's enable keeps its clock pin. A flop that
+  needs another enable is moved to the cluster's spare gate, and the spare
+  gate's GATE is moved from its tie to that enable.
+- A flop that must load in every cycle and during a reset is moved to the
+  spare gate, and GATE is moved to a tie-high output of the cluster. The
+  region's free clock runs during a reset, so the flop then takes its D in
+  every cycle, reset included.
+- A flop behind the spare gate is clocked like a leaf's registers, since the
+  spare gate takes a leaf's place below a middle buffer.
+
+One spare gate serves every flop of a fix in its cluster that shares one
+enable. A clock pin left on a tie would make the flop an unclocked register in every
+timing check, and a spare gate with its enable tied low stops the clock in
+timing analysis, so the spare flops stay on their rare gates until they are
+used.
+
 A spare flop used in a fix stays off the scan chains unless the fix also
 re-stitches it next to a neighbour on a chain.
 
 The gates and tie cells are held from repair and removal (dont_touch). The
-flops are left free, because the tree builder must connect their clock
-pins. Every spare cell is named spare_REGION_CLUSTER_KIND_INDEX, where
-REGION is lane0 to lane5, spine, host or dac and KIND is inv, nand2, nor2,
-mux2, a21o, xor2, buf, flop, tielo or tiehi (spare_lane3_1_nand2_5, for
+flops and the spare gates are left free, because the clock tree script must
+connect their clock pins. Every spare cell is named
+spare_REGION_CLUSTER_KIND_INDEX, where REGION is lane0 to lane5, spine, host,
+dac or fab and KIND is inv, nand2, nor2, mux2, a21o, xor2, buf, flop, gate,
+tielo or tiehi (spare_lane3_1_nand2_5, for
 example). The tie nets carry the name of their tie cell.
 
 16 Power grid
@@ -1645,20 +1677,23 @@ from the TopMetal1 pins (Rovuma-BSE requirements, Targets).
 
 Clock insertion delay must be at most 2.7 ns to every flop and SRAM clock pin of
 both clocks at both corners, to match the DAC sequencer and the timebase on the
-chip's tree. The tree is planned at 2.4 ns at the slow corner, which leaves
-0.3 ns of margin.
+chip's tree. The tree is planned at 2.4 ns for clk_core at the slow corner,
+which leaves 0.3 ns of margin, and clk_fab is planned below 1.59 ns, its figure
+of release 1.1. From release 1.3 the clock tree script builds every level of
+both trees itself, and the tree builder is no longer used.
 
 17.1 Structure
 --------------
 
-The clk_core tree follows the floorplan of section 15. Its upper levels are
-placed by the clock tree script from the positions of the SRAMs, the spine and
-the registers, which it finds by query, and the tree builder builds only the
-trees below the clock gates. The levels are listed below.
+The clk_core tree follows the floorplan of section 15. Its upper levels reach
+the clock gates and the drivers of the free registers, which all sit at one
+level of the tree. Below that level every gate drives a subtree of exactly
+three levels, so a gated register and a free register pass through the same
+number and kinds of cells. The levels are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 34 50
 
    * - Level
      - Cells
@@ -1674,111 +1709,133 @@ trees below the clock gates. The levels are listed below.
      - 1 sg13g2_buf_16 for each row of tiles
      - On the spine at the mean height of the row's two lane branches
    * - Branches
-     - sg13g2_buf_16, at most 700 um apart
+     - sg13g2_buf_16, at most 700 um apart, and delay cells where a branch
+       arrives early
      - From the tap to the middle of the gates of each region of the row
    * - Region drivers
-     - sg13g2_buf_8 for each group of at most 8 gates, sg13g2_buf_16 above
+     - sg13g2_buf_8 for each group of at most 8 gates, sg13g2_buf_16 above,
+       the same number of levels in every region
      - At the middle of each group, the groups found by halving the region's
        gates along the longer side
-   * - Clock gates
+   * - Gates
      - sg13g2_slgcp_1, copied for each further region with 8 or more of its
-       registers
+       registers, and an sg13g2_buf_1 in a gate's place for the free
+       registers of each region
      - At the middle of the gate's own registers
-   * - Gate trees
-     - Tree builder, an sg13g2_buf_8 root, leaves of at most 8 sinks within
-       200 um on sg13g2_buf_4, sg13g2_buf_8 between
-     - Below each clock gate
+   * - Gate roots
+     - One buffer sized by the number of middle buffers it drives
+       (sg13g2_buf_4 for one, sg13g2_buf_8 for two to four, sg13g2_buf_16
+       above)
+     - Beside the gate
+   * - Middle buffers
+     - One for each group of at most 8 leaves (sg13g2_buf_4 for one or two
+       leaves, sg13g2_buf_8 above)
+     - At the middle of its leaves
+   * - Leaves
+     - One for each group of at most 8 registers of one gate (sg13g2_buf_1 for
+       one or two registers, sg13g2_buf_2 for three or four, sg13g2_buf_4
+       above)
+     - At the middle of its registers
 
 A row of tiles holds a west lane, an east lane and the part of the spine
 between them, and each of the three is a region, so a tap feeds three branches
-and the tree has nine. A lane band holds about 1,580 sinks and 40 to 60 gates,
-the spine's part of a row about 1,900 sinks.
+and the tree has nine. A gate is copied for each further region that holds 8
+or more of its registers, with the same enable and test enable. Fewer than 8
+registers in a region join the nearest copy.
 
-The register banks behind one clock gate are often spread over several
-regions. The decoder's bitmap registers, for example, lie along the whole
-spine, so a single gate would need a tree of five levels below it to reach
-them. A gate is therefore copied for each further region that holds 8 or more
-of its registers. A copy has the same enable and test enable as its gate,
-drives only the registers of its region, and is placed at their middle. Fewer
-than 8 registers in a region join the nearest copy. The 224 gates of clk_core
-become 296 (run K8).
+The leaves of a gate are found by halving its registers along the longer side
+until each group holds at most eight, and the middle buffers by halving the
+leaves in the same way. A gate with n registers thus has ceil(n / 8) leaves or
+slightly more, and only its last leaf can be short. The cells of the three
+lower levels are sized by their load, so that a gate with one short leaf and a
+gate with sixty-four full leaves reach their registers with delays about
+0.1 ns apart at the slow corner. The free registers of a region are treated as
+the registers of one gate, behind an sg13g2_buf_1, whose delay into a gate
+root is within 0.03 ns of the clock gate's at the slow corner.
 
-The registers without a gate (counters, flags, pipeline registers that load in
-every cycle) are put behind an sg13g2_buf_8 in each region, which the region
-drivers treat as a gate. The tree builder builds their tree as deep as a
-gate's, so they are clocked with the gated registers around them and not a
-gate and a gate tree earlier.
+Once the tree is placed, the arrival at the gates of each branch is estimated
+at the slow corner with placement parasitics. A branch that arrives more than
+0.05 ns before the latest one gets delay cells (sg13g2_dlygate4sd1_1) at its
+start, so that every region meets its gates within about 0.05 ns. These are
+at most a few cells on the nine branches, on the ungated clock.
 
-clk_fab has its own tree, built by the tree builder from the clk_fab pin at the
-west edge to the host link's pin registers and the clk_fab sides of the two
-FIFOs. Each SRAM clock is taken from the branch that arrives about 0.25 ns
-ahead of the lane's registers, which helps both the SRAM read path and the hold
-at the SRAM inputs.
+clk_fab has the same structure from its pin at the west edge. The host link's
+pin registers are among the free registers of clk_fab, so they are clocked at
+the same level as the gated registers of the FIFOs' clk_fab sides, and within
+a few tens of picoseconds of the mean clk_fab arrival. Each SRAM clock is
+taken from the ungated net below the branch that arrives about 0.25 ns ahead
+of the lane's registers, which helps both the SRAM read path and the hold at
+the SRAM inputs.
+
+The spare clock gate of each spare cell cluster (section 15.4) hangs on a
+middle buffer of its region's free registers, in place of a leaf, so that a
+spare flop moved behind it by a metal fix is clocked with the registers
+around it.
 
 17.2 Levels and insertion delay
 -------------------------------
 
-At the slow corner a loaded sg13g2_buf_16 with 700 um of wire, an sg13g2_buf_4
-leaf with eight flops and the clock gate each take 0.17 to 0.27 ns, so the
-insertion delay is about 0.2 ns for each level. The plan put the deepest sinks
-in the corner regions of the north and south rows, about 2.6 mm of wire from
-the clk_core pin. In the routed layout K8, which is release 1.2's, the latest
-sink is a row_voltage register of the exchange network in the middle row's
-part of the spine. The plan's corner path and K8's latest path are compared
-below for the slow corner, on the sign-off extraction at maximum RC.
+The expected delay of each level is given below from the slow and fast
+Liberty tables at the planned loads, with the wire of each level's span, for
+the latest path of clk_core, which runs to a corner region of the north or
+south row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 18 18
+   :widths: 34 22 22 22
 
-   * - Stage
-     - Plan, corner region
-     - K8, latest sink of lane 5
-     - K8, latest sink
+   * - Level
+     - Load
+     - Slow, cumulative
+     - Fast, cumulative
    * - Root and trunk to the split (3 levels)
-     - 0.55 ns
-     - 0.32 ns
-     - 0.32 ns
+     - 700 um and a buf_16
+     - 0.45 ns
+     - 0.19 ns
    * - Tap
-     - 0.72 ns
-     - 0.52 ns
-     - 0.50 ns
+     - 650 um and three branches
+     - 0.65 ns
+     - 0.27 ns
    * - Branch
-     - 1.13 ns
-     - 0.88 ns
-     - 0.71 ns
-   * - Region drivers to the clock gate
-     - 1.55 ns
-     - 1.29 ns
-     - 1.15 ns
-   * - Clock gate and gate tree to the register
-     - 2.40 ns
-     - 2.29 ns
-     - 2.478 ns
+     - 600 um and a region driver
+     - 0.95 ns
+     - 0.39 ns
+   * - Region drivers (2 levels)
+     - 8 drivers, then 8 gates, over up to 400 um
+     - 1.35 ns
+     - 0.55 ns
+   * - Gate
+     - A gate root beside it
+     - 1.57 ns
+     - 0.64 ns
+   * - Gate root
+     - Up to 8 middle buffers over up to 300 um
+     - 1.80 ns
+     - 0.73 ns
+   * - Middle buffer
+     - Up to 8 leaves over up to 100 um
+     - 2.00 ns
+     - 0.81 ns
+   * - Leaf
+     - Up to 8 registers over up to 40 um
+     - 2.23 ns
+     - 0.90 ns
 
-The latest sink's gate, the exchange's spine_gate, clocks 167 registers spread
-over about 700 um of the spine, and the tree builder takes 1.33 ns below it in
-five levels, where the plan allowed 0.85 ns. The target of 2.4 ns is therefore
-missed by 0.078 ns in layout K8, while the cap of 2.7 ns is met with 0.222 ns
-to spare. Layout K7, built by the same clk_core script on the same placement
-before the clk_fab change of section 17.3, gave 2.351 ns: the tree builder's
-topology below a wide gate moves the latest sink by about 0.1 ns with small
-changes of its input. Cutting the spine into two regions, so that the
-exchange's gate is copied per half, gave 2.618 ns at the clock tree stage and
-was not kept.
+The plan therefore expects about 2.25 ns at the slow corner and 0.9 ns at the
+fast corner, against the target of 2.4 ns and the cap of 2.7 ns. A region
+whose gates need three region driver levels adds about 0.17 ns at the slow
+corner to every region, since all regions take the same number of levels.
+clk_fab has a root at its pin, two levels of drivers over the host link and
+the three lower levels, about 1.35 ns at the slow corner.
 
-The 14,443 clk_core sinks need at least 1,806 leaves of eight. The gates and
-the regions split them into 316 groups whose sinks lie up to 200 um apart, so
-layout K8 has 3,428 leaf nets, 4.2 sinks each, and 4,693 clk_core buffers in
-all. Release 1.1 had 3,658 leaf nets and 4,901 clk_core buffers.
-
-The gated trees are not balanced against each other, so the registers of a
-small gate are clocked up to about 0.6 ns ahead of those of a deep gate in the
-same region at the slow corner, 0.3 ns at the fast corner. Hold repair covers
-the paths from early to late registers, and the setup repair on the built tree
-covers the others. Balancing the gated trees by delay cells at the gate inputs
-would put about 1.5 mW of buffers on the ungated clock, against about 0.1 mW
-for the hold buffers, so it is not done.
+The 14,443 clk_core sinks (14,141 on 224 gates and 302 free registers) need
+at least 1,806 leaves of eight, and the plan expects about 1,950 leaves, 7.4
+sinks on average. The kit's fanout limit of 8 binds every clock net, so an
+average of eight would need every leaf full, and each gate copy whose
+register count is not a multiple of eight adds one short leaf. The arrival
+spread over all clk_core registers is expected within about 0.35 ns at the
+slow corner: up to 0.1 ns between branches after the delay cells, 0.1 ns
+within a region and 0.15 ns below the gates.
 
 17.3 Measured delay and cells
 -----------------------------
