@@ -256,3 +256,94 @@ worked through and found correct.
      - Spec 15.4 now says that each spare flop hangs on the copy of its gate
        for its own region
      - Floorplan check (spares off chains)
+
+3 Clock tree and spare gates of release 1.3
+===========================================
+
+The release 1.3 plan of the clock tree and the spare clock gates
+(spec 15.4, 17.1 and 17.2) was reviewed against the requirements and the plan
+alone, before the scripts were run. The cases worked were a gated subtree's
+latency against the free registers' tree at both corners, hold at the fast
+corner between subtrees and across taps, scan shift and capture through the
+new structure, a spare gate's enable tied high by a metal fix in the middle
+of a step, and a spare flop loaded during a reset. Rows CR-10 to CR-17 are the
+faults that were shown. The latch-based spare gate cannot glitch when a fix
+ties its enable high, a flop behind it then loads in every cycle with the
+reset included, the lockup latches hold between the clocks in shift, and the
+enables of the copied gates keep more than 5 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CR-10
+     - A delay cell (sg13g2_dlygate4sd1_1) adds 0.31 ns at the slow corner,
+       so a branch 0.06 ns early would end 0.25 ns late, and the latest sink
+       would pass 2.7 ns with a third region level and the 5% derates.
+     - Medium
+     - Branches take sg13g2_buf_2 in series, about 0.17 ns each, and only as
+       many as the measured lead rounds to, so a branch ends within half a
+       step of the latest one. Insertion is judged from the per-pin report
+       with the derates (spec 17.2).
+     - Clock tree report at the clock tree stage, make check-insertion-slow
+   * - CR-11
+     - A spare gate added to a middle buffer after the leaves were grouped
+       gives that buffer 9 loads, over the fanout limit of 8.
+     - Medium
+     - The spare gates are grouped with the leaves, so a middle buffer
+       drives at most 8 pins of either kind (flow/clock_tree.tcl).
+     - Sign-off electrical check (fanout on clock nets)
+   * - CR-12
+     - Leaves formed by count alone join a register at the west pins
+       (step_strobe) with registers 750 um away. The leaf's clock-pin slew at
+       typical would be 0.19 to 0.34 ns, over 150 ps, and the register would
+       be late for the port-register skew.
+     - Medium
+     - Each leaf is sized by its estimated load of pins and wire, and a
+       group whose load is over the largest leaf cell's bound is halved, so
+       a distant register gets a leaf beside it (spec 17.1).
+     - Sign-off clocks check (clock-pin slew, port-register skew)
+   * - CR-13
+     - A spare flop moved behind the spare gate and stitched into a chain by
+       a fix would miss shift clocks, since the gate's SCE is tied low.
+     - Medium
+     - Each spare gate's SCE is on the scan enable net of the nearest design
+       gate with a load to spare, like every other gate (spec 15.4).
+     - Spare check of the flow (every input tied or on a scan enable net),
+       make check-scan-shift
+   * - CR-14
+     - Sizing by load alone leaves a gate of 8 registers and a gate of 64
+       full leaves 0.11 to 0.23 ns apart at the slow corner, which leaves no
+       hold margin at the fast corner between neighbouring subtrees.
+     - Low
+     - Each subtree's median register arrival is estimated after placement,
+       and a subtree that is early takes buffers ahead of its root, about
+       0.18 ns each, up to the 90th percentile of its clock (spec 17.1).
+     - Clock tree report (spread), sign-off hold at the fast corner
+   * - CR-15
+     - Halving at the median gives 1.26 times ceil(n / 8) leaves, about 2,400
+       leaves of 6 sinks.
+     - Low
+     - Groups are cut at a multiple of eight, so only one leaf of a group is
+       short before the load bound splits wide groups (spec 17.1).
+     - Clock tree report (leaf nets, sinks per leaf)
+   * - CR-16
+     - The clk_fab estimate of 1.35 ns leaves out the gate level and the
+       830 um from the clk_fab pin to the receive FIFO's storage in the
+       spine, and spec 15.4 put the FIFOs' clk_fab side at the west edge.
+     - Low
+     - Spec 17.2 restates the estimate with the span, and spec 15.4 places
+       the fab cluster by the receive FIFO's storage in the spine.
+     - make check-insertion-slow (clk_fab)
+   * - CR-17
+     - The seven tie-low cells of a cluster carry all 56 inputs tied low, so
+       a fix that needs a new constant 0 finds no free tie-low input.
+     - Low
+     - With the spare gate's SCE on scan enable, 55 inputs are tied low and
+       one tie-low input stays free in every cluster.
+     - Spare report of the flow
