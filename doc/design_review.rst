@@ -262,7 +262,8 @@ worked through and found correct.
 
 The release 1.3 plan of the clock tree and the spare clock gates
 (spec 15.4, 17.1 and 17.2) was reviewed against the requirements and the plan
-alone, before the scripts were run. The cases worked were a gated subtree's
+alone, while the scripts were first written, and every fix below was in the
+scripts before a layout was judged. The cases worked were a gated subtree's
 latency against the free registers' tree at both corners, hold at the fast
 corner between subtrees and across taps, scan shift and capture through the
 new structure, a spare gate's enable tied high by a metal fix in the middle
