@@ -269,18 +269,28 @@ $(B)/reports/clock_tree_$(TREE_STAGE).png: $(B)/reports/clock_tree_$(TREE_STAGE)
 # ------------------------------------------------------------------
 # Power estimate of a stage on the workload
 # ------------------------------------------------------------------
-# The stage's own netlist runs the bench's workload test at zero delay, and
-# its activity is read back at the typical corner: with placement parasitics
-# before routing, with the nominal extraction after it
-# POWER_FROM_NS starts the activity at the power window, as the simulator's
-# own workload log gives window_start_ns, with a folder of its own (P)
+# The stage's own netlist runs the bench's workload test at zero delay in
+# Verilator, with the sign-off command's seed and options, so that the
+# estimate sees the sign-off stimulus. Its activity is read back at the
+# typical corner: with placement parasitics before routing, with the nominal
+# extraction after it.
+# The activity covers the [power] window of POWER_CONFIG. POWER_FROM_NS and
+# POWER_TO_NS override a bound, with a time in ns or a figure that the bench
+# prints, and POWER_CONFIG= without them gives the whole run. Each window
+# wants a folder of its own (P).
 POWER_STAGE   ?= 4_cts
+POWER_CONFIG  ?= signoff/$(TOP).toml
 POWER_FROM_NS ?=
+POWER_TO_NS   ?=
+POWER_SEED    ?= 1
+POWER_SCOPE   := rovuma_bse_tb/dut
 P             ?= $(B)/power
 CELL_LIB_TYP  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LIB_TYP  := $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
 POWER_ENV      = CELL_LIB_TYP=$(CELL_LIB_TYP) SRAM_LIB_TYP=$(SRAM_LIB_TYP) POWER_DIR=$(abspath $(P))
 power_parasitics = $(if $(filter 5_2% 5_3% 5_4% 6_%,$(1)),$(abspath $(B))/parasitics/$(1)_rcnom.spef,placement)
+ACTIVITY_FILES := scripts/workload_activity scripts/workload_activity.cpp tests/clock_gate_cell.v \
+                  tb/bse_ref.sv tb/rovuma_bse_tb.sv
 
 .PHONY: power-estimate
 .PRECIOUS: $(P)/%.v $(P)/%.saif $(P)/%.tsv
@@ -291,14 +301,24 @@ $(P)/%.v: $(B)/%.odb flow/power.tcl
 	@mkdir -p $(@D) $(B)/logs
 	STAGE_INPUT=$(abspath $<) POWER_STEP=netlist $(POWER_ENV) $(call run_layout,flow/power.tcl,$(B)/logs/power_netlist_$*.log)
 
-$(P)/%.saif: $(P)/%.v $(CELL_MODELS) tb/bse_ref.sv tb/rovuma_bse_tb.sv
+# Window and seed, rewritten only when they change
+$(P)/activity.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(POWER_CONFIG) $(POWER_FROM_NS) $(POWER_TO_NS) $(POWER_SEED)'; cat $(POWER_CONFIG) /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(P)/%.saif: $(P)/%.v $(CELL_MODELS) $(ACTIVITY_FILES) $(P)/activity.sum
 	@printf '%s\n' $(abspath tests/clock_gate_cell.v) $(CELL_MODELS) $(SRAM_MODEL) $(abspath $<) \
 	    $(abspath tb/bse_ref.sv) $(abspath tb/rovuma_bse_tb.sv) > $(P)/$*.files
-	ACTIVITY_FROM_NS=$(POWER_FROM_NS) $(ACTIVITY) $(P)/$*.files rovuma_bse_tb $(TOP) $@ $(P)/$*_workload.log +test=workload +period_ns=6.944
+	scripts/workload_activity --config "$(POWER_CONFIG)" --from-ns "$(POWER_FROM_NS)" --to-ns "$(POWER_TO_NS)" \
+	    --seed $(POWER_SEED) --scope $(POWER_SCOPE) --work $(P)/$*_bench $(P)/$*.files rovuma_bse_tb $@ \
+	    $(P)/$*_workload.log +test=workload +period_ns=6.944
 
+# Fails when the SAIF annotates fewer than 95% of the pins
 $(P)/%.tsv: $(P)/%.saif $(B)/%.odb flow/power.tcl
-	STAGE_INPUT=$(abspath $(B)/$*.odb) POWER_STEP=report POWER_PARASITICS=$(call power_parasitics,$*) \
-	    SAIF_SCOPE=rovuma_bse_tb/dut $(POWER_ENV) $(call run_layout,flow/power.tcl,$(B)/logs/power_$*.log)
+	@mkdir -p $(B)/logs
+	$(call run_check,flow/power.tcl,$(B)/logs/power_$*.log,STAGE_INPUT=$(abspath $(B)/$*.odb) POWER_STEP=report \
+	    POWER_PARASITICS=$(call power_parasitics,$*) SAIF_SCOPE=$(POWER_SCOPE) $(POWER_ENV))
 
 $(foreach stage,5_2_route 5_3_eco 5_4_eco 6_1_fill,$(eval $(P)/$(stage).tsv: $(B)/parasitics/$(stage)_rcnom.spef))
 
