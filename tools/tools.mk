@@ -27,10 +27,6 @@ run_check = status=0; $(3) $(LAYOUT) $(LAYOUT_FLAGS) -log $(2) $(1) > /dev/null 
 # Four-state event simulation: $(SIMULATE) FILE_LIST TOP PLUSARGS
 SIMULATE    := $(CURDIR)/tools/simulate
 
-# Activity of a netlist on a bench test, as SAIF:
-# $(ACTIVITY) FILE_LIST TOP DESIGN SAIF LOG PLUSARGS
-ACTIVITY    := $(CURDIR)/tools/activity
-
 # Zero-delay cell models from the slow Liberty. A pattern rule, so that it
 # never becomes the default goal of the including Makefile.
 CELL_MODELS := $(abspath $(B))/models/sg13g2_stdcell.v
