@@ -136,7 +136,7 @@ $(eval $(call layout_stage,5_3_eco,flow/eco.tcl,$(B)/5_2_route.odb,$(B)/stamps/5
 $(B)/5_3_eco.odb: | $(B)/parasitics/5_2_route_rcmax.spef
 $(eval $(call layout_stage,5_4_eco,flow/eco.tcl,$(B)/5_3_eco.odb,$(B)/stamps/5_3_eco.sum,$(S)/route.tcl $(S)/place.tcl flow/extract.tcl,ECO_STAGE=5_4_eco SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=5_3_eco))
 $(B)/5_4_eco.odb: | $(B)/parasitics/5_3_eco_rcmax.spef
-$(eval $(call layout_stage,6_1_fill,flow/finish.tcl,$(B)/5_4_eco.odb,$(B)/stamps/5_4_eco.sum,$(S)/finish.tcl))
+$(eval $(call layout_stage,6_1_fill,flow/finish.tcl,$(B)/5_4_eco.odb,$(B)/stamps/5_4_eco.sum,$(S)/finish.tcl $(S)/spares.tcl))
 
 # ------------------------------------------------------------------
 # Routed parasitics

@@ -143,5 +143,4 @@ report_clock_skew >> $build_dir/reports/4_cts.rpt
 foreach corner $corners {
     report_clock_latency -corner $corner -include_internal_latency >> $build_dir/reports/4_cts.rpt
 }
-report_cts -out_file $build_dir/reports/4_cts_tree.rpt
 save_stage 4_cts

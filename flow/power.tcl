@@ -24,7 +24,7 @@ if {$::env(POWER_STEP) eq "netlist"} {
 # ------------------------------------------------------------------
 # Parasitics and activity
 # ------------------------------------------------------------------
-set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+set ::clock_tree_built [expr {[llength [get_cells -quiet clock_root]] > 0}]
 load_constraints
 if {$::env(POWER_PARASITICS) eq "placement"} {
     estimate_parasitics -placement

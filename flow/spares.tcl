@@ -233,6 +233,39 @@ proc nearest_gate {clock x y} {
 # ------------------------------------------------------------------
 # Rows, for a legal row and orientation under each cell
 # ------------------------------------------------------------------
+# Test enable of each spare clock gate: the scan enable net of the nearest
+# design gate whose net has a load to spare, so that a flop moved behind the
+# spare gate still shifts
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm SCE]
+    if {[$inst findITerm GCLK] eq "NULL" || $pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set net [$pin getNet]
+    if {[string match "${spare_prefix}_*" [$net getName]] || [dict exists $enable_nets [$net getName]]} continue
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    dict set enable_nets [$net getName] [list $net $loads [centre_of $inst]]
+}
+
+proc scan_enable_net {x y} {
+    set best ""
+    dict for {name entry} $::enable_nets {
+        lassign $entry net loads place
+        if {$loads >= $::spare_tie_fanout} continue
+        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no scan enable net has a load to spare"
+    }
+    set entry [dict get $::enable_nets $best]
+    lset entry 1 [expr {[lindex $entry 1] + 1}]
+    dict set ::enable_nets $best $entry
+    lindex $entry 0
+}
+
 set rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -288,6 +321,10 @@ set created {}
 set report [open $build_dir/reports/3_3_spares.rpt w]
 puts $report [format "%-10s %-7s %10s %10s %6s  %s" region cluster x_um y_um cells "flop clock (clock, gate, distance to its net in um)"]
 
+# ------------------------------------------------------------------
+# Cluster targets: shares of each region, and the host FIFOs' clk_fab side
+# ------------------------------------------------------------------
+set targets {}
 foreach region [$block getRegions] {
     set region_name [$region getName]
     set count 0
@@ -300,76 +337,113 @@ foreach region [$block getRegions] {
     set label [string map {_pins "" _ ""} $region_name]
     set region_box [lindex [$region getBoundaries] 0]
     set box [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
-
     set clock [region_clock $region]
     set cluster 0
     foreach target [cluster_targets $region $count] {
-        set name "${spare_prefix}_${label}_${cluster}"
-        set window [emptiest_window $target $box]
-        set window_x [expr {[lindex $window 0] + 2 * $bin}]
-        set window_y [expr {[lindex $window 1] + 2 * $bin}]
-        lassign [nearest_gate $clock $window_x $window_y] gate gate_distance
-        set clock_net [[$gate findITerm GCLK] getNet]
-
-        # Cells of the mix, with the pins that each tie level takes
-        set cells {}
-        set tied [dict create 0 {} 1 {}]
-        foreach {kind master number ties} $spare_mix {
-            for {set n 0} {$n < $number} {incr n} {
-                set inst [odb::dbInst_create $block [$db findMaster $master] "${name}_${kind}_${n}"]
-                lappend cells $inst
-                foreach {pin level} $ties {
-                    dict lappend tied $level [$inst findITerm $pin]
-                }
-                if {$kind eq "flop"} {
-                    [$inst findITerm CLK] connect $clock_net
-                }
-            }
-        }
-
-        # Tie cells of at most spare_tie_fanout loads, each ahead of its loads
-        set order {}
-        set placed [dict create]
-        foreach level {0 1} {
-            set master [expr {$level ? $spare_tie_high : $spare_tie_low}]
-            set output [expr {$level ? "L_HI" : "L_LO"}]
-            set kind   [expr {$level ? "tiehi" : "tielo"}]
-            set pins   [dict get $tied $level]
-            for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_fanout} {
-                set index [expr {$first / $spare_tie_fanout}]
-                set tie [odb::dbInst_create $block [$db findMaster $master] "${name}_${kind}_${index}"]
-                set net [odb::dbNet_create $block "${name}_${kind}_${index}_net"]
-                [$tie findITerm $output] connect $net
-                lappend order $tie
-                foreach iterm [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]] {
-                    $iterm connect $net
-                    set inst [$iterm getInst]
-                    if {![dict exists $placed [$inst getName]]} {
-                        dict set placed [$inst getName] 1
-                        lappend order $inst
-                    }
-                }
-            }
-        }
-        foreach inst $cells {
-            if {![dict exists $placed [$inst getName]]} {
-                lappend order $inst
-            }
-        }
-
-        place_cluster $order $window
-        lappend created {*}$order
-        puts $report [format "%-10s %-7d %10.1f %10.1f %6d  %s, %s, %.0f" $label $cluster [um $window_x] [um $window_y] \
-            [llength $order] $clock [path_of $gate] [um $gate_distance]]
+        lappend targets [list $label $cluster $target $box $clock]
         incr cluster
     }
 }
+
+set fab_points {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_fab_gates [path_of $inst]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set fab_clock [clock_root [[$inst findITerm CLK] getNet]]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend fab_points [centre_of [$iterm getInst]]
+        }
+    }
+}
+if {![llength $fab_points]} {
+    error "no register behind $spare_fab_gates"
+}
+set fab_target [list [median [lmap p $fab_points { lindex $p 0 }]] [median [lmap p $fab_points { lindex $p 1 }]]]
+set fab_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+foreach region [$block getRegions] {
+    set region_box [lindex [$region getBoundaries] 0]
+    lassign $fab_target x y
+    if {$x >= [$region_box xMin] && $x <= [$region_box xMax] && $y >= [$region_box yMin] && $y <= [$region_box yMax]} {
+        set fab_box [list [$region_box xMin] [$region_box yMin] [$region_box xMax] [$region_box yMax]]
+    }
+}
+lappend targets [list fab 0 $fab_target $fab_box $fab_clock]
+
+# ------------------------------------------------------------------
+# Clusters
+# ------------------------------------------------------------------
+foreach spec $targets {
+    lassign $spec label cluster target box clock
+    set name "${spare_prefix}_${label}_${cluster}"
+    set window [emptiest_window $target $box]
+    set window_x [expr {[lindex $window 0] + 2 * $bin}]
+    set window_y [expr {[lindex $window 1] + 2 * $bin}]
+    lassign [nearest_gate $clock $window_x $window_y] gate gate_distance
+    set clock_net [[$gate findITerm GCLK] getNet]
+
+    # Cells of the mix, with the pins that each tie level takes
+    set cells {}
+    set tied [dict create 0 {} 1 {}]
+    foreach {kind master number ties} $spare_mix {
+        for {set n 0} {$n < $number} {incr n} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] "${name}_${kind}_${n}"]
+            lappend cells $inst
+            foreach {pin level} $ties {
+                dict lappend tied $level [$inst findITerm $pin]
+            }
+            if {$kind eq "flop"} {
+                [$inst findITerm CLK] connect $clock_net
+            } elseif {$kind eq "gate"} {
+                [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+                [$inst findITerm SCE] connect [scan_enable_net $window_x $window_y]
+            }
+        }
+    }
+
+    # Tie cells of at most spare_tie_fanout loads, each ahead of its loads
+    set order {}
+    set placed [dict create]
+    foreach level {0 1} {
+        set master [expr {$level ? $spare_tie_high : $spare_tie_low}]
+        set output [expr {$level ? "L_HI" : "L_LO"}]
+        set kind   [expr {$level ? "tiehi" : "tielo"}]
+        set pins   [dict get $tied $level]
+        for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_fanout} {
+            set index [expr {$first / $spare_tie_fanout}]
+            set tie [odb::dbInst_create $block [$db findMaster $master] "${name}_${kind}_${index}"]
+            set net [odb::dbNet_create $block "${name}_${kind}_${index}_net"]
+            [$tie findITerm $output] connect $net
+            lappend order $tie
+            foreach iterm [lrange $pins $first [expr {$first + $spare_tie_fanout - 1}]] {
+                $iterm connect $net
+                set inst [$iterm getInst]
+                if {![dict exists $placed [$inst getName]]} {
+                    dict set placed [$inst getName] 1
+                    lappend order $inst
+                }
+            }
+        }
+    }
+    foreach inst $cells {
+        if {![dict exists $placed [$inst getName]]} {
+            lappend order $inst
+        }
+    }
+
+    place_cluster $order $window
+    lappend created {*}$order
+    puts $report [format "%-10s %-7d %10.1f %10.1f %6d  %s, %s, %.0f" $label $cluster [um $window_x] [um $window_y] \
+        [llength $order] $clock [path_of $gate] [um $gate_distance]]
+}
 global_connect
 
-# Gates and ties held from repair and removal, once wired. The flops stay
-# free, since the tree builder must connect their clock pins.
+# Gates and ties held from repair and removal, once wired. The flops and
+# the spare clock gates stay free, since the clock tree script must connect
+# their clock pins.
 foreach inst $created {
-    if {![[$inst getMaster] isSequential]} {
+    if {![[$inst getMaster] isSequential] && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
         $inst setDoNotTouch 1
     }
 }
@@ -385,7 +459,8 @@ foreach inst $created {
         set pin [[$iterm getMTerm] getName]
         if {$net eq "NULL"} {
             lappend failures "[$inst getName]/$pin is open"
-        } elseif {$pin ne "CLK" && ![string match "${spare_prefix}_*" [$net getName]]} {
+        } elseif {$pin ne "CLK" && ![string match "${spare_prefix}_*" [$net getName]]
+                  && !($pin eq "SCE" && [dict exists $enable_nets [$net getName]])} {
             lappend failures "[$inst getName]/$pin is on [$net getName]"
         }
     }
@@ -401,9 +476,10 @@ if {[llength $failures]} {
     error "spare checks failed:\n  [join [lrange $failures 0 19] "\n  "]"
 }
 
-set flops [llength [lsearch -all [lmap inst $created { [$inst getMaster] isSequential }] 1]]
-puts $report [format "total %d spare cells, %d of them flops" [llength $created] $flops]
+set flops [llength [lmap inst $created { expr {[[$inst getMaster] isSequential] && [[$inst getMaster] findMTerm GCLK] eq "NULL" ? 1 : [continue]} }]]
+set gates [llength [lmap inst $created { expr {[[$inst getMaster] findMTerm GCLK] ne "NULL" ? 1 : [continue]} }]]
+puts $report [format "total %d spare cells, %d of them flops and %d clock gates" [llength $created] $flops $gates]
 close $report
-puts "spares: [llength $created] cells, $flops flops, inputs tied, none on a scan chain"
+puts "spares: [llength $created] cells, $flops flops, $gates clock gates, inputs tied, none on a scan chain"
 
 save_stage 3_3_spares

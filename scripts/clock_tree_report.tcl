@@ -84,6 +84,7 @@ set buffers  {}
 set segments {}
 set leaves   [dict create]
 set gates   {}
+set spare_gates {}
 set sinks   {}
 set clocks  {}
 foreach clock_port {clk_core clk_fab} {
@@ -106,6 +107,10 @@ foreach clock_port {clk_core clk_fab} {
             set pin    [[$iterm getMTerm] getName]
             if {[$master findMTerm GCLK] ne "NULL" && $pin eq "CLK"} {
                 set output [[$inst findITerm GCLK] getNet]
+                if {$output eq "NULL"} {
+                    lappend spare_gates [list $clock_port $name [arrival $name/CLK]]
+                    continue
+                }
                 lappend gates [list $clock_port $name [expr {$level + 1}] [arrival $name/CLK] [arrival $name/GCLK]]
                 lappend segments [list $clock_port gate [expr {$level + 1}] {*}$from {*}[centre_of $inst]]
                 lappend queue [list $output [expr {$level + 1}] $name [centre_of $inst]]
@@ -140,6 +145,16 @@ foreach clock_port $clocks {
         $clock_port [llength $clock_sinks] [llength $clock_gates] [llength $clock_buffers] [dict size [dict get $leaves $clock_port]] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    set register_times [lmap row $clock_sinks {expr {[string match */A_CLK [lindex $row 1]] ? [continue] : [lindex $row 5]}}]
+    puts $out [format "  registers %d  insertion min %.3f max %.3f ns  spread %.3f ns  sinks per leaf net %.2f" \
+        [llength $register_times] [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] \
+        [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}] \
+        [expr {[llength $clock_sinks] / double([dict size [dict get $leaves $clock_port]])}]]
+    set clock_spares [lmap row $spare_gates {expr {[lindex $row 0] eq $clock_port ? [lindex $row 2] : [continue]}}]
+    if {[llength $clock_spares]} {
+        puts $out [format "  spare gates %d  clock input min %.3f max %.3f ns" [llength $clock_spares] \
+            [tcl::mathfunc::min {*}$clock_spares] [tcl::mathfunc::max {*}$clock_spares]]
+    }
 
     # Buffers by level and size
     set masters [lsort -unique [lmap row $clock_buffers {lindex $row 1}]]

@@ -25,11 +25,16 @@ set spare_mix {
     xor2   sg13g2_xor2_1      2  {A 0 B 0}
     buf    sg13g2_buf_2       4  {A 1}
     flop   sg13g2_sdfrbpq_1   4  {D 0 SCD 0 SCE 0 RESET_B 1}
+    gate   sg13g2_slgcp_1     1  {GATE 0}
 }
 set spare_tie_low     sg13g2_tielo
 set spare_tie_high    sg13g2_tiehi
 # The kit's fanout limit, which binds tie nets too
 set spare_tie_fanout  8
+
+# One more cluster beside the clk_fab side of the host FIFOs, aimed at the
+# middle of the registers behind these gates
+set spare_fab_gates   u_host_link.rx_fifo.storage*.entry_gate.gate
 
 # A cluster takes the emptiest window near its target point
 set spare_window      40.0
@@ -54,6 +59,7 @@ set spare_clock_gates {
     u_decoder.errors_gate.gate
     u_decoder.load_gate.gate
     u_host_link.in_skid1_gate.gate
+    u_host_link.rx_fifo.storage*.entry_gate.gate
     u_host_link.out_skid_gate.gate
     u_dac_stream.dropped_gate.gate
     u_dac_stream.skid_gate.gate
