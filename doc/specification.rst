@@ -1709,8 +1709,8 @@ number and kinds of cells. The levels are listed below.
      - 1 sg13g2_buf_16 for each row of tiles
      - On the spine at the mean height of the row's two lane branches
    * - Branches
-     - sg13g2_buf_16, at most 700 um apart, and delay cells where a branch
-       arrives early
+     - sg13g2_buf_16, at most 700 um apart, and sg13g2_buf_2 cells where a
+       branch arrives early
      - From the tap to the middle of the gates of each region of the row
    * - Region drivers
      - sg13g2_buf_8 for each group of at most 8 gates, sg13g2_buf_16 above,
@@ -1721,20 +1721,18 @@ number and kinds of cells. The levels are listed below.
      - sg13g2_slgcp_1, copied for each further region with 8 or more of its
        registers, and an sg13g2_buf_1 in a gate's place for the free
        registers of each region
-     - At the middle of the gate's own registers
+     - Beside the region driver that clocks them
    * - Gate roots
-     - One buffer sized by the number of middle buffers it drives
-       (sg13g2_buf_4 for one, sg13g2_buf_8 for two to four, sg13g2_buf_16
-       above)
+     - One buffer sized by its load, with sg13g2_buf_1 cells ahead of it
+       where the subtree arrives early
      - Beside the gate
    * - Middle buffers
-     - One for each group of at most 8 leaves (sg13g2_buf_4 for one or two
-       leaves, sg13g2_buf_8 above)
+     - One for each group of at most 8 leaves and spare gates, sized by its
+       load
      - At the middle of its leaves
    * - Leaves
-     - One for each group of at most 8 registers of one gate (sg13g2_buf_1 for
-       one or two registers, sg13g2_buf_2 for three or four, sg13g2_buf_4
-       above)
+     - One for each group of at most 8 registers of one gate, sized by its
+       load
      - At the middle of its registers
 
 A row of tiles holds a west lane, an east lane and the part of the spine
@@ -1743,34 +1741,74 @@ and the tree has nine. A gate is copied for each further region that holds 8
 or more of its registers, with the same enable and test enable. Fewer than 8
 registers in a region join the nearest copy.
 
-The leaves of a gate are found by halving its registers along the longer side
-until each group holds at most eight, and the middle buffers by halving the
-leaves in the same way. A gate with n registers thus has ceil(n / 8) leaves or
-slightly more, and only its last leaf can be short. The cells of the three
-lower levels are sized by their load, so that a gate with one short leaf and a
-gate with sixty-four full leaves reach their registers with delays about
-0.1 ns apart at the slow corner. The free registers of a region are treated as
-the registers of one gate, behind an sg13g2_buf_1, whose delay into a gate
-root is within 0.03 ns of the clock gate's at the slow corner.
+The leaves of a gate are found by cutting its registers along the longer side
+of their spread, at a multiple of eight, until each group holds at most
+eight, and the middle buffers by cutting the leaves in the same way. A gate
+with n registers thus has ceil(n / 8) leaves, of which only the last can be
+short, unless a group's load is over the bound of its largest cell, in which
+case it is halved. Each cell of the three lower levels is sized by its
+estimated load, the input pins it drives and 0.3 fF for each micron of its
+group's width plus height. The bounds are listed below. They keep the
+clock-pin slew at the typical corner near 0.1 ns, under the sign-off limit of
+0.15 ns, and make short and full groups about equally slow at the slow
+corner. clk_fab takes one size stronger for the same load, because its tree
+reaches from the west pins to the receive FIFO's storage in the spine.
 
-Once the tree is placed, the arrival at the gates of each branch is estimated
-at the slow corner with placement parasitics. A branch that arrives more than
-0.05 ns before the latest one gets delay cells (sg13g2_dlygate4sd1_1) at its
-start, so that every region meets its gates within about 0.05 ns. These are
-at most a few cells on the nine branches, on the ungated clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
 
-clk_fab has the same structure from its pin at the west edge. The host link's
-pin registers are among the free registers of clk_fab, so they are clocked at
-the same level as the gated registers of the FIFOs' clk_fab sides, and within
-a few tens of picoseconds of the mean clk_fab arrival. Each SRAM clock is
-taken from the ungated net below the branch that arrives about 0.25 ns ahead
-of the lane's registers, which helps both the SRAM read path and the hold at
-the SRAM inputs.
+   * - Level
+     - clk_core, load up to
+     - clk_fab, load up to
+   * - Leaf
+     - 20 fF buf_1, 50 fF buf_2, 100 fF buf_4, 150 fF buf_8
+     - 15 fF buf_1, 30 fF buf_2, 70 fF buf_4, 120 fF buf_8
+   * - Middle buffer
+     - 25 fF buf_2, 90 fF buf_4, 400 fF buf_8
+     - 20 fF buf_4, 250 fF buf_8
+   * - Gate root
+     - 25 fF buf_4, 100 fF buf_8, above that buf_16
+     - 15 fF buf_4, 60 fF buf_8, above that buf_16
 
-The spare clock gate of each spare cell cluster (section 15.4) hangs on a
-middle buffer of its region's free registers, in place of a leaf, so that a
-spare flop moved behind it by a metal fix is clocked with the registers
-around it.
+The free registers of a region are treated as the registers of one gate,
+behind an sg13g2_buf_1, whose delay into a gate root is within 0.04 ns of the
+clock gate's at the slow corner.
+
+Each gate and its root are placed beside the region driver that clocks them,
+not among the gate's registers. The net of a region driver is then short, and
+the wire out to the gate's registers is on the root's net, which toggles only
+while the gate is enabled. The root is sized for that wire.
+
+Once the tree is placed, two balancing steps are made with placement
+parasitics at the slow corner. First, the median arrival at the gates of
+each branch is compared with the latest branch, and a branch that is early
+takes sg13g2_buf_2 cells in series at its start, about 0.17 ns each, as many
+as its lead rounds to. Second, the median arrival at the registers of each
+gate's subtree is compared with the 90th percentile of all subtrees of its
+clock, and a subtree that is early takes sg13g2_buf_1 cells ahead of its
+root, about 0.18 ns each, as many as its lead rounds to. Both steps only
+delay early branches and subtrees, so the latest sink is not moved, and the
+padding cells of a gated subtree toggle only with its gate.
+
+clk_fab has the same structure from a root at its pin at the west edge, with
+one level of drivers. The host link's pin registers are among the free
+registers of clk_fab, so they are clocked at the level of the gated registers
+of the receive FIFO's storage.
+
+Each SRAM clock is taken from the ungated net of a region driver, or of a free
+register group, near its clock pin whose arrival lies closest to 0.8 ns ahead
+of the lane's registers around it. The early SRAM clock gives the SRAM read
+path, the block's longest, that much more time, and it removes the hold
+repair at the SRAM's address, data and mask pins, which have several
+nanoseconds of setup to spare. With the SRAM clocks 0.25 ns ahead, as in
+release 1.2, the same tree needed about 1,400 more hold buffers (section 17.3).
+
+The spare clock gate of each spare cell cluster (section 15.4) is grouped
+with the leaves of its region's free registers, so that it takes a leaf's
+place below a middle buffer and no middle buffer drives more than eight
+pins. A spare flop moved behind it by a metal fix is clocked with the
+registers around it.
 
 17.2 Levels and insertion delay
 -------------------------------
@@ -1825,8 +1863,11 @@ The plan therefore expects about 2.25 ns at the slow corner and 0.9 ns at the
 fast corner, against the target of 2.4 ns and the cap of 2.7 ns. A region
 whose gates need three region driver levels adds about 0.17 ns at the slow
 corner to every region, since all regions take the same number of levels.
-clk_fab has a root at its pin, two levels of drivers over the host link and
-the three lower levels, about 1.35 ns at the slow corner.
+These figures leave out the 5% derates of the per-pin insertion report, which
+add about 0.11 ns at the latest sink. clk_fab has a root at its pin, one level
+of drivers, the gate and the three lower levels, and about 830 um of wire from
+the pin to the receive FIFO's storage in the spine, about 1.6 ns at the slow
+corner with the derates. Section 17.3 compares the plan with the built tree.
 
 The 14,443 clk_core sinks (14,141 on 224 gates and 302 free registers) need
 at least 1,806 leaves of eight, and the plan expects about 1,950 leaves, 7.4
