@@ -291,6 +291,9 @@ POWER_ENV      = CELL_LIB_TYP=$(CELL_LIB_TYP) SRAM_LIB_TYP=$(SRAM_LIB_TYP) POWER
 power_parasitics = $(if $(filter 5_2% 5_3% 5_4% 6_%,$(1)),$(abspath $(B))/parasitics/$(1)_rcnom.spef,placement)
 ACTIVITY_FILES := scripts/workload_activity scripts/workload_activity.cpp tests/clock_gate_cell.v \
                   tb/bse_ref.sv tb/rovuma_bse_tb.sv
+# The activity script is a source, not a program built from the C++ file
+# beside it, whatever their dates in a checkout
+scripts/workload_activity: ;
 
 .PHONY: power-estimate
 .PRECIOUS: $(P)/%.v $(P)/%.saif $(P)/%.tsv
