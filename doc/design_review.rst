@@ -199,33 +199,44 @@ worked through and found correct.
        has its own buffer, gates are copied by region, and the tree below
        each gate starts on an sg13g2_buf_8 (spec 17). Layout K8 gives
        2.478 ns, 0.222 ns inside the cap but 0.078 ns over the plan, set by
-       the tree below the exchange's widest gate (spec 17.2), which stays
-       open.
-     - make check-insertion-slow (runs K8, C5)
+       the tree below the exchange's widest gate (spec 17.2). Closed in
+       release 1.3: every level is built by the script, the gates are copied
+       by region with three levels below each, and layout L4 gives
+       2.321 ns at the slow corner (spec 17.3).
+     - make check-insertion-slow (runs K8, C5; layout L4, run C6)
    * - CR-3
      - A spare flop gets no clock edge while the core reset is held, since its
        gate opens only once a step, so a flop used in a fix stays unknown
        after reset.
      - Medium
-     - None in release 1.2. Spec 15.4 states that a spare flop loads only
-       when its gate opens, and that a fix needing a reset value must use a
-       flop whose gate opens during reset.
-     - Not covered, since no fix uses a spare flop
+     - Closed in release 1.3. Every cluster holds a spare clock gate on its
+       region's free clock, which runs during a reset; a fix moves the flop
+       behind it and ties its GATE high, and the flop then loads in every
+       cycle, reset included (spec 15.4).
+     - Spare listing of layout L4 (every spare gate with its clock net and
+       place); sign-off run C6 (structure, clocks, LVS) with the gates on
+       the tree. No fix was made, so no flop was loaded through one
    * - CR-4
      - A fix that needs a flop loaded every cycle, or in another cycle than
        its gate's one cycle a step, must move the flop's clock pin to another
        clock net.
      - Medium
-     - None in release 1.2. A spare clock gate in each cluster, with its
-       enable tied low, would let a fix choose the enable. It is listed as
-       open in spec 15.4.
-     - Not covered
+     - Closed in release 1.3. Each cluster's spare clock gate has its GATE
+       tied low and its SCE on a scan enable net, so a fix moves GATE to the
+       enable it needs, or to a tie-high output for every cycle (spec 15.4).
+     - Spare listing of layout L4; sign-off run C6. No fix was made
    * - CR-5
      - The spine has no clk_fab spare flop, although the clk_fab sides of
        both host FIFOs are there.
      - Medium
-     - None in release 1.2, listed as open in spec 15.4
-     - Not covered
+     - Closed in release 1.3. A cluster of 57 cells stands at the median
+       place of the registers behind the receive FIFO's entry gates, at the
+       south end of the spine, with its flops on entry 14's gate and its
+       spare gate on clk_fab (spec 15.4). The transmit FIFO's 20 clk_fab
+       registers sit by the west pins, about 110 um from the host link's
+       cluster, whose flops and spare gate are on clk_fab too.
+     - Spare listing of layout L4 (spare_fab_0 and spare_host_0, clock nets
+       on clk_fab); sign-off run C6
    * - CR-6
      - A spare flop used in a fix is on no scan chain, and no re-stitch is
        described.

@@ -1538,7 +1538,7 @@ cluster holds the cells below.
    * - Clock gate
      - sg13g2_slgcp_1
      - 1
-     - 0 on GATE and SCE, CLK on the clock tree
+     - 0 on GATE, SCE on a scan enable net, CLK on the clock tree
    * - Tie low
      - sg13g2_tielo
      - 7
@@ -1580,10 +1580,11 @@ the floorplan as below.
      - 1
      - 57
      - Output skid stage gate (skid_gate), clk_core
-   * - Host FIFOs, by their clk_fab side
+   * - Receive FIFO's storage, at the south end of the spine
      - 1
      - 57
-     - Input skid stage gate (in_skid1_gate), clk_fab
+     - Gate of the FIFO's entry 14 (rx_fifo storage[14] entry_gate),
+       clk_fab
    * - Total
      - 19
      - 1,083
@@ -1596,9 +1597,12 @@ longer side into shares of equal numbers of the unit's placed cells, and
 each cluster is aimed at the middle of its share, so the spares follow the
 logic. The cluster then takes the least filled 40 um window within 120 um
 of that point inside the region. The host link and the DAC stream have one
-cluster each, at the middle of their port cells. The flop clocks in the
-table above are those of run P12, whose sites are listed in the Rovuma-BSE
-integration notes, section 11.
+cluster each, at the middle of their port cells. The receive FIFO's cluster
+is aimed at the median place of the registers behind the FIFO's entry gates,
+which the host link loads on clk_fab. The flop clocks in the table above are
+those of layout L4, release 1.3's layout; the flow lists every spare cell
+with its clock net and place (reports/spares.rpt of the build), and the
+clusters' sites are given in the Rovuma-BSE integration notes, section 11.
 
 The spare flops are created after the scan stitch, so no chain passes
 through them, and their SCE and SCD are tied low. Each one is clocked from
@@ -1612,14 +1616,18 @@ have to bring it a clock off the balanced tree. From release 1.2 each clock
 gate is copied for every region of its registers (section 17.1), and a spare
 flop hangs on the copy of its gate for its own region.
 
-From release 1.3 every cluster also holds a spare clock gate, whose GATE and
-SCE are tied low and whose GCLK is left open. Its CLK hangs on a middle buffer
-of the free registers of the cluster's region (section 17.1), in place of a
-leaf, so it runs on the ungated clock of its region at the level of the
-leaves. The host FIFOs' clk_fab side, at the west edge, has a cluster of its
-own whose spare gate is on clk_fab. Unused, the spare gates' clock inputs are
-the only spare pins that toggle in every cycle, and the spare flops toggle
-only with their rare gates.
+From release 1.3 every cluster also holds a spare clock gate, whose GATE is
+tied low and whose GCLK is left open. Its SCE is on the scan enable net of
+the nearest clock gate of the design whose net has a load to spare, so that a
+flop moved behind it still shifts in scan mode. Its CLK hangs on a middle
+buffer of the free registers of the cluster's region (section 17.1), in place
+of a leaf, so it runs on the ungated clock of its region at the level of the
+leaves. The spare gates of the 17 clusters in the lane bands, the spine and by
+the DAC pins are on clk_core. The host link's cluster by the west pins, whose
+flops serve clk_fab logic, and the receive FIFO's cluster have theirs on
+clk_fab. Unused, the spare gates' clock inputs are the only spare pins that
+toggle in every cycle, and the spare flops toggle only with their rare
+gates.
 
 A fix uses the spare cells as below, by changes of the metal layers alone.
 
@@ -1802,7 +1810,7 @@ of the lane's registers around it. The early SRAM clock gives the SRAM read
 path, the block's longest, that much more time, and it removes the hold
 repair at the SRAM's address, data and mask pins, which have several
 nanoseconds of setup to spare. With the SRAM clocks 0.25 ns ahead, as in
-release 1.2, the same tree needed about 1,400 more hold buffers (section 17.3).
+release 1.2, the same tree needed about 1,400 more hold buffers (run J7).
 
 The spare clock gate of each spare cell cluster (section 15.4) is grouped
 with the leaves of its region's free registers, so that it takes a leaf's
@@ -1883,70 +1891,113 @@ within a region and 0.15 ns below the gates.
 
 The latest sink of each clock is given below at both corners, from the per-pin
 insertion reports of the routed layouts, which time the block with the SDC's
-5% derates.
+5% derates. Release 1.3's layout is L4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 14 10 19 19 19 19
 
    * - Clock
      - Corner
      - Release 1.1 (run P12)
      - Release 1.2 (run K8)
-     - Margin to 2.7 ns, 1.2
+     - Release 1.3 (L4)
+     - Margin to 2.7 ns, 1.3
    * - clk_core
      - slow
      - 2.530 ns
      - 2.478 ns
-     - 0.222 ns
+     - 2.321 ns
+     - 0.379 ns
    * - clk_core
      - fast
      - 1.046 ns
      - 1.001 ns
-     - 1.699 ns
+     - 0.992 ns
+     - 1.708 ns
    * - clk_fab
      - slow
      - 1.591 ns
      - 2.163 ns
-     - 0.537 ns
+     - 1.445 ns
+     - 1.255 ns
    * - clk_fab
      - fast
      - 0.678 ns
      - 0.845 ns
-     - 1.855 ns
+     - 0.672 ns
+     - 2.028 ns
+
+clk_core's latest sink lies within the plan of section 17.2 with the
+derates (about 2.25 ns and 0.11 ns) and within the 2.4 ns target. In release 1.2
+the tree builder took 1.33 ns below the exchange's spine gate, whose 167
+registers spread over about 700 um; in release 1.3 that gate is copied for
+each region of its registers and every subtree has three levels. clk_fab is
+0.146 ns earlier than in release 1.1, since its tree is built like clk_core's
+with one size stronger cells, and its gates and free registers sit at one
+level.
 
 The free registers of clk_fab, the host pin registers among them, are put
 behind a buffer on the clk_fab pin's net, as those of clk_core are put behind
 one in each region. Left on the pin's own tree, they were clocked 0.72 ns
 before the mean clk_fab arrival, over the sign-off limit of 0.5 ns on skew at
-port registers (runs C4 and K7). clk_fab is later than in release 1.1 because
-its gated trees and its free registers' tree are built apart and not balanced
-to each other.
+port registers (runs C4 and K7). In release 1.3 all clk_fab registers arrive
+within 0.297 ns of each other at the slow corner.
 
-The tree of layout K8 holds the cells below.
+The arrival spread over the clk_core registers at the slow corner is
+0.390 ns in release 1.3, against the plan's 0.35 ns and release 1.2's
+0.908 ns. Over all clk_core sinks, the SRAM clocks included, it is 1.192 ns,
+since the SRAM clocks lead the lanes by 0.8 ns (section 17.1). The trees hold
+the cells below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - Cell
      - Release 1.1
      - Release 1.2
+     - Release 1.3
+   * - sg13g2_buf_1
+     - 0
+     - 0
+     - 391
+   * - sg13g2_buf_2
+     - 0
+     - 0
+     - 936
    * - sg13g2_buf_4
      - 4,431
      - 3,710
+     - 1,059
    * - sg13g2_buf_8
      - 470
      - 1,229
+     - 730
    * - sg13g2_buf_16
      - 316
      - 21
+     - 104
    * - Clock buffers in all
      - 5,217
      - 4,960
-   * - Clock gates
+     - 3,220
+   * - Clock gates (spare gates not counted)
      - 244
      - 316
+     - 316
+   * - clk_core leaf nets
+     - 3,658
+     - 3,428
+     - 2,080
+   * - Sinks per clk_core leaf net
+     - 4.0
+     - 4.2
+     - 6.94
+
+The plan expected about 1,950 leaves and 7.4 sinks a leaf; the load bound
+halved more groups than planned (section 17.1), and eight on average would
+need every leaf full under the kit's fanout limit of eight.
 
 18 Timing budgets
 =================
