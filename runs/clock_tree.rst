@@ -1,6 +1,6 @@
-=========================================
-Clock tree from the floorplan, runs K0-K8
-=========================================
+==========================================================
+Clock tree from the floorplan, runs K0-K8, J1-J7 and L1-L4
+==========================================================
 
 Release 1.1 let the tree builder build clk_core from its pin. The latest sink
 was at 2.530 ns at the slow corner (run P12), above the 2.4 ns plan of the
@@ -232,3 +232,220 @@ inside the cap.
 The leaf count is 3,428 nets against the 1,806 that clusters of eight would
 give: the 316 gates split the sinks into groups of 46 on average, spread up to
 200 um, and the tree builder fills 4.2 sinks a leaf net (4.0 in release 1.1).
+
+4 Release 1.3: every level by script
+====================================
+
+Release 1.3 builds every level of both trees in flow/clock_tree.tcl, as
+planned in the Rovuma-BSE specification, sections 17.1 and 17.2, before the
+script was written: every clock gate and every region's free-register buffer
+at one level, and below each of them a subtree of exactly three levels (gate
+root, middle buffers, leaves), cut at multiples of eight registers and sized
+by load. The tree builder is no longer run. The figures come from
+scripts/clock_tree_report.tcl on each stage's database (make
+clock-tree-report), at the clock tree stage on placement parasitics and on
+the routed layouts on their extraction, which also gives the hold buffer
+count.
+
+4.1 What was tried
+------------------
+
+Runs J1 to J7 stop at the clock tree stage of one placement, with the spare
+cells of section 15.4 in. Only their leaf and hold buffer counts were kept;
+their other reports were overwritten by the next variant. Layouts L1, L3 and
+L4 are routed to GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 12 12 16
+
+   * - Run
+     - Structure
+     - clk_core leaf nets
+     - Hold buffers
+     - Outcome
+   * - J1
+     - Leaves by halving a gate's registers until a group holds eight
+     - 2,485
+     - 1,191
+     - Dropped: 443 more leaves than J2's cut
+   * - J2
+     - Leaves cut at multiples of eight
+     - 2,042
+     - 1,081
+     - Kept the cut. The SRAM clocks arrived ahead of the lanes; from J5
+       on their lead is set on purpose
+   * - J3
+     - J2 with leaves bounded to a span of 120 um
+     - 3,577
+     - 2,054
+     - Dropped: 1,535 more leaves and twice the hold buffers of J2
+   * - J4
+     - J2 with leaves bounded to 250 um
+     - 2,471
+     - 2,026
+     - Dropped: more leaves and hold buffers than J2
+   * - J5
+     - J2 with groups split by load alone, SRAM clocks 0.25 ns ahead of the
+       lanes
+     - 2,289
+     - 2,208
+     - Kept the load split; the SRAM inputs took the hold repair
+   * - J6
+     - J5 with the SRAM clocks 0.8 ns ahead and early subtrees padded
+     - about 2,180
+     - 592
+     - Kept; routed as L1
+   * - J7
+     - J6 with the SRAM clocks 0.25 ns ahead
+     - about 2,180
+     - 2,014
+     - Dropped: about 1,400 more hold buffers at the SRAM inputs
+   * - L1
+     - J6 routed to GDS
+     - 2,181
+     - 957
+     - 79.37 mW in the window (run Q3), clock network 11.91 mW, setup
+       +0.330 ns; dropped for power
+   * - L3
+     - L1 with smaller clk_core leaf, middle and root cells
+     - 2,080
+     - 808
+     - 77.93 mW (run Q4), clock network 10.69 mW; dropped: clk_fab
+       1.633 ns at slow, over release 1.1's 1.591 ns
+   * - L4
+     - L3 with the stronger clk_fab cells of section 17.1, and each gate
+       and gate root beside its region driver
+     - 2,080
+     - 757
+     - Kept: release 1.3's layout, 77.53 mW (run Q5), clock network
+       10.39 mW, clk_fab 1.445 ns
+
+The leaf counts of J6 and J7 are given as about 2,180: they had the cells and
+cut of L1, whose routed count is 2,181, and their own count was not kept.
+Runs Q3, Q4 and Q5 are the sign-off command's power, slack, clocks and
+electrical checks alone on each layout (``signoff run --only``); they all
+passed. From L1 to L3 the smaller clk_core cells took 1.22 mW off the clock
+network. From L3 to L4 the clock network lost another 0.30 mW and the block
+0.40 mW; the stronger clk_fab cells and the gates beside their region
+drivers came in one run, so their shares are not separated. With a gate
+beside its region driver, the long wire out to its registers is on the gate
+root's net, which toggles only while the gate is enabled.
+
+4.2 Plan against the built tree
+-------------------------------
+
+.. image:: clock_tree_l4.png
+   :width: 600
+
+The picture shows the routed layout L4, drawn as in section 3: red lines join
+each buffer of the ungated tree of clk_core to its driver, orange lines the
+clock gates, blue lines the subtrees below the gates and free-register
+buffers, and green lines clk_fab from its west pin. It was drawn by
+scripts/clock_tree_picture.py (make clock-tree-report) and is committed as
+generated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.2 (K8)
+     - Plan (section 17.2)
+     - Release 1.3 (L4)
+   * - Latest clk_core sink, slow / fast (ns)
+     - 2.478 / 1.001
+     - about 2.36 / 0.95 with the derates
+     - 2.321 / 0.992
+   * - Latest clk_fab sink, slow / fast (ns)
+     - 2.163 / 0.845
+     - about 1.6 at slow
+     - 1.445 / 0.672
+   * - Arrival spread over the clk_core registers, slow / fast (ns)
+     - 0.908 / 0.339
+     - about 0.35 at slow
+     - 0.390 / 0.174
+   * - Arrival spread over all clk_core sinks, SRAM clocks included,
+       slow (ns)
+     - 1.231
+     - about 1.15 (0.8 ns SRAM lead)
+     - 1.192
+   * - Arrival spread over the clk_fab registers, slow (ns)
+     - 0.472
+     -
+     - 0.297
+   * - clk_core leaf nets, sinks per leaf net
+     - 3,428, 4.21
+     - about 1,950, 7.4
+     - 2,080, 6.94
+   * - Clock buffers, clk_core + clk_fab
+     - 4,960 (4,693 + 267)
+     -
+     - 3,220 (3,038 + 182)
+   * - Clock gates (spare gates not counted)
+     - 316
+     - 316
+     - 316
+   * - Hold buffers
+     - 3,967
+     - at most 2,756
+     - 757
+   * - Clock network power at sign-off, in the window (mW)
+     - 13.37 (run C5)
+     -
+     - 10.39 (run C6)
+
+The plan's figures are those of the specification, section 17.2, with the
+about 0.11 ns of the report's 5% derates added. The buffers of L4 by cell are
+391 sg13g2_buf_1, 936 sg13g2_buf_2, 1,059 sg13g2_buf_4, 730 sg13g2_buf_8 and
+104 sg13g2_buf_16, against K8's 3,710 sg13g2_buf_4, 1,229 sg13g2_buf_8 and 21
+sg13g2_buf_16. For 14,443 clk_core sinks the tree has 2,080 leaf nets and
+3,038 buffers in all, 4.75 sinks a buffer (K8: 3.08). The report's table of
+clk_core at the slow corner, by level from the pin (a level counts every cell
+of the path, the balancing cells included), reads:
+
+.. code-block:: text
+
+   clk_core  sinks 14443  gates 296  buffers 3038  leaf nets 2080  insertion min 1.129 max 2.321 ns  spread 1.192 ns
+     registers 14437  insertion min 1.932 max 2.321 ns  spread 0.390 ns  sinks per leaf net 6.94
+     spare gates 17  clock input min 1.826 max 2.007 ns
+     level    sg13g2_buf_1 sg13g2_buf_16  sg13g2_buf_2  sg13g2_buf_4  sg13g2_buf_8    gates    sinks   min ns   max ns
+     7                   0             8             0             0             7        0        5    1.129    1.173
+     8                   0             0             0             0            35       50        1    1.374    1.374
+     9                  43             8             0             2             5      246        0        -        -
+     10                149            59             1            24            76        0        0        -        -
+     11                 15             7            26           142           291        0      712    1.955    2.205
+     12                 90             0           551           568           199        0     8793    1.932    2.311
+     13                 59             0           346           270            35        0     4932    1.942    2.321
+     buffers below clock gates 2883
+     clock gate input min 1.219 max 1.385 ns, gate to latest sink min 0.665 max 1.023 ns
+
+The six sinks at levels 7 and 8 are the SRAM clocks, 0.8 ns ahead of the
+lanes by design (section 17.1). Levels 1 to 6 hold the root, trunk, taps,
+branches and region drivers, 40 cells.
+
+4.3 Targets of the release
+--------------------------
+
+- Insertion: clk_core 2.321 ns at slow, within the 2.4 ns plan; clk_fab
+  1.445 ns, within release 1.1's 1.591 ns; both within 2.7 ns at both corners.
+  The host port registers of clk_fab lie within the clk_fab register spread
+  of 0.297 ns, so within 0.5 ns of their mean arrival; the sign-off clocks
+  check reads a port skew of 0.190 ns.
+- Balance: the clk_core registers spread over 0.390 ns at slow, within
+  release 1.1's 0.53 ns, and hold takes 757 buffers against release 1.1's
+  2,756. Over all clk_core sinks, the six SRAM clock pins included, the
+  spread is 1.192 ns, since the SRAM clocks lead the lanes by 0.8 ns on
+  purpose. By that measure, which was the one of release 1.1's 0.53 ns and
+  release 1.2's 1.23 ns, the target is missed. With the SRAM clocks 0.25 ns
+  ahead (run J7) the same tree needed about 1,400 more hold buffers at the
+  SRAM inputs, which is the repair that the balance target is meant to
+  avoid, so the lead was kept.
+- Leaves: 6.94 sinks a clk_core leaf net, not eight. The kit's fanout limit
+  of eight binds every clock net, so eight on average needs every leaf
+  full, and a gate copy whose register count is not a multiple of eight
+  has one short leaf; the 296 gate copies and free groups of clk_core hold
+  49 registers on average. The target is missed.
+- Power: the clock network takes 10.39 mW at sign-off in the window against
+  13.37 mW in release 1.2 (runs C6 and C5), and the block 77.53 mW against
+  the goal of 77.6 mW (runs/power.rst, section 4).

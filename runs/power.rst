@@ -507,3 +507,201 @@ gated. The multiplier pipelines, which take most of the flip-flop power, load
 in every cycle in which a lane works, and the SRAMs draw power only for the
 reads and writes that the schedule needs (their Liberty gives a clock edge
 with every enable low no energy).
+
+4 Release 1.3
+=============
+
+4.1 The flow's estimate on the sign-off stimulus
+------------------------------------------------
+
+From release 1.3, make power-estimate takes its activity from the same
+simulator, bench, test and seed that the sign-off command runs the bench
+in. The stage's netlist, with the bench and the reference model, is built
+in Verilator with the sign-off configuration's bench options; the workload
+test runs with seed 1 and writes a SAIF of the design's nets between the
+bench's window_start_ns and window_end_ns figures, the [power] window of the
+sign-off configuration. The flow's power report reads it back at the
+typical corner, on the stage's extraction, and the estimate fails when
+fewer than 95% of the pins are annotated. On layout K8 the window ran from
+222,434 to 272,430 ns, as in the sign-off run, and 360,902 of 362,129 pins
+(99.66%) were annotated.
+
+On layout K8 the estimate and the sign-off command's figures of run S7,
+which rebuilt K8 byte for byte and gave run C5's 81.17 mW, are split by the
+same script (scripts/power_breakdown.py) from each tool's instance table:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - Kind (mW)
+     - Cells
+     - Sign-off (S7)
+     - Estimate
+     - Difference
+   * - Flip-flops
+     - 15,118
+     - 29.84
+     - 20.16
+     - -32.4%
+   * - Logic
+     - 76,009
+     - 23.67
+     - 23.67
+     - 0.0%
+   * - Clock tree buffers
+     - 4,960
+     - 12.37
+     - 12.37
+     - 0.0%
+   * - SRAMs
+     - 6
+     - 13.73
+     - 13.73
+     - 0.0%
+   * - Clock gates
+     - 316
+     - 1.00
+     - 0.94
+     - -6.0%
+   * - Hold buffers
+     - 3,967
+     - 0.56
+     - 0.56
+     - 0.0%
+   * - Total
+     -
+     - 81.17
+     - 71.43
+     - -12.0%
+
+Logic, clock tree buffers, SRAMs and hold buffers agree to the hundredth of a
+milliwatt, so the activity is the same: the cause that section 3.2 found,
+the two simulators' different random stimulus, is gone. Flip-flops and clock
+gates stay out of the 5% bound. Their switching power agrees (2.27 and 2.28
+mW for the sg13g2_sdfrbpq_1 flops); the difference is all in internal power,
+27.04 mW at sign-off against 17.35 mW in the estimate for the
+sg13g2_sdfrbpq cells. A flop clocked in every cycle whose output never
+toggles in the window reads 7.07 uW at sign-off and 3.94 uW in the estimate
+(lane 5's host_read_capture), and a flop on a rarely enabled gate 0.062
+against 0.032 uW. Traced on single flops against their Liberty tables, the
+difference is one more internal-power table a clock edge: the sign-off
+command's power engine adds a sequential cell's unconditional
+internal-power table at every clock edge, on top of the table of the state
+that its `when` condition selects, where the flow's report uses the
+unconditional table only in states that no condition covers. This reading
+fits the figures; the engines' sources were not read. The clock gate, a
+sequential cell too, differs in the same way, and no option of the flow's
+report was found that counts the tables as the sign-off command does. The
+estimate is therefore 12% low, and every kind but the sequential cells
+agrees within 0.1%: it judges clock tree and logic changes on the sign-off
+stimulus, and the release figures remain the sign-off command's.
+
+4.2 Release 1.3 against release 1.2 in the window
+-------------------------------------------------
+
+Release 1.3 changes the clock tree alone (runs/clock_tree.rst, section 4);
+no change of function or micro-architecture was made. The table splits the
+sign-off command's figures of both layouts by kind, and gives the flow's
+estimate of layout L4 beside them. Layout L4's sign-off figures are those of
+run Q5, the power check alone; run C6 rebuilt L4 byte for byte and gave the
+same total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 16 14 12
+
+   * - Kind (mW)
+     - Cells, L4
+     - Release 1.2, K8 (S7)
+     - Release 1.3, L4 (Q5)
+     - Change
+     - L4 estimate
+   * - Flip-flops
+     - 15,118
+     - 29.84
+     - 29.65
+     - -0.19
+     - 20.04
+   * - Logic
+     - 76,204
+     - 23.67
+     - 23.66
+     - -0.01
+     - 23.66
+   * - Clock tree buffers
+     - 3,220
+     - 12.37
+     - 9.40
+     - -2.97
+     - 9.40
+   * - SRAMs
+     - 6
+     - 13.73
+     - 13.75
+     - +0.02
+     - 13.75
+   * - Clock gates
+     - 316
+     - 1.00
+     - 0.99
+     - -0.01
+     - 0.93
+   * - Hold buffers
+     - 757
+     - 0.56
+     - 0.04
+     - -0.52
+     - 0.04
+   * - Spare cells
+     - 1,083
+     - 0.00
+     - 0.04
+     - +0.04
+     - 0.04
+   * - Total
+     -
+     - 81.17
+     - 77.53
+     - -3.64
+     - 67.85
+
+By the sign-off command's own groups, sequential, combinational, clock
+network and SRAMs are 29.84, 24.23, 13.37 and 13.73 mW for K8 (run C5) and
+29.65, 23.73, 10.39 and 13.75 mW for L4 (run Q5): the clock network takes
+10.39 mW of 77.53, 13.4%, against 13.37 of 81.17, 16.5%. The flow's estimate
+fell by 3.58 mW from K8 to L4 (71.43 to 67.85 mW) where the sign-off figure
+fell by 3.64 mW, and it reads every kind but the sequential cells as the
+sign-off command does. On L4 352,825 pins were annotated in the sign-off run
+and 351,743 of 352,825 (99.69%) in the estimate.
+
+Of the 3.64 mW, 2.97 mW come from the clock tree buffers: 3,220 cells in
+place of 4,960, with 2,080 clk_core leaf nets in place of 3,428, and gates
+and gate roots beside their region drivers, so that the long wires run only
+while their gate is enabled. 0.52 mW come from the hold buffers, 757 in place
+of 3,967, since the gated subtrees are balanced against each other and the
+SRAM clocks lead the lanes by 0.8 ns.
+
+4.3 The spare cells
+-------------------
+
+Unused, the 1,083 spare cells take 0.04 mW in the window at sign-off. Their
+inputs are tied, their flops hang on gates that open once a step or less
+often, and the 19 spare clock gates' CLK pins are the only spare pins on an
+ungated clock: their internal power at the clock edges is 0.039 mW of the
+0.04 mW (2.1 uW a gate), the 76 spare flops take 0.6 uW in all, and every
+other spare cell reads zero. The charge of the spare gates' input pins is
+counted with the middle buffers that drive them, among the clock tree
+buffers.
+
+4.4 The goal
+------------
+
+The goal of release 1.2, at most 77.6 mW in the window, is met by 0.07 mW
+(run Q5; the recorded run C6 and the release run are in
+runs/release_s8.rst). It was attempted twice: release 1.2's tree from the
+floorplan saved 0.56 mW (81.73 to 81.17 mW), and release 1.3's tree saved
+3.64 mW more. The margin is small: a change of the layout that adds about
+25 clock buffers, or 0.7% more clock network power, would take the figure
+over the goal, so every later change of the block is to be
+judged with the sign-off command's power check in the window.

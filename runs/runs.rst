@@ -10,8 +10,10 @@ SRAMs included. Layout runs (P, R) give the flow's own figures, with its
 nominal extraction once routed up to run P4 and on each corner's RC from
 run R1; sign-off runs (S, C, E) give the sign-off command's, on its own
 extraction at maximum and minimum RC. K runs are layouts of the clock tree of
-release 1.2, several of them stopped at the clock tree stage, and Q and W runs
-are the sign-off command's power check alone.
+release 1.2, several of them stopped at the clock tree stage, J runs the
+clock tree trials of release 1.3, stopped at the clock tree stage, and L runs
+its routed layouts. Q and W runs are the sign-off command's power check
+alone, from run Q3 with its slack, clocks and electrical checks.
 
 .. list-table::
    :header-rows: 1
@@ -390,3 +392,67 @@ are the sign-off command's power check alone.
      - 0
      - 2,435,917
      - release_s7.rst
+   * - J1 to J7
+     - clock tree, trials of the release 1.3 tree
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - clock_tree.rst
+   * - L1
+     - GDS, tree of run J6: SRAM clocks 0.8 ns ahead, subtrees padded
+     - +0.330
+     - 0
+     - +0.245 / +0.091
+     - 175
+     - 0
+     - 2,381,581
+     - clock_tree.rst
+   * - Q3
+     - power, slack, clocks and electrical checks of L1
+     - +0.330
+     - 0
+     - +0.245 / +0.090
+     - not judged
+     - not run
+     - 2,381,581
+     - clock_tree.rst
+   * - L3
+     - GDS, L1 with smaller clk_core cells
+     - +0.482
+     - 0
+     - +0.260 / +0.092
+     - 208
+     - 0
+     - 2,362,307
+     - clock_tree.rst
+   * - Q4
+     - power, slack, clocks and electrical checks of L3
+     - +0.483
+     - 0
+     - +0.260 / +0.092
+     - not judged
+     - not run
+     - 2,362,307
+     - clock_tree.rst
+   * - L4
+     - GDS, L3 with stronger clk_fab cells and gates beside their region
+       drivers; release 1.3's layout
+     - +0.476
+     - 0
+     - +0.237 / +0.090
+     - 193
+     - 0
+     - 2,363,680
+     - clock_tree.rst
+   * - Q5
+     - power, slack, clocks and electrical checks of L4
+     - +0.475
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - not run
+     - 2,363,680
+     - clock_tree.rst
