@@ -3,16 +3,16 @@ rovuma_bse,bench_slots_per_step,384
 rovuma_bse,bench_step_cycles,653
 rovuma_bse,bench_window_end_ns,272430
 rovuma_bse,bench_window_start_ns,222434
-rovuma_bse,cell_area_um2,1.87683e+06
+rovuma_bse,cell_area_um2,1.8046e+06
 rovuma_bse,core_area_um2,4.7186e+06
 rovuma_bse,die_area_um2,4.94517e+06
 rovuma_bse,excepted_endpoints,530
 rovuma_bse,exceptions,38
-rovuma_bse,hold_slack_ns,0.013745
+rovuma_bse,hold_slack_ns,0.090048
 rovuma_bse,max_delays_ns,6
 rovuma_bse,period_ns,6.944
-rovuma_bse,power_mw,81.1703
-rovuma_bse,setup_slack_ns,0.601224
+rovuma_bse,power_mw,77.5256
+rovuma_bse,setup_slack_ns,0.475266
 rovuma_bse,synth_cells,81000
 rovuma_bse,timed_endpoints,62989
-rovuma_bse,wire_length_um,9.29575e+06
+rovuma_bse,wire_length_um,9.24799e+06
