@@ -13,9 +13,12 @@ and S5 all hold for release 1.0, and the release run S6 rebuilt run P12's, so
 those of runs P12, C3, E3 and S6 hold for release 1.1. The layout of release
 1.2 is run K8; the recorded sign-off run C5 rebuilt it byte for byte, and
 the release run S7 of commit 44489d8 rebuilt it again, so the figures of
-runs K8, C5, E6 and S7 all hold for release 1.2. Its pins, scan chains and spare cell sites are those of run P12,
-since the layouts are the same up to the clock tree. The main figures are
-given below.
+runs K8, C5, E6 and S7 all hold for release 1.2. The layout of release 1.3 is
+L4; the recorded sign-off run C6 rebuilt it byte for byte, so the figures of
+runs L4, Q5, C6 and E7 hold for release 1.3, and the release run is recorded
+in runs/release_s8.rst. Its pins and scan chains are those of run P12, since
+the layouts are the same up to the spare cells and the clock tree. The main
+figures of release 1.3 are given below.
 
 .. list-table::
    :header-rows: 1
@@ -24,24 +27,26 @@ given below.
    * - Item
      - Value
    * - Outline
-     - 2,535.36 x 1,950.48 um (run K8)
+     - 2,535.36 x 1,950.48 um (run C6)
    * - Contents
-     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 104,126 cells without fill,
-       1,008 of them spare cells (run K8)
+     - Six RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, 99,446 cells without fill,
+       1,083 of them spare cells (layout L4)
    * - Layers
-     - Metal1 to TopMetal1, no wire on TopMetal2 (run K8)
+     - Metal1 to TopMetal1, no wire on TopMetal2 (run C6)
    * - Supplies
      - VDD and VSS, 1.2 V nominal, 1.08 V at the slow and 1.32 V at the fast corner
    * - Power at the operating point, 200 kHz steps
-     - 81.17 mW at the typical corner (run C5); 81.73 mW in release 1.1 and
-       100.53 mW in release 1.0 (runs Q2, Q1)
+     - 77.53 mW at the typical corner (run C6); 81.17 mW in release 1.2,
+       81.73 mW in release 1.1 and 100.53 mW in release 1.0 (runs C5, Q2, Q1)
    * - Power over the whole sign-off workload
-     - 38.32 mW (run W5); 38.94 mW in release 1.1 (S6), 72.65 mW in 1.0 (S5)
+     - 38.32 mW in release 1.2 (run W5), 38.94 mW in release 1.1 (S6),
+       72.65 mW in 1.0 (S5); not measured for release 1.3
    * - Clocks
      - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
    * - Sign-off
-     - All checks pass but the power goal, which is open (runs C5 and S7, release
-       1.2); release 1.1 was signed off with SIGNOFF PASS (run S6)
+     - Release 1.3: see runs/release_s8.rst and the README. Release 1.2 passed
+       every check but the power goal (runs C5 and S7); release 1.1 was signed
+       off with SIGNOFF PASS (run S6)
 
 2 Hand-off views
 ================
@@ -180,8 +185,8 @@ their drops add. The shares are given below, at 1.2 V.
      - 2%
    * - Block, measured from its TopMetal1 pins, worst rail, at the
        operating point
-     - 0.59 mV (run C5)
-     - 0.049% (run C5)
+     - 0.52 mV (run C6)
+     - 0.043% (run C6)
    * - Block's share
      - 6 mV
      - 0.5%
@@ -190,9 +195,9 @@ their drops add. The shares are given below, at 1.2 V.
      - 1.5%
 
 The block's drop was measured at its power at the operating point,
-81.17 mW in ten steps at the 200 kHz step rate (run C5), with every
+77.53 mW in ten steps at the 200 kHz step rate (run C6), with every
 TopMetal1 pin shape fed, so it leaves out the drop along the straps between
-the chip's crossings. A rail then carries about 67 mA over 35 straps, 1.9 mA
+the chip's crossings. A rail then carries about 65 mA over 35 straps, 1.8 mA
 a strap and 1.0 uA per um of strap, and a 3.2 um TopMetal1 strap has
 6.6 mohm/um at 0.021 ohm/sq, so crossings 300 um apart add 0.08 mV. Over the
 whole sign-off workload the block draws less than half of that. The block's
@@ -250,32 +255,37 @@ pin.
      - Models' clock tree, earliest to latest
    * - clk_core
      - slow
-     - 2.478 ns (run K8)
-     - 1.132 to 2.304 ns (run K8)
+     - 2.321 ns (run C6)
+     - 1.021 to 2.156 ns (run C6)
    * - clk_core
      - fast
-     - 1.001 ns (run K8)
-     - 0.504 to 0.933 ns (run K8)
+     - 0.992 ns (run C6)
+     - 0.446 to 0.925 ns (run C6)
    * - clk_fab
      - slow
-     - 2.163 ns (run K8)
-     - 1.570 to 2.019 ns (run K8)
+     - 1.445 ns (run C6)
+     - 1.036 to 1.319 ns (run C6)
    * - clk_fab
      - fast
-     - 0.845 ns (run K8)
-     - 0.632 to 0.791 ns (run K8)
+     - 0.672 ns (run C6)
+     - 0.472 to 0.620 ns (run C6)
 
 The latest sinks of release 1.1 were 2.530 and 1.046 ns on clk_core and
 1.591 and 0.678 ns on clk_fab, at the slow and the fast corner (run P12), and
 its models' clock trees ran from 1.802 to 2.303 ns on clk_core at the slow
-corner. Release 1.2 builds the clock trees from the floorplan (Rovuma-BSE
-specification, section 17), and its gated trees are not balanced against each
-other, so the earliest sinks are about 0.7 ns earlier than in release 1.1.
-A chip tree balanced to the release 1.1 models must be balanced again to the
-release 1.2 models.
+corner. Release 1.2 had 2.478 and 1.001 ns on clk_core and 2.163 and
+0.845 ns on clk_fab (run K8), and its models' clock trees ran from 1.132 to
+2.304 ns on clk_core at the slow corner. Release 1.3 builds every level of
+both trees by script and balances the gated subtrees against each other
+(Rovuma-BSE specification, section 17). The earliest clk_core sinks are the
+six SRAM clock pins, which lead the lanes' registers by about 0.8 ns on
+purpose; the registers of clk_core arrive within 0.390 ns of each other at
+the slow corner. A chip tree balanced to the models of an earlier release
+must be balanced again to the release 1.3 models.
 
 The sign-off command holds the registers on port paths within 0.5 ns of each
-clock's mean arrival, and release 1.2 meets that on both clocks (run C5).
+clock's mean arrival, and release 1.3 meets that on both clocks, within
+0.190 ns (run C6).
 
 5.3 Balancing on the chip's tree
 --------------------------------
@@ -289,9 +299,9 @@ the block's clock pin as a sink with the delay of the models' clock tree
 arcs at each corner and balances it against those registers. A chip tree
 planned with the cap of 2.7 ns for the block's branch adds the difference
 between the cap and the block's own delay ahead of the block's pin. The
-latest sink of clk_core lies 0.222 ns below the cap at the slow corner
-(run K8), against 0.170 ns in release 1.1 (run P12) and 0.513 ns in release
-1.0 (run R2).
+latest sink of clk_core lies 0.379 ns below the cap at the slow corner
+(run C6), against 0.222 ns in release 1.2 (run K8), 0.170 ns in release 1.1
+(run P12) and 0.513 ns in release 1.0 (run R2).
 
 6 Port budgets
 ==============
@@ -398,9 +408,9 @@ constraints.
    * - Slew and fanout limits
      - 1.0 ns, 8
    * - Slack in func, slow / fast
-     - setup +0.601 / +2.790 ns, hold +0.135 / +0.014 ns (run C5)
+     - setup +0.475 / +2.743 ns, hold +0.237 / +0.090 ns (run C6)
    * - Slack in shift, slow / fast
-     - setup +3.211 / +4.955 ns, hold +0.135 / +0.014 ns (run C5)
+     - setup +3.138 / +4.953 ns, hold +0.237 / +0.090 ns (run C6)
 
 7 Resets
 ========
@@ -456,9 +466,9 @@ latch, so the tester drives both clocks in phase in shift.
      - 1,889 each (run P12)
      - clk_core
 
-The 72 spare flops are on no chain (section 11). All eight chains were
+The 76 spare flops are on no chain (section 11). All eight chains were
 shifted through in simulation of the routed netlist, each flop at its listed
-place in its chain (run C5). The test
+place in its chain (run C6). The test
 controls are set as below in each phase.
 
 .. list-table::
@@ -502,13 +512,13 @@ The results of the layout checks are given below.
    * - Check
      - Result
    * - DRC, the kit's main rules
-     - 0 markers (run C5)
+     - 0 markers (run C6)
    * - Router violations
-     - 0 (run C5)
+     - 0 (run C6)
    * - LVS
-     - Clean (run C5)
+     - Clean (run C6)
    * - DRC, the kit's extra rules
-     - 0 markers of 862 rules (run E3, on the released layout)
+     - 0 markers of 862 rules (run E7, on release 1.3's layout)
    * - Density rules
      - Not run, left to the chip
    * - Metal fill
@@ -579,109 +589,138 @@ database and SPEF, at ideal edges with no load and at 0.3294 ns slews with
 clock tree arc. The tolerance is 10 ps, a fifth of the 50 ps hold
 uncertainty, so that a model error within it takes at most a fifth of the
 margin that the uncertainty gives a hold check at the chip. The worst
-differences were 4.7 ps at the slow and 1.9 ps at the fast corner, both on
-late clock-to-output arcs of scan_out[6] (run C5, ``make view-checks``).
-Release 1.1 had 9.3 and 2.1 ps (run P12) and release 1.0 4.8 and 1.7 ps (run
+differences were 3.3 ps at the slow corner, on the late clock-to-output
+arc of scan_out[4], and 1.5 ps at the fast corner, on that of scan_out[6]
+(run C6, ``make view-checks``). Release 1.2 had 4.7 and 1.9 ps (run C5),
+release 1.1 9.3 and 2.1 ps (run P12) and release 1.0 4.8 and 1.7 ps (run
 R2).
 
 11 Spare cells
 ==============
 
-The block holds 1,008 spare cells in 18 clusters, so that a fix can be made
-in the metal layers alone (Rovuma-BSE specification, section 15.4). Each
-cluster holds 10 inverters, 8 NAND2, 8 NOR2, 4 multiplexers, 4 AND-OR
-gates (a21o), 2 XOR2, 4 buffers, 4 scan flip-flops and 12 tie cells. There
-are two clusters in each lane band, four along the spine, one by the host
-link's port registers and one by the DAC stream's output stage. The table
-gives the middle of the window that each cluster was placed in and the gated
-clock of its flops, as run P12 placed them. The cells of a cluster lie in a
-box of at most 72 x 42 um, whose middle is within 7 um of that point, in the
-routed layout of run P12, and the sites are the same in layout K8. From
-release 1.2 each spare flop hangs on the copy of its gate that is nearest to
-it (Rovuma-BSE specification, section 17.1). The flow writes the sites of
-every build to build/flow/reports/3_3_spares.rpt.
+The block holds 1,083 spare cells in 19 clusters of 57, so that a fix can be
+made in the metal layers alone (Rovuma-BSE specification, section 15.4).
+Each cluster holds 10 inverters, 8 NAND2, 8 NOR2, 4 multiplexers, 4 AND-OR
+gates (a21o), 2 XOR2, 4 buffers, 4 scan flip-flops, 1 clock gate
+(sg13g2_slgcp_1) and 12 tie cells. There are two clusters in each lane band,
+four along the spine, one by the host link's port registers, one by the DAC
+stream's output stage and, from release 1.3, one by the receive FIFO's
+clk_fab storage at the south end of the spine. The table gives the middle of
+each cluster's cells, the gated clock of its flops and the clock of its
+spare gate, as placed in layout L4 (release 1.3). The cells of a cluster lie
+in a box of at most 51 x 38 um. Each build lists every spare cell with its
+clock net and place among the flow's reports (spares.rpt).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 28 48
+   :widths: 18 20 44 18
 
    * - Cluster
      - Middle, x and y (um)
      - Clock of the spare flops
+     - Spare gate's clock
    * - spare_host_0
-     - 59.3, 742.7
+     - 61.8, 740.9
      - u_host_link.out_skid_gate, clk_fab
+     - clk_fab
    * - spare_dac_0
-     - 2,479.3, 922.7
+     - 2,481.1, 918.5
      - u_dac_stream.skid_gate, clk_core
+     - clk_core
    * - spare_lane0_0
-     - 329.3, 1,392.7
+     - 329.0, 1,392.9
      - u_lane[0].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane0_1
-     - 539.3, 1,582.7
+     - 541.0, 1,581.9
      - u_lane[0].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane1_0
-     - 299.3, 922.7
+     - 300.2, 920.4
      - u_lane[1].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane1_1
-     - 549.3, 812.7
+     - 549.2, 810.8
      - u_lane[1].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane2_0
-     - 249.3, 242.7
+     - 251.0, 240.0
      - u_lane[2].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane2_1
-     - 599.3, 252.7
+     - 599.4, 249.5
      - u_lane[2].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane3_0
-     - 1,999.3, 1,582.7
+     - 1,999.8, 1,581.9
      - u_lane[3].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane3_1
-     - 2,349.3, 1,602.7
+     - 2,347.4, 1,600.8
      - u_lane[3].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane4_0
-     - 1,969.3, 952.7
+     - 1,969.0, 946.9
      - u_lane[4].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane4_1
-     - 2,289.3, 862.7
+     - 2,288.9, 863.7
      - u_lane[4].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane5_0
-     - 1,969.3, 232.7
+     - 1,971.1, 232.5
      - u_lane[5].lane.current_gate, clk_core
+     - clk_core
    * - spare_lane5_1
-     - 2,249.3, 212.7
+     - 2,246.8, 211.7
      - u_lane[5].lane.current_gate, clk_core
+     - clk_core
    * - spare_spine_0
-     - 1,359.3, 482.7
+     - 1,355.8, 481.9
      - u_dac_stream.skid_gate, clk_core
+     - clk_core
    * - spare_spine_1
-     - 1,229.3, 892.7
+     - 1,226.5, 890.2
      - u_exchange.snapshot_gate, clk_core
+     - clk_core
    * - spare_spine_2
-     - 1,259.3, 1,362.7
+     - 1,261.7, 1,364.6
      - u_exchange.snapshot_gate, clk_core
+     - clk_core
    * - spare_spine_3
-     - 1,439.3, 1,802.7
+     - 1,439.8, 1,799.3
      - u_solver.current_bank[3].current_gate, clk_core
+     - clk_core
+   * - spare_fab_0
+     - 1,218.2, 155.0
+     - u_host_link.rx_fifo.storage[14].entry_gate, clk_fab
+     - clk_fab
 
 Every spare cell is named after its cluster, kind and index
 (spare_lane3_1_nand2_5), so a cluster is found by a name match in the
-database or the timer (get_cells spare_lane3_1_*). Every input is tied to a
-tie cell of its own cluster, at most eight inputs to one tie cell, and every
-output is open. The flops have RESET_B high and D, SCD and SCE low, and are
-on no scan chain. Each flop is already a sink of the clock tree, on a leaf
-of a gate that is enabled once a step or less often, or only under
-back-pressure, so its clock costs next to no power. The spares' leakage at
-their tie levels is about 0.43 uW by the slow Liberty's state tables, a
-calculation and not a measurement.
+database or the timer (get_cells spare_lane3_1_*). Every input but the
+clocks and the spare gate's SCE is tied to a tie cell of its own cluster, at
+most eight inputs to one tie cell, and every output is open. The flops have
+RESET_B high and D, SCD and SCE low, and are on no scan chain. Each flop is
+already a sink of the clock tree, on a leaf of a gate that is enabled once a
+step or less often, or only under back-pressure, so its clock costs next to
+no power. The spare gate has GATE tied low and SCE on the scan enable net of
+a nearby clock gate, and its CLK takes a leaf's place below a middle buffer
+of its region's free registers, on the ungated clock; its GCLK is open.
+Unused, the spare cells take 0.04 mW at the operating point, nearly all of
+it in the spare gates' clock inputs (run Q5).
 
 A fix on the routed database takes the spares nearest to the logic that it
 changes. It moves each spare input from its tie net to the fix's net and
 routes the open output to its loads. A constant comes from a tie cell of the
-same cluster, which holds both kinds. A spare flop that the fix needs on
-another clock or enable has its CLK pin moved to a nearby leaf of that
-clock's tree, and the skew to its new peers is then checked. A fix flop
-keeps SCD and SCE tied, so it stays off the chains and is not scan tested.
-The gates and tie cells are dont_touch in the database. The ECO removes that
+same cluster, which holds both kinds. A spare flop that needs another enable
+has its CLK moved to the spare gate's GCLK, and the spare gate's GATE is
+moved from its tie to that enable; one that must load in every cycle, reset
+included, has GATE moved to a tie-high output, since the region's free clock
+runs during a reset. A flop behind the spare gate is clocked like a leaf's
+registers, and the skew to its new peers is then checked. A fix flop keeps
+SCD and SCE tied, so it stays off the chains and is not scan tested. The
+gates and tie cells are dont_touch in the database. The ECO removes that
 mark from the cells it rewires, destroys the wires of the touched nets and
 routes them again incrementally. The sign-off configuration of the fix holds
 its base layers to the released layout by a [frozen] table that keeps
@@ -692,21 +731,16 @@ base_layers, which fails if any cell is added, moved or removed.
 
 The items below are open.
 
-- Power at the operating point is 81.17 mW (run C5), over the release 1.2
-  goal of 77.6 mW (Rovuma-BSE specification, section 17; README).
 - The cell count is 2.6 times the requirements' estimate of about 31,000
-  cells after synthesis and 3.4 times once routed, with 1,008 spare cells
-  among the routed cells (run K8, Rovuma-BSE specification, section 2.1).
+  cells after synthesis and 3.2 times once routed, with 1,083 spare cells
+  among the routed cells (layout L4, Rovuma-BSE specification, section 2.1).
   A lane takes 9,961 synthesized cells in this kit, and six lanes are the
   fewest that give the 384 required slots.
-- The clock insertion delay of clk_core is 2.478 ns at the slow corner
-  (run K8), 0.222 ns below the 2.7 ns cap and 0.078 ns over the plan of
-  2.4 ns (section 5.2).
-- The spare flops load only when their once-a-step gate opens, and the spine
-  has no clk_fab spare flop (section 11).
+- Power at the operating point is 77.53 mW (run C6), 0.07 mW inside the
+  goal of 77.6 mW, so a later change of the block can take it over.
 - The kit's density rules were not run, and the block has no metal fill
   (section 9).
-- IR drop was measured with every TopMetal1 pin fed (run C5). The drop along
+- IR drop was measured with every TopMetal1 pin fed (run C6). The drop along
   the straps between the chip's crossings is a calculation (section 4.2).
 - Two mutants survive, neither reachable from the ports (Rovuma-BSE
   specification, section 19.2).
