@@ -1,6 +1,6 @@
-===========================================
-Runs E1 to E3: the kit's extra DRC rules
-===========================================
+========================================
+Runs E1 to E7: the kit's extra DRC rules
+========================================
 
 The sign-off configuration leaves IHP's extra DRC rules out, as the
 sign-off command allows for a block of over 10,000 cells, so they had not
@@ -81,3 +81,26 @@ It gave the result below, with 862 rules run and no marker.
 Run C5 rebuilt K8's DEF byte for byte from the flow of the release commit.
 Runs E4 and E5 took the layouts K6 and K7 and were stopped before they
 ended, since those layouts were replaced.
+
+Run E7 took the same configuration to release 1.3's layout L4, in the build
+folder of its own run, with the command below, beside the recorded run C6.
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_extra.toml -j 4 --only drc \
+       -D synthesis=<L4's synth/rovuma_bse.v> -D layout=<L4's final folder> \
+       --out build/signoff_runs/extra_e7
+
+It gave the result below, with 862 rules run and no marker in any of its
+nine result files.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4019 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Run C6 rebuilt L4's DEF byte for byte from the flow of the release 1.3
+commit, and its GDS equals E7's record for record apart from the date
+records of the library and its 220 cells, so the result holds for the
+layout of release 1.3.
