@@ -103,6 +103,11 @@ routed, with or without the spare cells. Six lanes are still the fewest that
 give the 384 slots (run T1), so the design is neither cut nor padded to meet
 the estimate.
 
+Release 1.3's layout L4, with the same RTL, has 99,446 routed cells without
+the SRAMs and fill, 1,083 of them spare cells: 3.2 times the estimate once
+routed. Its clock trees take 3,220 buffers and hold repair 757, against 4,960
+and 3,967 in release 1.2 (section 17.3).
+
 The counts below come from scripts/cell_count.py, which sorts the instances of
 a flat netlist or a DEF by their name prefixes and cell masters, and lists the
 spare cells as a kind of their own. It was run on the synthesized netlist of

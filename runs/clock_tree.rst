@@ -443,9 +443,10 @@ branches and region drivers, 40 cells.
   avoid, so the lead was kept.
 - Leaves: 6.94 sinks a clk_core leaf net, not eight. The kit's fanout limit
   of eight binds every clock net, so eight on average needs every leaf
-  full, and a gate copy whose register count is not a multiple of eight
-  has one short leaf; the 296 gate copies and free groups of clk_core hold
-  49 registers on average. The target is missed.
+  full. Each of the 296 gate copies and each region's free-register group
+  ends on a short leaf unless its count is a multiple of eight, and the
+  load bound halves wide groups, so the 14,437 registers take 2,080 leaves
+  where 1,805 would hold them at eight. The target is missed.
 - Power: the clock network takes 10.39 mW at sign-off in the window against
   13.37 mW in release 1.2 (runs C6 and C5), and the block 77.53 mW against
   the goal of 77.6 mW (runs/power.rst, section 4).

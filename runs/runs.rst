@@ -456,3 +456,22 @@ alone, from run Q3 with its slack, clocks and electrical checks.
      - not run
      - 2,363,680
      - clock_tree.rst
+   * - C6
+     - recorded sign-off of L4 (--record); goals failed only on the power
+       goal's stale pending row
+     - +0.475
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_s8.rst
+   * - E7
+     - kit's extra DRC rules on L4's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2,363,680
+     - extra_rules.rst
