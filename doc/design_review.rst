@@ -282,7 +282,10 @@ of a step, and a spare flop loaded during a reset. Rows CR-10 to CR-17 are the
 faults that were shown. The latch-based spare gate cannot glitch when a fix
 ties its enable high, a flop behind it then loads in every cycle with the
 reset included, the lockup latches hold between the clocks in shift, and the
-enables of the copied gates keep more than 5 ns of setup.
+enables of the copied gates keep more than 5 ns of setup. The checks named in
+the last column were run on release 1.3's layout L4 in run C6 (sign-off
+electrical, clocks and slack, make checks) and passed; the clock tree report
+is that of layout L4 (runs/clock_tree.rst, section 4).
 
 .. list-table::
    :header-rows: 1
