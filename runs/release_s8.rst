@@ -95,3 +95,63 @@ the spine to lane 2's current[21] register, where release 1.2's ran inside
 lane 1's multiplier (rounded[38] to lane_a[23]). Hold at the fast
 corner rose from +0.014 to +0.090 ns with 757 hold buffers against 3,967,
 with the hold margins of run C1 unchanged.
+
+2 Release run S8
+================
+
+Run S8 was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6 RUN=S8``
+on a clean clone of commit 38d9cbc with an empty build folder, beside the
+project's CI on a clean clone of commit e0fb753 (passed in 1,339 s, empty
+HOME). It rebuilt every stage from synthesis to GDS. Its DEF equals L4's and
+run C6's byte for byte, and its GDS equals run E7's record for record apart
+from the date records of the library and its 220 cells, so the extra rules'
+result holds for the release. The sign-off command's verdict and the
+project's checks were:
+
+.. code-block:: text
+
+   PASS  manifest  12 views, commit 38d9cbcf88b3 (clean), run S8
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  placement    3 of 3 items passed, 41 s
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 458 s
+   PASS  grid         7 of 7 items passed, 497 s
+   PASS  antenna      1 of 1 items passed, 866 s
+   PASS  crossings    7 of 7 items passed, 1060 s
+   PASS  rtl          7 of 7 items passed, 1183 s
+   PASS  lvs          10 of 10 items passed, 1543 s
+   PASS  parasitics   3 of 3 items passed, 1948 s
+   PASS  electrical   19 of 19 items passed, 1948 s
+   PASS  corners      12 of 12 items passed, 1950 s
+   PASS  slack        36 of 36 items passed, 1951 s
+   PASS  macros       7 of 7 items passed, 2022 s
+   PASS  constrained  19 of 19 items passed, 2108 s
+   PASS  clocks       16 of 16 items passed, 2108 s
+   PASS  sdc          21 of 21 items passed, 2108 s
+   PASS  exceptions   3 of 3 items passed, 2108 s
+   PASS  bench        16 of 16 items passed, 2125 s
+   PASS  coverage     3 of 3 items passed, 2127 s
+   PASS  routing      6 of 6 items passed, 2209 s
+   PASS  gatesim      24 of 24 items passed, 2291 s
+   PASS  power        4 of 4 items passed, 2339 s
+   PASS  drc          3 of 3 items passed, 2387 s
+   PASS  mutants      2 of 2 items passed, 2426 s
+   PASS  ir           2 of 2 items passed, 2518 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 1063 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rovuma_bse: 30 passed; not applicable: lock, frozen, rebuilt, levels
+   checks: passed
+   view-checks: passed
+   signoff: passed
+
+Release 1.3 is signed off with the release bars. The power in the window is
+77.53 mW, setup +0.475 ns and hold +0.090 ns, as in run C6, which the record
+check found within its tolerance. The clone stood in a folder without the
+locked limits beside it, so the sign-off command compared no lock in this
+run: its lock line read N/A, nothing compared, and is left out of the
+excerpt above. The locked files of commit 38d9cbc are unchanged since run C6,
+whose lock check passed (3 of 3 items), and ``signoff lock`` in the working
+checkout, whose locked files equal the release commit's, gave LOCK PASS
+(0 of 9 locked files missing or changed).

@@ -475,3 +475,13 @@ alone, from run Q3 with its slack, clocks and electrical checks.
      - 0
      - 2,363,680
      - extra_rules.rst
+   * - S8
+     - release 1.3, make signoff --release, clean checkout of 38d9cbc,
+       SIGNOFF PASS (lock not compared)
+     - +0.475
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_s8.rst
