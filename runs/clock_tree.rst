@@ -421,8 +421,9 @@ of the path, the balancing cells included), reads:
      clock gate input min 1.219 max 1.385 ns, gate to latest sink min 0.665 max 1.023 ns
 
 The six sinks at levels 7 and 8 are the SRAM clocks, 0.8 ns ahead of the
-lanes by design (section 17.1). Levels 1 to 6 hold the root, trunk, taps,
-branches and region drivers, 40 cells.
+lanes by design (section 17.1). The rows of levels 1 to 6 are left out of
+the excerpt: they hold 22 cells, the root, trunk, taps and branches (13
+sg13g2_buf_16) and the branches' balancing cells (9 sg13g2_buf_2).
 
 4.3 Targets of the release
 --------------------------
