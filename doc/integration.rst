@@ -39,8 +39,8 @@ figures of release 1.3 are given below.
      - 77.53 mW at the typical corner (run C6); 81.17 mW in release 1.2,
        81.73 mW in release 1.1 and 100.53 mW in release 1.0 (runs C5, Q2, Q1)
    * - Power over the whole sign-off workload
-     - 38.32 mW in release 1.2 (run W5), 38.94 mW in release 1.1 (S6),
-       72.65 mW in 1.0 (S5); not measured for release 1.3
+     - 36.24 mW (run W6); 38.32 mW in release 1.2 (W5), 38.94 mW in
+       release 1.1 (S6), 72.65 mW in 1.0 (S5)
    * - Clocks
      - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
    * - Sign-off

@@ -694,7 +694,43 @@ other spare cell reads zero. The charge of the spare gates' input pins is
 counted with the middle buffers that drive them, among the clock tree
 buffers.
 
-4.4 The goal
+4.4 Over the whole run
+----------------------
+
+Run W6 took the sign-off command's power check alone over the whole
+workload run on layout L4, with the configuration of run W5
+(signoff/rovuma_bse_whole_run.toml), for comparison with the earlier
+releases:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 663 s
+   figures: power_mw=36.239
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Sign-off figure, whole run (mW)
+     - K8 (W5)
+     - L4 (W6)
+   * - Total
+     - 38.32
+     - 36.24
+   * - Sequential
+     - 14.89
+     - 14.80
+   * - Combinational
+     - 12.04
+     - 11.88
+   * - Clock network
+     - 8.61
+     - 6.76
+   * - SRAMs
+     - 2.78
+     - 2.79
+
+4.5 The goal
 ------------
 
 The goal of release 1.2, at most 77.6 mW in the window, is met by 0.07 mW

@@ -466,6 +466,15 @@ alone, from run Q3 with its slack, clocks and electrical checks.
      - 0
      - 2,363,680
      - release_s8.rst
+   * - W6
+     - power over the whole run on L4's layout
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 2,363,680
+     - power.rst
    * - E7
      - kit's extra DRC rules on L4's layout
      - not judged
