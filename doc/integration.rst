@@ -15,8 +15,8 @@ those of runs P12, C3, E3 and S6 hold for release 1.1. The layout of release
 the release run S7 of commit 44489d8 rebuilt it again, so the figures of
 runs K8, C5, E6 and S7 all hold for release 1.2. The layout of release 1.3 is
 L4; the recorded sign-off run C6 rebuilt it byte for byte, so the figures of
-runs L4, Q5, C6 and E7 hold for release 1.3, and the release run is recorded
-in runs/release_s8.rst. Its pins and scan chains are those of run P12, since
+runs L4, Q5, C6, E7 and the release run S9 hold for release 1.3
+(runs/release_s8.rst). Its pins and scan chains are those of run P12, since
 the layouts are the same up to the spare cells and the clock tree. The main
 figures of release 1.3 are given below.
 
@@ -44,7 +44,7 @@ figures of release 1.3 are given below.
    * - Clocks
      - clk_core at 144 MHz and clk_fab at 100 MHz, asynchronous to each other
    * - Sign-off
-     - Release 1.3: see runs/release_s8.rst and the README. Release 1.2 passed
+     - Release 1.3 signed off with SIGNOFF PASS (run S9). Release 1.2 passed
        every check but the power goal (runs C5 and S7); release 1.1 was signed
        off with SIGNOFF PASS (run S6)
 

@@ -1,6 +1,6 @@
-=============================================
-Release 1.3: runs C6, E7 and S8
-=============================================
+=======================================
+Release 1.3: runs C6, E7, S8 and S9
+=======================================
 
 Release 1.3 keeps the function, RTL, testbench, constraints, outline, ports
 and clocks of release 1.2. It changes the clock tree, which the flow now
@@ -155,3 +155,34 @@ excerpt above. The locked files of commit 38d9cbc are unchanged since run C6,
 whose lock check passed (3 of 3 items), and ``signoff lock`` in the working
 checkout, whose locked files equal the release commit's, gave LOCK PASS
 (0 of 9 locked files missing or changed).
+
+3 Release run S9, with the lock compared
+========================================
+
+Run S9 repeated S8 on a second clean clone of commit 38d9cbc, with an empty
+build folder, in a folder where the locked limits stand beside the clone, so
+that the sign-off command compares the lock too:
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=6 RUN=S9``. It rebuilt
+the same DEF byte for byte and gave the same power (77.53 mW), setup
+(+0.475 ns) and hold (+0.090 ns):
+
+.. code-block:: text
+
+   PASS  manifest  12 views, commit 38d9cbcf88b3 (clean), run S9
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 1616 s
+   PASS  clocks       16 of 16 items passed, 2170 s
+   PASS  power        4 of 4 items passed, 2221 s
+   PASS  drc          3 of 3 items passed, 2466 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       11 of 11 items passed, 1003 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rovuma_bse: 31 passed; not applicable: frozen, rebuilt, levels
+   checks: passed
+   view-checks: passed
+   signoff: passed
+
+Every other check (design, size, structure, placement, equiv, crossings,
+lvs, antenna, grid, electrical, parasitics, corners, macros, bench,
+coverage, constrained, sdc, exceptions, routing, rtl, gatesim, ir, mutants)
+passed as in S8. Run S9 is the release run of record for release 1.3.

@@ -494,3 +494,13 @@ alone, from run Q3 with its slack, clocks and electrical checks.
      - 0
      - 2,363,680
      - release_s8.rst
+   * - S9
+     - release 1.3, make signoff --release, second clean checkout of
+       38d9cbc, SIGNOFF PASS with the lock compared
+     - +0.475
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_s8.rst
