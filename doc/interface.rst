@@ -346,7 +346,8 @@ specification, section 3.
    * - 0x01
      - STATUS
      - RO
-     - [0] busy (step in progress), [1] dac_overflow (sticky), [2] run
+     - [0] busy (step in progress), [1] dac_overflow (sticky), [2] run,
+       [3] overrun (sticky, revision 2 only; section 5.1)
    * - 0x02
      - OVERRUN_COUNT
      - RO
@@ -366,7 +367,8 @@ specification, section 3.
    * - 0x06
      - INFO
      - RO
-     - [3:0] LANES, [15:8] version 8'h01
+     - [3:0] LANES, [15:8] version: 8'h01 in revision 1, 8'h02 in
+       revision 2 (section 5.1)
    * - 0x10
      - AMBIENT
      - RW
@@ -441,6 +443,51 @@ Writing CONTROL.run = 0 stops the engine at the end of the current step, so a
 step in progress completes. A core reset also clears the committed and staged
 load current and bitmap, VSUM, RSUM and the string currents.
 
+5.1 Revisions
+-------------
+
+Two revisions of the block answer on this interface. Revision 1 is releases
+1.0 to 1.3; revision 2 is release 1.4, made from release 1.3's layout by a
+change of the metal layers alone. Software tells them apart by INFO.version.
+Every register, field and rule of this document applies to both revisions,
+except for the fields below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Field
+     - Revision 1 (INFO.version 8'h01)
+     - Revision 2 (INFO.version 8'h02)
+   * - INFO[15:8], version
+     - 8'h01
+     - 8'h02
+   * - STATUS[3], overrun
+     - Unlisted: reads 0
+     - Sticky overrun flag, by the rules below
+   * - STATUS[31:4]
+     - Read 0
+     - Read 0
+
+In revision 2, STATUS.overrun follows these rules.
+
+- It is set by every rising edge of step_strobe that section 7 counts as an
+  overrun (run = 1 and a step in progress in the sample cycle), in the same
+  edge that increments OVERRUN_COUNT. It is also set when OVERRUN_COUNT is
+  already saturated at 16'hFFFF and does not change.
+- It stays set until a CONTROL write with clear = 1 clears it, under the rule
+  of the counters (section 8.10): the clear acts in the cycle after the
+  write's tlast beat is consumed, an overrun in the write's own cycle or
+  earlier is cleared, and an overrun in the cycle in which the clear acts is
+  kept, so the flag stays set.
+- It is reset to 0 by the core reset alone (section 9.2). A fab reset alone
+  does not change it (section 9.3).
+
+Host software that reads STATUS once a step thus sees every ignored strobe
+since its last clear without comparing OVERRUN_COUNT with an earlier value.
+In revision 1 the host compares OVERRUN_COUNT with the value that it last
+read.
+
 6 Host access to the SRAM
 =========================
 
@@ -495,7 +542,8 @@ below.
    * - run = 0
      - Ignored, not counted, also while a step completes
    * - run = 1, step in progress
-     - OVERRUN_COUNT increments (saturating), otherwise ignored
+     - OVERRUN_COUNT increments (saturating), otherwise ignored; in revision
+       2, STATUS.overrun is set (section 5.1)
    * - run = 1, no step in progress
      - A step starts
 
@@ -619,7 +667,8 @@ dac_tready held high no beat is ever dropped.
 
 A CONTROL write with clear = 1 is applied in the cycle in which its tlast beat
 is consumed, like every write, and the clear acts on OVERRUN_COUNT,
-DROPPED_FRAMES and STATUS.dac_overflow in the cycle after it. An event in the
+DROPPED_FRAMES and STATUS.dac_overflow, and in revision 2 on STATUS.overrun,
+in the cycle after it. An event in the
 write's own cycle or earlier is cleared. An event in the cycle in which the
 clear acts is kept, so the counter restarts at 1 and dac_overflow stays set,
 and no event after the write is lost to the clear. PACKET_ERRORS is cleared in
@@ -698,7 +747,8 @@ host_in_tready go to 0. It has the effects below.
 - A response in progress is lost without an ABORT beat.
 - The packet-open flag is cleared. The host must start a new packet after the
   reset.
-- The configuration registers, the committed load current and bitmap, the SRAM
+- The configuration registers, the status counters and flags (STATUS.overrun
+  in revision 2 included), the committed load current and bitmap, the SRAM
   and the engine are not affected, and steps and DAC frames continue.
 
 9.4 Both resets together
