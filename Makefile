@@ -488,3 +488,8 @@ model:
 
 model-rates:
 	python3 model/check_rates.py
+
+# ------------------------------------------------------------------
+# Release 1.4: the metal-only fix of layout L4
+# ------------------------------------------------------------------
+include eco/eco.mk

@@ -1,0 +1,104 @@
+# ------------------------------------------------------------------
+# eco.mk  release 1.4, overrun flag by a metal-only fix
+# ------------------------------------------------------------------
+
+# The fix starts from the routed layout L4 that the main flow builds, and
+# builds in a folder of its own
+E            ?= build/eco
+ECO_NAME     := eco1
+ECO_PATCHES  := eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_SOURCES  := $(RTL_FILES) tb/bse_ref.sv tb/rovuma_bse_tb.sv model/bse_model.py model/test_model.py
+ECO_START    := $(B)/6_1_fill
+# Layers open to the fix's routes
+ECO_LAYERS   := Metal2-Metal5
+ECO_ENV       = ECO_DIR=$(abspath $(E)) DESIGN_TOP=$(TOP)
+
+.PHONY: eco eco-source eco-synth eco-signoff eco-equivalence eco-model
+
+# ------------------------------------------------------------------
+# Patched sources and their synthesis
+# ------------------------------------------------------------------
+# rtl/, tb/ and model/ stay as released; the patches apply to copies
+$(eval $(call stamp_rule,eco_source,$(ECO_PATCHES) $(ECO_SOURCES) design.json eco/design_json.py,$(ECO_NAME)))
+$(E)/source/design.json: $(B)/stamps/eco_source.sum
+	rm -rf $(E)/source && mkdir -p $(E)/source
+	cp -r rtl tb model $(E)/source/
+	for patch in $(ECO_PATCHES); do patch -d $(E)/source -p1 --no-backup-if-mismatch < $$patch; done
+	python3 eco/design_json.py --source design.json --prefix $(E)/source --output $@
+
+ECO_RTL = $(patsubst rtl/%,$(E)/source/rtl/%,$(RTL_FILES))
+$(eval $(call stamp_rule,eco_synth,$(B)/stamps/eco_source.sum $(SYNTH_SDC) tools/synth.tcl $(SIGNOFF_SDC_HELPER) $(KIT_FILES),$(LANES) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
+$(E)/synth/$(TOP).v: $(B)/stamps/eco_synth.sum $(E)/source/design.json
+	@mkdir -p $(@D) $(E)/logs
+	RTL_FILES="$(ECO_RTL)" SYNTH_DIR=$(abspath $(E))/synth $(call run_synthesis,$(E)/logs/synth.log)
+
+eco-source: $(E)/source/design.json
+eco-synth:  $(E)/synth/$(TOP).v
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+# Spare cells reconnected on L4's database, the fix's nets routed with all
+# other wiring held, the new routes spliced into L4's DEF
+$(eval $(call stamp_rule,eco_connect,eco/connect.tcl $(B)/stamps/6_1_fill.sum,$(TOOL_VERSIONS)))
+$(E)/1_connect.def: $(B)/stamps/eco_connect.sum $(ECO_START).odb
+	@mkdir -p $(E)/logs $(E)/reports
+	STAGE_INPUT=$(abspath $(ECO_START).odb) SPARE_LISTING=$(abspath $(B))/reports/spares.rpt $(ECO_ENV) \
+	    $(call run_layout,eco/connect.tcl,$(E)/logs/1_connect.log)
+
+$(eval $(call stamp_rule,eco_route,eco/route.tcl $(B)/stamps/eco_connect.sum,$(ECO_LAYERS) $(TOOL_VERSIONS)))
+$(E)/2_route.def: $(B)/stamps/eco_route.sum $(E)/1_connect.def
+	ECO_LAYERS=$(ECO_LAYERS) $(ECO_ENV) $(call run_layout,eco/route.tcl,$(E)/logs/2_route.log)
+	@grep -h '^eco:' $(E)/logs/2_route.log
+
+$(E)/3_splice.def: $(E)/2_route.def eco/splice.py
+	python3 eco/splice.py --connected $(E)/1_connect.def --routed $< --nets $(E)/touched_nets.txt --output $@
+
+$(E)/final/$(TOP).def: $(E)/3_splice.def eco/finish.tcl
+	$(ECO_ENV) $(call run_layout,eco/finish.tcl,$(E)/logs/3_finish.log)
+
+$(E)/final/$(TOP).gds: $(E)/final/$(TOP).def flow/merge_gds.py
+	klayout -zz -rd def_file=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	    -r flow/merge_gds.py > $(E)/logs/4_gds.log 2>&1
+
+$(E)/final/$(TOP).png: $(E)/final/$(TOP).gds flow/picture.py
+	klayout -zz -rd def_file=$(E)/final/$(TOP).def -rd png=$@ -rd pixels=1000 \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -r flow/picture.py > $(E)/logs/picture.log 2>&1
+
+eco: $(E)/final/$(TOP).gds $(E)/synth/$(TOP).v
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+
+eco-signoff: eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The fixed layout against the patched RTL, scan held off
+eco-equivalence: $(E)/final/$(TOP).def
+	@$(MAKE) --no-print-directory RTL_FILES="$(ECO_RTL)" \
+	    prove-equivalence-eco
+
+.PHONY: prove-equivalence-eco
+prove-equivalence-eco:
+	@$(call prove_equivalence,$(E)/3_eco.odb,$(E)/equivalence)
+
+eco-model: $(E)/source/design.json
+	python3 -m unittest discover -s $(E)/source/model -p 'test_*.py'
+
+# Routed parasitics and the slack of the fix's paths
+$(E)/parasitics/3_eco_rcmax.spef: $(E)/final/$(TOP).def flow/extract.tcl flow/settings/route.tcl
+	@mkdir -p $(@D) $(E)/logs
+	$(ROUTED_LEF) ROUTED_DEF=$< SPEF_DIR=$(@D) SPEF_NAME=3_eco \
+	    $(EXTRACT) flow/extract.tcl > $(E)/logs/extract.log 2>&1 || { tail -20 $(E)/logs/extract.log; exit 1; }
+$(E)/parasitics/3_eco_rcmin.spef: $(E)/parasitics/3_eco_rcmax.spef ;
+
+$(E)/reports/timing.rpt: $(E)/parasitics/3_eco_rcmax.spef $(E)/parasitics/3_eco_rcmin.spef eco/timing.tcl
+	STAGE_INPUT=$(abspath $(E))/3_eco.odb SPEF_DIR=$(abspath $(E))/parasitics SPEF_NAME=3_eco \
+	    FUNC_SDC=$(abspath $(FUNC_SDC)) REPORT=$(abspath $@) $(call run_layout,eco/timing.tcl,$(E)/logs/timing.log)
+	@cat $@
+
+eco-timing: $(E)/reports/timing.rpt
+.PHONY: eco-timing

@@ -1,0 +1,61 @@
+# ==== rovuma_bse_eco1.toml  Release 1.4, the metal-only fix of L4 ====
+include = "signoff/rovuma_bse_common.toml"
+name    = "rovuma_bse-$variant"
+design  = "build/eco/source/design.json"
+
+[vars]
+variant   = "eco1"
+synthesis = "build/eco/synth/rovuma_bse.v"
+layout    = "build/eco/final"
+
+# The patched RTL, resynthesized, is the reference of the equivalence check
+[files]
+synth = "$synthesis"
+def   = "$layout/rovuma_bse.def"
+gds   = "$layout/rovuma_bse.gds"
+
+# IHP's extra rules are left out above 10,000 cells, as at a release
+[decks]
+extra_rules = false
+
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
+
+# ---------------------------------------------------------------- the fix
+
+# Only metal and via masks may change: cells, fill, taps, pins and outline
+# stay as placed in layout L4, and so do the layers that the fix's routes
+# leave alone
+[frozen]
+start  = "build/flow/final/rovuma_bse.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only fix on the spare cells of layout L4; its routes run on Metal2 to Metal5, and TopMetal1 and TopMetal2 with their vias keep L4's power grid, pins and routes"
+
+# Release 1.2's power goal: at least 5% below release 1.1's 81.73 mW in
+# the power window
+[[goal]]
+figure = "power_mw"
+max    = 77.6
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The nets that the fix plans to touch (specification, section 15.5)
+[[goal]]
+figure = "nets_rerouted"
+max    = 69
