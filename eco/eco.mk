@@ -102,3 +102,14 @@ $(E)/reports/timing.rpt: $(E)/parasitics/3_eco_rcmax.spef $(E)/parasitics/3_eco_
 
 eco-timing: $(E)/reports/timing.rpt
 .PHONY: eco-timing
+
+# The project's own checks on the fixed layout: scan shift through the new
+# scan data multiplexers, reset, insertion delay and floorplan
+$(E)/views/$(TOP)_rc%.spef: $(E)/parasitics/3_eco_rcmax.spef
+	@mkdir -p $(@D)
+	cp $(E)/parasitics/3_eco_rc$*.spef $@
+
+eco-checks: $(E)/views/$(TOP)_rcmax.spef $(E)/views/$(TOP)_rcmin.spef
+	@$(MAKE) --no-print-directory checks FINAL_NETLIST=$(E)/final/$(TOP).v FINAL_DEF=$(E)/final/$(TOP).def \
+	    V=$(E)/views CHECK_DIR=$(E)/checks SCAN_CHAINS=$(SCAN_CHAINS)
+.PHONY: eco-checks

@@ -23,8 +23,15 @@ set report [open $::env(REPORT) w]
 puts $report [format "%-8s %-6s %-40s %-40s %8s" corner check from to slack]
 proc row {corner kind args} {
     set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args]
+    # A pin held constant in func (scan data of bits 8 and 9) has no path
     if {[llength $paths] == 0} {
-        error "no $kind path at $corner for $args"
+        set pin   [lindex $args end]
+        set value [sta::pin_sim_logic_value $pin]
+        if {$value ni {0 1}} {
+            error "no $kind path at $corner for $args"
+        }
+        puts $::report [format "%-8s %-6s %-40s %-40s %8s" $corner $kind "constant $value" [get_full_name $pin] -]
+        return
     }
     set path  [lindex $paths 0]
     set start [get_full_name [[$path startpoint] pin]]
@@ -38,7 +45,9 @@ foreach corner $corners {
         row $corner $kind -to [get_pins $gate/GATE]
         row $corner $kind -from [get_pins $flag/CLK]
         foreach cell $response {
-            row $corner $kind -to [get_pins [get_full_name $cell]/D]
+            foreach pin {SCE SCD D} {
+                row $corner $kind -to [get_pins [get_full_name $cell]/$pin]
+            }
         }
         row $corner $kind -through [get_nets eco_*]
     }
@@ -48,7 +57,7 @@ close $report
 # Worst paths of the fix in full
 set detail [open $::env(REPORT).paths w]
 foreach {corner kind} {slow max fast min} {
-    foreach to [concat [get_pins $flag/D] [get_pins $gate/GATE] [get_pins -of_objects $response -filter "name == D"]] {
+    foreach to [concat [get_pins $flag/D] [get_pins $gate/GATE] [get_pins -of_objects $response -filter "name == D || name == SCE || name == SCD"]] {
         with_output_to_variable text {
             report_checks -path_delay $kind -corner $corner -to $to -fields {capacitance slew fanout input_pins} -digits 3
         }

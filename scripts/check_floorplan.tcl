@@ -444,7 +444,26 @@ proc is_lockup {master} {
     expr {$gate && [$master findMTerm D] ne "NULL" && [$master findMTerm SCD] eq "NULL"}
 }
 
-# The scan elements a net feeds, through repeaters: {kind instance-or-port}
+# A net that the scan enable port drives through repeaters
+proc is_scan_enable {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [repeater_output [[$driver getInst] getMaster]] eq ""} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+# The scan elements a net feeds, through repeaters and through multiplexers
+# that the scan enable switches to it (a metal fix's scan data path):
+# {kind instance-or-port}
 proc scan_loads {net {depth 0}} {
     if {$depth > 64} {
         error "repeaters on [$net getName] nest too deep"
@@ -467,6 +486,12 @@ proc scan_loads {net {depth 0}} {
         } elseif {[repeater_output $master] ne ""} {
             set out [$inst findITerm [repeater_output $master]]
             if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend loads {*}[scan_loads [$out getNet] [expr {$depth + 1}]]
+            }
+        } elseif {$pin eq "A1" && [string match sg13g2_mux2_* [$master getName]] &&
+                  [is_scan_enable [[$inst findITerm S] getNet]]} {
+            set out [$inst findITerm X]
+            if {[$out getNet] ne "NULL"} {
                 lappend loads {*}[scan_loads [$out getNet] [expr {$depth + 1}]]
             }
         }

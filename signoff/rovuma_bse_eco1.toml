@@ -58,4 +58,23 @@ max    = 0
 # The nets that the fix plans to touch (specification, section 15.5)
 [[goal]]
 figure = "nets_rerouted"
-max    = 69
+max    = 70
+
+# ---------------------------------------------------------------- faults
+
+# The splice refuses a fix net that the route step left without wires
+[[fault]]
+name    = "eco_route_dropped"
+build   = "tclsh tests/faults/eco_route_dropped.tcl build/eco/2_route.def"
+command = "python3 eco/splice.py --connected build/eco/1_connect.def --routed build/eco/2_route.def --nets build/eco/touched_nets.txt --output build/eco/splice_check.def"
+needs   = ["build/eco/1_connect.def", "build/eco/2_route.def", "build/eco/touched_nets.txt"]
+says    = "has no route"
+
+# The floorplan check follows a chain through the fix's scan data
+# multiplexers only while the scan enable drives their select
+[[fault]]
+name    = "eco_scan_select"
+build   = "tclsh tests/faults/eco_scan_select.tcl build/eco/final/rovuma_bse.def"
+command = "make check-floorplan-final FINAL_DEF=build/eco/final/rovuma_bse.def CHECK_DIR=build/eco/checks"
+needs   = ["build/eco/final/rovuma_bse.def", "build/flow/2_3_pdn.def"]
+says    = "chain 5 breaks after"
