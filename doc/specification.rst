@@ -1665,6 +1665,181 @@ dac or fab and KIND is inv, nand2, nor2, mux2, a21o, xor2, buf, flop, gate,
 tielo or tiehi (spare_lane3_1_nand2_5, for
 example). The tie nets carry the name of their tie cell.
 
+15.5 Metal-only fix of release 1.4
+----------------------------------
+
+Release 1.4 is revision 2 of the interface (Rovuma-BSE interface, section
+5.1): STATUS gains the sticky overrun flag in bit 3, and INFO reads version
+8'h02. It is made on layout L4, release 1.3's routed layout, with spare cells
+of two spine clusters, in the metal and via layers alone. No cell is added,
+removed, moved or resized, fill and taps included. In the RTL the flag is a
+register of the sequencer, beside OVERRUN_COUNT and on the count's gated
+clock, and the decoder's read multiplexer takes it into STATUS[3] and the new
+version into INFO.
+
+The two clusters of the spine that lie beside the decoder serve the fix.
+spine_1, south of the decoder's response registers, is next to the state
+register and the upper address bits. spine_2, north of them, is next to the
+strobe, run, clear and count-gate registers. The table below gives the
+function that each part of the fix takes from its cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Cluster
+     - Cells
+     - Function
+   * - spine_1
+     - 2 nor2, 1 inv, 1 nand2, 1 buf
+     - A register read in progress (state READ) with address bits [7:6] zero,
+       sent north as an active-low net by the buffer
+   * - spine_2
+     - 3 nand2, 1 nor2
+     - overrun, from run, busy, the strobe and its delayed copy, as in the
+       sequencer (interface, section 7)
+   * - spine_2
+     - 2 nand2, 1 inv
+     - Next state of the flag, set by an overrun, cleared by a clear
+       without one, and 0 in the core reset
+   * - spine_2
+     - 1 flop, the spare gate
+     - The flag register and its clock
+   * - spine_2
+     - 4 nand2, 6 nor2, 1 inv
+     - Register reads of STATUS and INFO, from the rest of the address and
+       the read from spine_1
+   * - spine_2
+     - 3 a21o, 3 mux2
+     - Scan enable and scan data of response bits 3, 8 and 9
+
+The cells compute the terms below. The names are those of the RTL:
+addr_held and state are the decoder's held address and state,
+strobe_previous the sequencer's delayed strobe, strobe the pin register's
+copy at it, clear the decoder's clear pulse, rst_n the core reset and
+scan_en the scan enable. The new nets take the names in brackets with the
+prefix eco\_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Net
+     - Term
+   * - [read_high_n]
+     - NAND(NOR(addr_held[7], addr_held[6]), NOR(NOT state[0], state[1]))
+   * - [overrun_n]
+     - NAND(NOR(NAND(run, busy), strobe_previous), strobe)
+   * - [flag_next]
+     - NOT NAND(NAND(overrun_n, clear), rst_n)
+   * - [flag_clock]
+     - spare gate, GATE on the overrun count gate's enable
+       (overrun OR clear OR NOT rst_n)
+   * - [overrun_flag]
+     - spare flop, D = flag_next, clock flag_clock
+   * - [register_n]
+     - NAND(NOR(addr_held[5], addr_held[4]), NOR(addr_held[3], read_high_n))
+   * - [status_read]
+     - NOR(NAND(NOR(addr_held[2], addr_held[1]), addr_held[0]), register_n)
+   * - [info_read]
+     - NOR(NOT NOR(NAND(addr_held[2], addr_held[1]), addr_held[0]),
+       register_n)
+   * - [status_select], [info_select8], [info_select9]
+     - a21o: status_read (info_read) AND tie-high, OR scan_en
+   * - [status_data], [info_data8], [info_data9]
+     - mux2: scan_en selects the chain's previous flop, else overrun_flag,
+       tie-low and tie-high
+
+The flag register is the cluster's spare flop, moved from its rare gate to
+the cluster's spare gate. The spare gate's GATE moves from its tie to the
+enable net of the overrun count's own clock gate, so the flag loads in
+exactly the cycles in which the count does: in the core reset, at a clear
+and at an overrun. Its D is the core reset's active-high branch (rst_n) that
+lies nearest the cluster, ANDed with the term that is 1 for an overrun or
+without a clear, which gives the rules of the interface, a clear in the
+cycle of an overrun included. RESET_B stays tied high, as on every flop, and
+the spare gate stays on the free clock of its region at the level of the
+leaves (section 15.4), so the flag's clock arrives with the other registers.
+
+The new values enter the response register (response_data) through the scan
+multiplexers of its bits 3, 8 and 9. Each bit's SCE pin is cut from its scan
+enable net and joined to an a21o, which selects the scan data pin in shift
+and at a STATUS or INFO read. Each SCD pin is cut from the chain and joined
+to a mux2, which passes the chain in shift and otherwise the flag, 0 (bit
+8) or 1 (bit 9). In shift mode the chains are as before. In functional mode
+a STATUS read loads the flag into bit 3, an INFO read loads version 8'h02
+into bits 15:8, and every other capture takes D. The read multiplexer's
+path into D, the slowest path of the decoder, is not cut. A first build
+that ORed the new bits into D missed setup by 1.22 ns at the slow corner,
+because the multiplexer's last gate then drove the 350 um to the cluster
+and back.
+
+The cells, nets and registers are found by query on L4's database. The
+registers go by their RTL names. The spare cells come from the layout's
+spare listing and count as free only while every input is on a tie net and
+no output is used. Among free cells of a kind, the one with the least Metal2
+over its signal pins is taken, since the router reaches a Metal1 pin through
+a via to Metal2. The reset branch is found by a walk through the reset's
+buffers and inverters and is taken only with a load to spare under the
+fanout limit of 8. The fix touches 70 nets: 29 new nets, 24 nets that gain
+loads or change them, 15 tie and clock nets that lose loads and 2 tie nets
+that lose all of theirs and are removed.
+
+Every route of the fix lies on Metal2 to Metal5 with Via1 to Via4, and the
+vias land on the cells' Metal1 pins. The touched nets already used Metal2 to
+Metal5 before the fix, and each is rerouted whole. TopMetal1 and TopMetal2,
+with TopVia1 and TopVia2, keep L4's power grid, pins and routes unchanged,
+so the fix needs the masks of Metal1 to Metal5 and Via1 to Via4. The router
+works on a copy in which every other net is held as fixed wiring, so that it
+can move no neighbour, and the new routes are spliced into L4's DEF.
+
+The flag register stays off the scan chains. It is a register that scan does
+not test. The fix's gates are observed in capture only through the response
+register, and the flag's next-state gates not at all.
+
+The table below gives the slack of the fix's paths on the routed fix, layout
+F1, extracted like the main flow (flow-side timing, make eco-timing). In
+functional mode the scan data pins of bits 8 and 9 are constants. The
+paths into D of response bits 3, 8 and 9 are the read multiplexer's, which
+the fix leaves in place. They lose 0.48 ns (bit 3), 0.39 ns (bit 8) and
+0.58 ns (bit 9) against L4, because the address register outputs now also
+run to the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Endpoint
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - Flag register D
+     - +3.871
+     - +1.416
+     - +5.652
+     - +0.492
+   * - Spare gate GATE
+     - +1.216
+     - +1.936
+     - +4.805
+     - +0.633
+   * - Response bit 3 SCD, from the flag
+     - +5.322
+     - +0.850
+     - +6.222
+     - +0.263
+   * - Response bits 3, 8, 9 SCE
+     - +3.454, +3.311, +3.142
+     - +1.407, +1.476, +1.607
+     - +5.563, +5.510, +5.461
+     - +0.479, +0.504, +0.541
+   * - Response bits 3, 8, 9 D (read multiplexer)
+     - +0.762, +1.100, +0.241
+     - +1.398, +1.398, +1.619
+     - +4.619, +4.702, +4.422
+     - +0.482, +0.489, +0.566
+
 16 Power grid
 =============
 
