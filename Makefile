@@ -405,6 +405,7 @@ ci_step = ( begin=$$(date +%s); \
 ci:
 	@mkdir -p $(B); begin=$$(date +%s); status=0; \
 	( $(call ci_step,ci-signoff) ) > $(CI_DIR).signoff.out 2>&1 & signoff_job=$$!; \
+	( $(call ci_step,ci-eco) ) > $(CI_DIR).eco.out 2>&1 & eco_job=$$!; \
 	if $(call ci_step,ci-flow); then \
 	    $(call ci_step,ci-equivalence) || status=1; \
 	    $(call ci_step,signoff-early) || status=1; \
@@ -414,7 +415,8 @@ ci:
 	    echo "ci: ci-equivalence, signoff-early and ci-floorplan not run, since ci-flow failed"; \
 	fi; \
 	wait $$signoff_job || status=1; \
-	cat $(CI_DIR).signoff.out; \
+	wait $$eco_job || status=1; \
+	cat $(CI_DIR).signoff.out $(CI_DIR).eco.out; \
 	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - begin )) s"; \
 	exit $$status
 

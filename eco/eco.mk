@@ -73,8 +73,15 @@ eco: $(E)/final/$(TOP).gds $(E)/synth/$(TOP).v
 # ------------------------------------------------------------------
 ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
 
+# Past the GDS every part runs, so that one run lists all that fails
 eco-signoff: eco
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k eco-views eco-timing eco-pictures || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-view-checks || status=1; \
+	echo "eco-signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
 
 # The fixed layout against the patched RTL, scan held off
 eco-equivalence: $(E)/final/$(TOP).def
@@ -113,3 +120,37 @@ eco-checks: $(E)/views/$(TOP)_rcmax.spef $(E)/views/$(TOP)_rcmin.spef
 	@$(MAKE) --no-print-directory checks FINAL_NETLIST=$(E)/final/$(TOP).v FINAL_DEF=$(E)/final/$(TOP).def \
 	    V=$(E)/views CHECK_DIR=$(E)/checks SCAN_CHAINS=$(SCAN_CHAINS)
 .PHONY: eco-checks
+
+# CI: the patched model's tests and the patched bench on the patched RTL
+ci-eco:
+	$(MAKE) --no-print-directory eco-model
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(CI_DIR)/eco
+.PHONY: ci-eco
+
+# The fix's routes and spare cells over the spine beside the decoder
+ECO_PICTURE_BOX := 900 820 1420 1500
+$(E)/reports/fix.png: $(E)/2_route.def eco/picture.py
+	klayout -zz -rd routed=$< -rd connections=$(E)/connections.rpt -rd box="$(ECO_PICTURE_BOX)" -rd png=$@ \
+	    -rd pixels=900 -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -r eco/picture.py > $(E)/logs/picture_fix.log 2>&1
+eco-pictures: $(E)/reports/fix.png $(E)/final/$(TOP).png
+.PHONY: eco-pictures
+
+# Hand-off views: the fix leaves pins, outline and the ports' paths alone,
+# so release 1.3's LEF and Liberty stand for release 1.4, and the view
+# checks test them against the fixed layout's GDS, netlist and extraction
+ECO_VIEWS := $(E)/views/$(TOP).lef $(E)/views/$(TOP)_slow.lib $(E)/views/$(TOP)_fast.lib \
+             $(E)/views/$(TOP)_func.sdc $(E)/views/$(TOP)_shift.sdc \
+             $(E)/views/$(TOP).gds $(E)/views/$(TOP).v $(E)/views/$(TOP).def \
+             $(E)/views/$(TOP)_rcmax.spef $(E)/views/$(TOP)_rcmin.spef
+$(E)/views/$(TOP).lef $(E)/views/$(TOP)_slow.lib $(E)/views/$(TOP)_fast.lib \
+$(E)/views/$(TOP)_func.sdc $(E)/views/$(TOP)_shift.sdc: $(E)/views/%: $(V)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(E)/views/$(TOP).gds $(E)/views/$(TOP).v $(E)/views/$(TOP).def: $(E)/views/%: $(E)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+eco-views: $(ECO_VIEWS)
+eco-view-checks: $(ECO_VIEWS)
+	@$(MAKE) --no-print-directory view-checks V=$(E)/views FINAL_DEF=$(E)/final/$(TOP).def CHECK_DIR=$(E)/checks
+.PHONY: eco-views eco-view-checks
