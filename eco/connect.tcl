@@ -295,8 +295,7 @@ set fix {
     north nor2  info_read      {A info_low_n B register_n}
 
     north a21o  status_select  {A1 status_read B1 scan_enable3}
-    north a21o  info_select8   {A1 info_read B1 scan_enable8}
-    north a21o  info_select9   {A1 info_read B1 scan_enable9}
+    north a21o  info_select    {A1 info_read B1 scan_enable8}
     north mux2  status_data    {A0 overrun_flag A1 chain3 S scan_enable}
     north mux2  info_data8     {A1 chain8 S scan_enable}
     north mux2  info_data9     {A0 tie_high A1 chain9 S scan_enable}
@@ -376,7 +375,7 @@ rewire $flop Q   [dict get $signal overrun_flag]
 # read, and the scan data pin takes the chain in shift and the new value
 # otherwise. The read multiplexer's path into D, the slowest of the
 # decoder, stays as it was.
-foreach {bit select data} {3 status_select status_data 8 info_select8 info_data8 9 info_select9 info_data9} {
+foreach {bit select data} {3 status_select status_data 8 info_select info_data8 9 info_select info_data9} {
     rewire [dict get $response $bit] SCE [dict get $signal $select]
     rewire [dict get $response $bit] SCD [dict get $signal $data]
 }
@@ -384,7 +383,8 @@ foreach {bit select data} {3 status_select status_data 8 info_select8 info_data8
 # ------------------------------------------------------------------
 # Checks and listing
 # ------------------------------------------------------------------
-# A tie net left without loads goes, as at an unused spare output
+# A tie net left without loads keeps its tie cell as its driver and loses
+# its wires, so that no cell drops out of the netlist
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[dict get $touched $name] eq "lost" && [sink_count $net] == 0} {
@@ -392,20 +392,13 @@ foreach name [dict keys $touched] {
             if {![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
                 error "net $name lost its loads but is driven by [[$iterm getInst] getName]"
             }
-            set tie [$iterm getInst]
-            set held [$tie isDoNotTouch]
-            $tie setDoNotTouch 0
-            $net setDoNotTouch 0
-            $iterm disconnect
-            $tie setDoNotTouch $held
         }
-        odb::dbNet_destroy $net
-        dict set touched $name removed
+        dict set touched $name emptied
     }
 }
 
 foreach name [dict keys $touched] {
-    if {[dict get $touched $name] eq "removed"} continue
+    if {[dict get $touched $name] eq "emptied"} continue
     set net [$block findNet $name]
     set drivers 0
     foreach iterm [$net getITerms] {

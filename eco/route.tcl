@@ -22,9 +22,7 @@ set touched [dict create]
 set list [open $out/touched_nets.txt]
 while {[gets $list line] >= 0} {
     lassign $line name change
-    if {$change ne "removed"} {
-        dict set touched $name $change
-    }
+    dict set touched $name $change
 }
 close $list
 
@@ -92,7 +90,7 @@ detailed_route -output_drc $out/2_route_drc.rpt -verbose 1 \
 # ------------------------------------------------------------------
 set unrouted {}
 foreach name [dict keys $touched] {
-    if {[[$block findNet $name] getWire] eq "NULL"} {
+    if {[dict get $touched $name] ne "emptied" && [[$block findNet $name] getWire] eq "NULL"} {
         lappend unrouted $name
     }
 }

@@ -56,8 +56,7 @@ def main():
             fields = line.split()
             if len(fields) != 2:
                 sys.exit(f"splice: unparsed line in {args.nets}: {line.rstrip()}")
-            if fields[1] != "removed":
-                touched[fields[0]] = fields[1]
+            touched[fields[0]] = fields[1]
 
     routed = net_entries(args.routed)
     connected = net_entries(args.connected)
@@ -66,7 +65,7 @@ def main():
             sys.exit(f"splice: net {name} is missing from a DEF")
         if connections(routed[name]) != connections(connected[name]):
             sys.exit(f"splice: net {name} has other pins in the routed DEF")
-        if "ROUTED" not in "".join(routed[name]):
+        if touched[name] != "emptied" and "ROUTED" not in "".join(routed[name]):
             sys.exit(f"splice: net {name} has no route")
 
     replaced = 0

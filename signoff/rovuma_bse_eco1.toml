@@ -58,7 +58,7 @@ max    = 0
 # The nets that the fix plans to touch (specification, section 15.5)
 [[goal]]
 figure = "nets_rerouted"
-max    = 70
+max    = 69
 
 # ---------------------------------------------------------------- faults
 
