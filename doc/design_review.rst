@@ -362,3 +362,117 @@ is that of layout L4 (runs/clock_tree.rst, section 4).
      - With the spare gate's SCE on scan enable, 55 inputs are tied low and
        one tie-low input stays free in every cluster.
      - Spare report of the flow
+
+4 Metal-only fix of release 1.4
+===============================
+
+The plan of release 1.4's fix (spec 15.5) was worked through against the
+requirements and the interface alone, with no part in the fix's scripts,
+after the fix's first build and before its final one. The first build had
+ORed the new bits into the response register's D inputs and missed setup by
+1.22 ns, which the plan already records, so the cases were worked on the
+plan that feeds the bits through the scan multiplexers. Every input
+combination of the plan's terms (2^22, with scan shift) was enumerated
+against the interface's rules with no mismatch, and cycle traces were drawn
+for the cases of rows EC-4, EC-5 and EC-7. Rows EC-1 to EC-3 are the faults
+that were shown, and rows EC-4 to EC-10 the cases that held. The runs named
+in the last column are those of layout F1, the fix's final build (run C7,
+runs/release_14.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - EC-1
+     - The plan's cell table listed nine NAND2 cells in spine_2, where a
+       cluster holds eight and the terms use seven.
+     - Low
+     - Table corrected to the terms' 26 gates (spec 15.5).
+     - The fix's connection report (26 gates, one flop, one clock gate)
+   * - EC-2
+     - The first full sign-off of the fix counted 2 cells removed, against
+       the plan's "no cell removed", and 70 nets rerouted, one over the
+       planned count. The two tie cells whose nets lost every load dropped
+       out of the netlist once their nets were destroyed.
+     - Medium
+     - Emptied tie nets keep their tie cells as drivers and lose only their
+       wires, and INFO bits 8 and 9 share one select a21o, so the fix
+       touches 69 nets (spec 15.5).
+     - Sign-off goals cells_removed, cells_added, cells_moved,
+       cells_resized (0) and nets_rerouted (at most 69)
+   * - EC-3
+     - The flag register stays off the scan chains, so scan tests neither it
+       nor its next-state gates, against the requirements' full scan.
+     - Low
+     - None: the flag is listed as a register that scan does not test (spec
+       15.5). Stitching it ahead of response bit 3 would lengthen chain 5
+       and need the chain listing and the floorplan check's rule for spare
+       flops changed in the same fix.
+     - Not covered by scan; the bench's overrun and reset tests cover the
+       flag's function
+   * - EC-4
+     - An overrun with a clear acting two cycles before, one before, in,
+       one after and two after its sample cycle.
+     - None
+     - Flag 1, 1, 1, 0, 0 and OVERRUN_COUNT 1, 1, 1, 0, 0, as interface 5.1
+       and 8.10 require, the count restarting at 1.
+     - test=overrun (five clear offsets), gate simulation of the final
+       netlist
+   * - EC-5
+     - A strobe in the last cycle of a core reset and in the first cycle
+       after it.
+     - None
+     - The count gate opens in the reset and the flag takes 0. After it run
+       is 0, so no overrun. This holds because the flag's reset is the core
+       reset chain's last register; its early output would leave the flag
+       set after every reset. The plan now names that register.
+     - test=reset_core (strobe in the first cycle after the reset)
+   * - EC-6
+     - A fab reset alone while STATUS is read.
+     - None
+     - No net of the flag's cone lies in clk_fab. The response is lost as
+       interface 9.3 allows, and the flag is kept.
+     - test=reset_fab, test=reset_both
+   * - EC-7
+     - OVERRUN_COUNT saturated at 16'hFFFF, more overruns, then a clear.
+     - None
+     - The count gate's enable holds every overrun, so the flag sets while
+       the count holds, and a clear takes both to 0.
+     - No test tells it apart at the ports (spec 19.1); sign-off equivalence
+       of the flag's next state against the patched RTL
+   * - EC-8
+     - The flag's clock and its hold at the fast corner against the
+       registers that launch its inputs.
+     - None
+     - The flag's clock arrives 0.844 ns at fast, against 0.861 to 0.880 ns
+       at its launching registers. Hold slack +0.479 ns at D, +0.625 ns at
+       the spare gate's enable, +0.257 ns from the flag to bit 3's SCD.
+     - Sign-off slack, hold at the fast corner; make eco-timing
+   * - EC-9
+     - Scan shift and capture with the flag off the chains.
+     - None
+     - In shift the selects are 1 and the scan data multiplexers pass the
+       chain, so every chain is unchanged. In capture a STATUS or INFO read
+       loads the new bits in place of D.
+     - make eco-checks (scan shift simulation and chain trace), sign-off
+       slack in shift
+   * - EC-10
+     - The read path from the flag to host_out at the slow corner.
+     - None
+     - Flag to bit 3's SCD +5.349 ns, SCE of bits 3, 8 and 9 +3.42 to
+       +3.47 ns, the read multiplexer's D of bit 9 +0.249 ns. The transmit
+       FIFO, pin register and host_out paths are those of release 1.3.
+     - Sign-off slack, setup at the slow corner; make eco-timing
+
+Two points were raised without a fault. The a21o selects replace whole bits
+of any word that the response register loads in the READ state at address
+0x01 or 0x06; a memory read loads in the WAIT state, so it is not touched,
+which the sign-off equivalence of the response register's next state
+against the patched RTL proves for every state. The flag's next state is
+right only because its gate's enable is exactly overrun, clear or reset,
+which the same equivalence check proves.

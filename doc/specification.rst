@@ -1695,9 +1695,9 @@ function that each part of the fix takes from its cells.
      - A register read in progress (state READ) with address bits [7:6] zero,
        sent north as an active-low net by the buffer
    * - spine_2
-     - 3 nand2, 1 nor2
-     - overrun, from run, busy, the strobe and its delayed copy, as in the
-       sequencer (interface, section 7)
+     - 2 nand2, 1 nor2
+     - overrun, from run, the sequencer's busy register, the strobe and its
+       delayed copy, as in the sequencer (interface, section 7)
    * - spine_2
      - 2 nand2, 1 inv
      - Next state of the flag, set by an overrun, cleared by a clear
@@ -1706,18 +1706,19 @@ function that each part of the fix takes from its cells.
      - 1 flop, the spare gate
      - The flag register and its clock
    * - spine_2
-     - 4 nand2, 6 nor2, 1 inv
+     - 3 nand2, 6 nor2, 1 inv
      - Register reads of STATUS and INFO, from the rest of the address and
        the read from spine_1
    * - spine_2
-     - 3 a21o, 3 mux2
+     - 2 a21o, 3 mux2
      - Scan enable and scan data of response bits 3, 8 and 9
 
 The cells compute the terms below. The names are those of the RTL:
 addr_held and state are the decoder's held address and state,
 strobe_previous the sequencer's delayed strobe, strobe the pin register's
-copy at it, clear the decoder's clear pulse, rst_n the core reset and
-scan_en the scan enable. The new nets take the names in brackets with the
+copy at it, clear the decoder's clear pulse, rst_n the core reset (the
+last register of the core reset chain, core_rst_n of the top level, not its
+early output) and scan_en the scan enable. The new nets take the names in brackets with the
 prefix eco\_.
 
 .. list-table::
@@ -1744,8 +1745,9 @@ prefix eco\_.
    * - [info_read]
      - NOR(NOT NOR(NAND(addr_held[2], addr_held[1]), addr_held[0]),
        register_n)
-   * - [status_select], [info_select8], [info_select9]
-     - a21o: status_read (info_read) AND tie-high, OR scan_en
+   * - [status_select], [info_select]
+     - a21o: status_read (info_read) AND tie-high, OR scan_en; info_select
+       serves bits 8 and 9
    * - [status_data], [info_data8], [info_data9]
      - mux2: scan_en selects the chain's previous flop, else overrun_flag,
        tie-low and tie-high
@@ -1764,7 +1766,7 @@ leaves (section 15.4), so the flag's clock arrives with the other registers.
 The new values enter the response register (response_data) through the scan
 multiplexers of its bits 3, 8 and 9. Each bit's SCE pin is cut from its scan
 enable net and joined to an a21o, which selects the scan data pin in shift
-and at a STATUS or INFO read. Each SCD pin is cut from the chain and joined
+and at a STATUS or INFO read (one a21o serves bits 8 and 9). Each SCD pin is cut from the chain and joined
 to a mux2, which passes the chain in shift and otherwise the flag, 0 (bit
 8) or 1 (bit 9). In shift mode the chains are as before. In functional mode
 a STATUS read loads the flag into bit 3, an INFO read loads version 8'h02
@@ -1781,9 +1783,11 @@ no output is used. Among free cells of a kind, the one with the least Metal2
 over its signal pins is taken, since the router reaches a Metal1 pin through
 a via to Metal2. The reset branch is found by a walk through the reset's
 buffers and inverters and is taken only with a load to spare under the
-fanout limit of 8. The fix touches 70 nets: 29 new nets, 24 nets that gain
+fanout limit of 8. The fix touches 69 nets: 28 new nets, 24 nets that gain
 loads or change them, 15 tie and clock nets that lose loads and 2 tie nets
-that lose all of theirs and are removed.
+that lose all of theirs. These two keep their tie cells as drivers and lose
+their wires, so that no cell leaves the netlist. In all the fix uses 26
+gates, one flop and one clock gate.
 
 Every route of the fix lies on Metal2 to Metal5 with Via1 to Via4, and the
 vias land on the cells' Metal1 pins. The touched nets already used Metal2 to
@@ -1801,8 +1805,8 @@ The table below gives the slack of the fix's paths on the routed fix, layout
 F1, extracted like the main flow (flow-side timing, make eco-timing). In
 functional mode the scan data pins of bits 8 and 9 are constants. The
 paths into D of response bits 3, 8 and 9 are the read multiplexer's, which
-the fix leaves in place. They lose 0.48 ns (bit 3), 0.39 ns (bit 8) and
-0.58 ns (bit 9) against L4, because the address register outputs now also
+the fix leaves in place. They lose 0.47 ns (bit 3), 0.38 ns (bit 8) and
+0.57 ns (bit 9) against L4, because the address register outputs now also
 run to the cluster.
 
 .. list-table::
@@ -1815,30 +1819,30 @@ run to the cluster.
      - Setup, fast
      - Hold, fast
    * - Flag register D
-     - +3.871
-     - +1.416
-     - +5.652
-     - +0.492
+     - +3.855
+     - +1.378
+     - +5.647
+     - +0.479
    * - Spare gate GATE
      - +1.216
-     - +1.936
+     - +1.910
      - +4.805
-     - +0.633
+     - +0.625
    * - Response bit 3 SCD, from the flag
-     - +5.322
-     - +0.850
-     - +6.222
-     - +0.263
+     - +5.349
+     - +0.829
+     - +6.228
+     - +0.257
    * - Response bits 3, 8, 9 SCE
-     - +3.454, +3.311, +3.142
-     - +1.407, +1.476, +1.607
-     - +5.563, +5.510, +5.461
-     - +0.479, +0.504, +0.541
+     - +3.469, +3.425, +3.424
+     - +1.410, +1.452, +1.453
+     - +5.568, +5.548, +5.548
+     - +0.481, +0.498, +0.499
    * - Response bits 3, 8, 9 D (read multiplexer)
-     - +0.762, +1.100, +0.241
-     - +1.398, +1.398, +1.619
-     - +4.619, +4.702, +4.422
-     - +0.482, +0.489, +0.566
+     - +0.771, +1.109, +0.249
+     - +1.398, +1.398, +1.611
+     - +4.622, +4.704, +4.425
+     - +0.482, +0.489, +0.567
 
 16 Power grid
 =============
@@ -2320,6 +2324,38 @@ Rovuma-BSE interface given as interface N.
        the CONTROL write, launched on clock phases that repeat
      - OVERRUN_COUNT and the strobe rules (interface 7, 8.5), and the cycle
        in which a clear acts (interface 8.10)
+
+Release 1.4 runs the same tests from a patch of the bench, which the build
+applies to a copy. The bench's reference model then predicts STATUS.overrun
+and INFO.version 8'h02, every INFO read is compared in full, and the tests
+below check the flag explicitly (interface, section 5.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - Checks of revision 2
+   * - overrun
+     - Flag set by the first overrun and kept over later steps, not set by
+       a strobe with run = 0 while a step completes, read 0 after a core
+       reset, and at each clear offset from two cycles before to two after
+       the write cleared (offsets -2 to 0) or kept (+1, +2)
+   * - reset_core
+     - An overrun in each reset window, flag and OVERRUN_COUNT 0 after the
+       core reset, also with a strobe in the first cycle after it
+   * - reset_fab
+     - Flag kept over four fab resets
+   * - reset_both
+     - Flag 0 after nested resets, and kept at every fab-only offset of the
+       phase sweep
+
+The flag's rule for a saturated OVERRUN_COUNT has no test of its own. Under
+the interface's rules the flag equals OVERRUN_COUNT != 0 at every cycle, so
+a flag that missed the saturated case could not be told apart at the ports.
+A scratch run of 66,000 overrun strobes (133,518 cycles) ended with the
+count at 16'hFFFF and the flag set, both on the patched RTL and on a variant
+that leaves the flag alone at saturation.
 
 19.2 Branches that no input reaches
 -----------------------------------
