@@ -368,15 +368,15 @@ is that of layout L4 (runs/clock_tree.rst, section 4).
 
 The plan of release 1.4's fix (spec 15.5) was worked through against the
 requirements and the interface alone, with no part in the fix's scripts,
-after the fix's first build and before its final one. The first build had
-ORed the new bits into the response register's D inputs and missed setup by
+after the fix's first build and before its final one. That build, layout
+F1, had ORed the new bits into the response register's D inputs and missed setup by
 1.22 ns, which the plan already records, so the cases were worked on the
 plan that feeds the bits through the scan multiplexers. Every input
 combination of the plan's terms (2^22, with scan shift) was enumerated
 against the interface's rules with no mismatch, and cycle traces were drawn
 for the cases of rows EC-4, EC-5 and EC-7. Rows EC-1 to EC-3 are the faults
 that were shown, and rows EC-4 to EC-10 the cases that held. The runs named
-in the last column are those of layout F1, the fix's final build (run C7,
+in the last column are those of layout F3, the fix's final build (run C7,
 runs/release_14.rst).
 
 .. list-table::

@@ -17,8 +17,12 @@ runs K8, C5, E6 and S7 all hold for release 1.2. The layout of release 1.3 is
 L4; the recorded sign-off run C6 rebuilt it byte for byte, so the figures of
 runs L4, Q5, C6, E7 and the release run S9 hold for release 1.3
 (runs/release_s8.rst). Its pins and scan chains are those of run P12, since
-the layouts are the same up to the spare cells and the clock tree. The main
-figures of release 1.3 are given below.
+the layouts are the same up to the spare cells and the clock tree. Release
+1.4 is layout F3, layout L4 changed in the metal and via layers alone
+(section 11.1); its cells, fill, pins, outline, power grid and TopMetal1
+and TopMetal2 are those of L4, so every figure below holds for it unless
+section 11.1 gives another. The main figures of release 1.3 are given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -725,6 +729,51 @@ mark from the cells it rewires, destroys the wires of the touched nets and
 routes them again incrementally. The sign-off configuration of the fix holds
 its base layers to the released layout by a [frozen] table that keeps
 base_layers, which fails if any cell is added, moved or removed.
+
+11.1 Spare cells used by release 1.4
+------------------------------------
+
+Release 1.4 (revision 2 of the Rovuma-BSE interface, section 5.1) is made
+by a fix of layout L4 in the metal and via layers alone, layout F3, with the
+spare cells of spine_1 and spine_2 (Rovuma-BSE specification, section
+15.5). The table below gives what each cluster gave to the fix and what it
+still holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Cluster
+     - Used by release 1.4
+     - Left
+   * - spare_spine_1
+     - 2 NOR2, 1 inverter, 1 NAND2, 1 buffer
+     - 9 inverters, 7 NAND2, 6 NOR2, 4 multiplexers, 4 a21o, 2 XOR2,
+       3 buffers, 4 flops, the spare gate
+   * - spare_spine_2
+     - 7 NAND2, 7 NOR2, 2 inverters, 3 multiplexers, 2 a21o, 1 flop (the
+       overrun flag), the spare gate
+     - 8 inverters, 1 NAND2, 1 NOR2, 1 multiplexer, 2 a21o, 2 XOR2,
+       4 buffers, 3 flops
+
+The fix was routed in a session in which every net that it leaves alone was
+fixed wiring, and its 69 nets were spliced into L4's DEF. It changed the
+masks of Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, TopVia1
+and TopVia2, the base layers, pins and outline are those of L4, which the
+sign-off command's frozen check confirmed. The new STATUS and INFO bits
+enter the decoder's response register through the scan multiplexers of its
+bits 3, 8 and 9, so the scan chains are those of L4 and release 1.3's chain
+listing holds. The overrun flag is a register that scan does not test.
+
+The hand-off views of release 1.4 are F3's GDS, DEF, netlist and
+extraction, with release 1.3's LEF, Liberty and SDC. The fix changes no port
+path, and the view checks passed with release 1.3's LEF and Liberty against
+F3's layout and extraction (Liberty within 10 ps at both corners). The
+worst setup slack of F3 at the slow corner is +0.214 ns, on the decoder's
+read path into response bit 9, whose address registers now also feed the
+fix (release 1.3: +0.475 ns). Power at the operating point, hold, insertion
+delay and IR drop are those of release 1.3 within 0.01 mW, 1 ps, 2 ps and
+0.01 mV (run C7, runs/release_14.rst).
 
 12 Open items
 =============

@@ -1771,8 +1771,9 @@ to a mux2, which passes the chain in shift and otherwise the flag, 0 (bit
 8) or 1 (bit 9). In shift mode the chains are as before. In functional mode
 a STATUS read loads the flag into bit 3, an INFO read loads version 8'h02
 into bits 15:8, and every other capture takes D. The read multiplexer's
-path into D, the slowest path of the decoder, is not cut. A first build
-that ORed the new bits into D missed setup by 1.22 ns at the slow corner,
+path into D, the slowest path of the decoder, is not cut. Layout F1, a
+first build that ORed the new bits into D, missed setup by 1.22 ns at the
+slow corner,
 because the multiplexer's last gate then drove the 350 um to the cluster
 and back.
 
@@ -1802,7 +1803,7 @@ not test. The fix's gates are observed in capture only through the response
 register, and the flag's next-state gates not at all.
 
 The table below gives the slack of the fix's paths on the routed fix, layout
-F1, extracted like the main flow (flow-side timing, make eco-timing). In
+F3, extracted like the main flow (flow-side timing, make eco-timing). In
 functional mode the scan data pins of bits 8 and 9 are constants. The
 paths into D of response bits 3, 8 and 9 are the read multiplexer's, which
 the fix leaves in place. They lose 0.47 ns (bit 3), 0.38 ns (bit 8) and
