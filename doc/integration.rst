@@ -773,7 +773,7 @@ worst setup slack of F3 at the slow corner is +0.214 ns, on the decoder's
 read path into response bit 9, whose address registers now also feed the
 fix (release 1.3: +0.475 ns). Power at the operating point, hold, insertion
 delay and IR drop are those of release 1.3 within 0.01 mW, 1 ps, 2 ps and
-0.01 mV (run C7, runs/release_14.rst).
+0.01 mV (run C7, insertion delay from make eco-checks; runs/release_14.rst).
 
 12 Open items
 =============

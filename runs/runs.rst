@@ -13,7 +13,10 @@ extraction at maximum and minimum RC. K runs are layouts of the clock tree of
 release 1.2, several of them stopped at the clock tree stage, J runs the
 clock tree trials of release 1.3, stopped at the clock tree stage, and L runs
 its routed layouts. Q and W runs are the sign-off command's power check
-alone, from run Q3 with its slack, clocks and electrical checks.
+alone, from run Q3 with its slack, clocks and electrical checks, and from
+run Q6 the sign-off command on a build of the fix. F runs are builds of
+release 1.4's metal-only fix of layout L4, whose figures are those of the
+sign-off run named.
 
 .. list-table::
    :header-rows: 1
@@ -504,3 +507,42 @@ alone, from run Q3 with its slack, clocks and electrical checks.
      - 0
      - 2,363,680
      - release_s8.rst
+   * - F1
+     - release 1.4 fix, new bits into the response D inputs, 58 nets;
+       sign-off slack and electrical alone (run Q6)
+     - -1.220
+     - -2.712
+     - not judged
+     - not judged
+     - not judged
+     - 2,363,680
+     - release_14.rst
+   * - F2
+     - fix through the scan multiplexers, 70 nets; whole sign-off (run
+       Q7), goals failed (2 cells removed, 70 nets)
+     - +0.214
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_14.rst
+   * - C7
+     - release 1.4 fix F3, 69 nets, recorded run, SIGNOFF PASS
+     - +0.223
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_14.rst
+   * - S10
+     - release 1.4, clean clone of 922cfb1, make eco-signoff --release,
+       SIGNOFF PASS with the lock compared
+     - +0.223
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_14.rst
