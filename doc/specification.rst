@@ -1845,6 +1845,114 @@ run to the cluster.
      - +4.622, +4.704, +4.425
      - +0.482, +0.489, +0.567
 
+15.6 Revision of the fix, release 1.4.1
+---------------------------------------
+
+Release 1.4.1 makes the same function as release 1.4 (interface revision 2,
+INFO version 8'h02) on the same layout L4, with the same spare cells and
+terms as section 15.5, before the fix's masks are ordered. It differs from
+release 1.4 in its layers, its scan and its hand-off views. Release 1.4
+stays buildable from its own commit.
+
+The fix changes the masks of Metal1, Via1, Metal2, Via2 and Metal3 alone.
+Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep
+L4's shapes. Every touched net keeps the wiring of L4 that still serves it,
+and only the changes are routed, on Metal2 and Metal3 with vias down to the
+Metal1 pins. The table below gives what happens to each kind of touched net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Net
+     - Wiring
+   * - New
+     - Routed whole on Metal2 and Metal3
+   * - Gains pins
+     - L4's wiring is kept whole. A branch on Metal2 and Metal3 joins the
+       new pins to the net's kept pin that lies nearest them (Manhattan
+       distance), the branch point
+   * - Loses pins
+     - The old wiring that joins only the lost pins to the rest of the net
+       (the dead part) is cut. Its shapes on Metal1, Via1, Metal2 and Via2
+       are removed. Its Metal3 shapes are removed too, except those that
+       join, on Metal3, a Via3 of the dead part, since Via3 and above stay
+       and a lone Via3 enclosure is below the minimum Metal3 area (0.144
+       um2). What stays of the dead part hangs on the net as a stub and
+       touches neither the lost pin nor any new route
+   * - Loses and gains
+     - Cut as above, then branched from the nearest kept pin
+   * - Emptied tie nets
+     - Cut as above down to the tie cell's pin. The tie cell stays the
+       net's driver, as in release 1.4
+   * - Untouched
+     - Unchanged
+
+The dead part of a net is found on L4's wiring as a graph: every wire
+segment, via and patch of the net is a node, joined to the others that it
+touches on a layer, and the cell pins are nodes joined to the shapes that
+touch them. Leaves that are not kept pins are removed from the graph until
+none is left, so that what remains joins the kept pins, loops included. The
+leaves so removed are the dead part.
+
+The router works on a scratch copy of the connected layout. In it every
+untouched net, and the kept wiring of every touched net, is special wiring
+that the router can neither move nor reroute, and each touched net holds
+only its new pins and its branch point, so that the router routes the branch
+and not the whole net again. The global router and the detailed router are
+both given Metal2 and Metal3 as signal layers. The new routes are then
+written into L4's DEF beside the kept wiring, with the removed shapes taken
+out. Where a net cannot be routed on Metal2 and Metal3 after attempts whose
+cause is shown, it may use Metal4 with Via3: the net, the layer and the
+reason are then listed here, the mask list grows by exactly those layers and
+the sign-off configuration's frozen layers say so.
+
+The flag register joins a scan chain. Of the chain links between two flops
+of clk_core without a lockup latch, the one is taken whose two flops lie
+nearest the flag register (the least sum of Manhattan distances from the
+first flop's Q pin to the flag's SCD pin and from the flag's Q pin to the
+second flop's SCD pin). The flag's SCD joins the first flop's output net,
+its SCE the scan enable net of the cluster's spare gate, and the second
+flop's SCD moves to the flag's output. The spare gate's SCE is already on
+that scan enable net, so in shift mode the flag is clocked with every
+shift. The chain listing of the fix is L4's with the flag at its new
+position, and the chain is one flop longer than in L4. In capture the flag
+loads flag_next when the overrun count's gate opens, as in functional mode.
+
+The worst setup path of release 1.4 at the slow corner is the read
+multiplexer's path from addr_held[0] into response bit 9 (+0.223 ns in run
+C7), which lost 0.25 ns against L4 because the address register now also
+drives the route to spine_2. With the old wiring kept, the address nets
+keep L4's wiring to their old loads and gain only the branch. A spare buffer
+near the address registers was looked for: the nearest cluster to
+addr_held[0] is spine_2 itself, about 330 um away, so a spare buffer can only
+take the two gate pins of address bit 0 in spine_2 off the net, not the
+branch. The fix is built with and without that buffer, and the one with the
+better slack of this path is taken. The target stays +0.10 ns or more at
+the slow corner in functional mode.
+
+The fix touches 70 nets without the buffer: the 69 of release 1.4 and the
+output net of the chain flop before the flag, which loses its scan data pin
+to the flag and gains the flag's. The buffer adds one new net. The goals of
+the fix's sign-off configuration are 0 cells added, removed, moved or
+resized, the planned count of rerouted nets and the power of 77.6 mW in the
+window.
+
+Checks of the revised fix, beside the sign-off command:
+
+- The GDS comparison of L4 and the fix, layer by layer and datatype by
+  datatype, which must find differences only on the five masks above, none
+  below Metal1, and gives the fix's mask list.
+- The scan shift simulation with the fix's chain listing, which must shift
+  the flag through at its listed position, the chain trace of the
+  floorplan check, in which a spare flop that the fix puts on a chain
+  counts as a chain flop, and the reset, insertion delay and view checks.
+- The equivalence tool's proof of the fixed database against the patched
+  RTL, with the flag register paired by a map that a script derives from the
+  spare listing and the fix's connection report.
+- LEF and Liberty at both corners written from the fix's routed database,
+  each corner in a session of its own, and compared with release 1.3's.
+
 16 Power grid
 =============
 
