@@ -434,7 +434,8 @@ ci-floorplan: $(PLACED).odb
 	@mkdir -p $(CI_DIR)
 	@$(call run_check,scripts/check_floorplan.tcl,$(CI_DIR)/check_floorplan.log,PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOORPLAN_DEF))
 
-# Past the GDS every part runs, so that one run lists all that fails
+# Past the GDS every part runs, so that one run lists all that fails. The
+# release is the fix of layout L4, so both are signed off.
 signoff:
 	$(MAKE) --no-print-directory finish
 	@status=0; \
@@ -442,6 +443,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D synthesis=$(NETLIST) -D layout=$(B)/final || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -481,7 +483,7 @@ check-insertion-slow check-insertion-fast: check-insertion-%:
 check-floorplan-final:
 	@mkdir -p $(CHECK_DIR)
 	@$(call run_check,scripts/check_floorplan.tcl,$(CHECK_DIR)/check_floorplan.log, \
-	    PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF))
+	    PLACED_DEF=$(FINAL_DEF) FLOORPLAN_DEF=$(FLOORPLAN_DEF) SCAN_CHAINS=$(abspath $(SCAN_CHAINS)))
 
 # Reference model, outside CI
 model:

@@ -301,10 +301,46 @@ set fix {
     north mux2  info_data9     {A0 tie_high A1 chain9 S scan_enable}
 }
 
-set touched [dict create]
-proc touch {net kind} {
-    if {![dict exists $::touched [$net getName]]} {
-        dict set ::touched [$net getName] $kind
+# Address bit 0 reaches its two gates in spine_2 from its register (none),
+# through a spare buffer of spine_2 (spare), or from the output of the
+# buffer on the register's net that lies nearest spine_2 (copy)
+switch $::env(ECO_ADDRESS_BUFFER) {
+    none {}
+    spare {
+        set fix [string map {{B address0} {B address0_buffered}} $fix]
+        lappend fix north buf address0_buffered {A address0}
+    }
+    copy {
+        set best {}
+        foreach iterm [[dict get $signal address0] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            set reach [distance [centre_of [$inst getBBox]] $north_centre]
+            if {$best eq {} || $reach < [lindex $best 1]} {
+                set best [list $inst $reach]
+            }
+        }
+        if {$best eq {}} {
+            error "address bit 0 drives no buffer"
+        }
+        dict set signal address0 [pin_net [lindex $best 0] X]
+        puts "eco: address bit 0 taken from [[lindex $best 0] getName]"
+    }
+    default {
+        error "ECO_ADDRESS_BUFFER: none, spare or copy, not $::env(ECO_ADDRESS_BUFFER)"
+    }
+}
+
+# Pins that each touched net gains and loses, by net name
+set created [dict create]
+set gained  [dict create]
+set lost    [dict create]
+proc touch {net kind {iterm {}}} {
+    set name [$net getName]
+    if {$kind eq "new"} {
+        dict set ::created $name 1
+    } elseif {![dict exists $::created $name]} {
+        dict lappend ::$kind $name $iterm
     }
 }
 
@@ -330,16 +366,14 @@ proc rewire {inst pin net} {
         $old setDoNotTouch 0
         $iterm disconnect
         $old setDoNotTouch $old_held
-        touch $old lost
+        touch $old lost $iterm
     }
     set net_held [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm connect $net
     $net setDoNotTouch $net_held
     $inst setDoNotTouch $held
-    if {![dict exists $::touched [$net getName]]} {
-        touch $net gained
-    }
+    touch $net gained $iterm
 }
 
 # Output nets first, so that any row may read any other
@@ -381,10 +415,129 @@ foreach {bit select data} {3 status_select status_data 8 info_select info_data8 
 }
 
 # ------------------------------------------------------------------
+# Flag register on a scan chain
+# ------------------------------------------------------------------
+# The chain link of clk_core whose two flops lie nearest the flag takes it
+# in between: the first flop's output feeds the flag's scan data pin, and
+# the flag's output the second flop's
+proc pin_centre {inst pin} {
+    centre_of [[$inst findITerm $pin] getBBox]
+}
+
+# The driver of a chain link, which may be buffers or an even number of
+# inverters after the flop
+proc link_driver {net flop} {
+    set first {}
+    set inverted 0
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        if {$first eq {}} {
+            set first $driver
+        }
+        set inst [$driver getInst]
+        if {$inst eq $flop} {
+            return [expr {$inverted ? {} : $first}]
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            return {}
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+        }
+    }
+    return {}
+}
+
+set listing [open $::env(SCAN_CHAINS)]
+gets $listing
+set chain_rows {}
+while {[gets $listing line] >= 0} {
+    if {[llength $line] != 4} {
+        error "scan chain listing: unparsed line '$line'"
+    }
+    lappend chain_rows $line
+}
+close $listing
+
+set flag_d   [pin_centre $flop SCD]
+set flag_q   [pin_centre $flop Q]
+set best {}
+foreach first [lrange $chain_rows 0 end-1] second [lrange $chain_rows 1 end] {
+    lassign $first  chain_a position_a name_a clock_a
+    lassign $second chain_b position_b name_b clock_b
+    if {$chain_a != $chain_b || $clock_a ne "clk_core" || $clock_b ne "clk_core"} continue
+    set inst_a [$block findInst $name_a]
+    set inst_b [$block findInst $name_b]
+    if {$inst_a eq "NULL" || $inst_b eq "NULL"} {
+        error "scan chain listing names $name_a or $name_b, which the layout lacks"
+    }
+    set link [pin_net $inst_b SCD]
+    if {[dict exists $created [$link getName]]} continue
+    set driver [link_driver $link $inst_a]
+    if {$driver eq {}} {
+        error "chain $chain_a: $name_b/SCD does not come from $name_a"
+    }
+    set cost [expr {[distance [centre_of [$driver getBBox]] $flag_d] + [distance $flag_q [pin_centre $inst_b SCD]]}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $inst_a $inst_b $chain_a $position_a]
+    }
+}
+if {$best eq {}} {
+    error "no clk_core chain link for the flag register"
+}
+lassign $best cost chain_before chain_after flag_chain flag_after
+rewire $flop SCD [pin_net $chain_after SCD]
+rewire $flop SCE [dict get $signal scan_enable]
+rewire $chain_after SCD [dict get $signal overrun_flag]
+puts [format "eco: flag register on chain %d after %s, before %s, %.1f um of links" $flag_chain \
+          [$chain_before getName] [$chain_after getName] [expr {double($cost) / $dbu}]]
+
+# The fix's chain listing: L4's, with the flag after its chain neighbour
+set listing [open $out/scan_chains.txt w]
+puts $listing "# chain position instance clock"
+set shift 0
+foreach row $chain_rows {
+    lassign $row chain position name clock
+    if {$chain == $flag_chain && $shift} {
+        incr position
+    }
+    puts $listing [list $chain $position $name $clock]
+    if {$chain == $flag_chain && $name eq [$chain_before getName]} {
+        puts $listing [list $chain [expr {$position + 1}] [$flop getName] clk_core]
+        set shift 1
+    }
+}
+close $listing
+
+# ------------------------------------------------------------------
 # Checks and listing
 # ------------------------------------------------------------------
-# A tie net left without loads keeps its tie cell as its driver and loses
-# its wires, so that no cell drops out of the netlist
+set touched [dict create]
+foreach name [dict keys $created] {
+    dict set touched $name new
+}
+foreach name [lsort -unique [concat [dict keys $gained] [dict keys $lost]]] {
+    if {[dict exists $created $name]} continue
+    if {[dict exists $gained $name] && [dict exists $lost $name]} {
+        dict set touched $name changed
+    } elseif {[dict exists $gained $name]} {
+        dict set touched $name gained
+    } else {
+        dict set touched $name lost
+    }
+}
+
+# A tie net left without loads keeps its tie cell as its driver, so that no
+# cell drops out of the netlist
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[dict get $touched $name] eq "lost" && [sink_count $net] == 0} {
@@ -423,12 +576,41 @@ foreach {inst kind output pins} [concat $cells [list $flop flop flag {D flag_nex
 }
 close $report
 
+# Pins of the touched nets with their shapes: kept from L4, new, or lost
+proc pin_rows {file net status iterm} {
+    foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        set direction [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+        puts $file "[$net getName] $status [[$iterm getInst] getName] [[$iterm getMTerm] getName] $direction\
+                    [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+    }
+}
+set pins [open $out/pins.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    set new_pins [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+    foreach iterm [$net getITerms] {
+        set status [expr {[dict get $touched $name] eq "new" || $iterm in $new_pins ? "new" : "kept"}]
+        pin_rows $pins $net $status $iterm
+    }
+    if {[dict exists $lost $name]} {
+        foreach iterm [dict get $lost $name] {
+            pin_rows $pins $net lost $iterm
+        }
+    }
+}
+close $pins
+
 set list [open $out/touched_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
     puts $list "$name [dict get $touched $name]"
 }
 close $list
-puts "eco: [expr {[llength $cells] / 4}] gates, 1 flop and 1 clock gate connected, [dict size $touched] nets touched"
+set kinds [dict create]
+dict for {name kind} $touched {
+    dict incr kinds $kind
+}
+puts "eco: [expr {[llength $cells] / 4}] gates, 1 flop and 1 clock gate connected, [dict size $touched] nets touched ($kinds)"
 
 write_db  $out/1_connect.odb
 write_def $out/1_connect.def

@@ -5,12 +5,15 @@
 # The fix starts from the routed layout L4 that the main flow builds, and
 # builds in a folder of its own
 E            ?= build/eco
-ECO_NAME     := eco1
+ECO_NAME     := eco2
 ECO_PATCHES  := eco/rtl.patch eco/tb.patch eco/model.patch
 ECO_SOURCES  := $(RTL_FILES) tb/bse_ref.sv tb/rovuma_bse_tb.sv model/bse_model.py model/test_model.py
 ECO_START    := $(B)/6_1_fill
-# Layers open to the fix's routes
-ECO_LAYERS   := Metal2-Metal5
+# Layers open to the fix's routes, and the masks that the fix may change
+ECO_LAYERS   := Metal2-Metal3
+ECO_MASKS    := Metal1 Via1 Metal2 Via2 Metal3
+# Address bit 0 to its gates in spine_2: none, spare or copy (eco/connect.tcl)
+ECO_ADDRESS_BUFFER ?= copy
 ECO_ENV       = ECO_DIR=$(abspath $(E)) DESIGN_TOP=$(TOP)
 
 .PHONY: eco eco-source eco-synth eco-signoff eco-equivalence eco-model
@@ -38,21 +41,32 @@ eco-synth:  $(E)/synth/$(TOP).v
 # ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
-# Spare cells reconnected on L4's database, the fix's nets routed with all
-# other wiring held, the new routes spliced into L4's DEF
-$(eval $(call stamp_rule,eco_connect,eco/connect.tcl $(B)/stamps/6_1_fill.sum,$(TOOL_VERSIONS)))
+# Spare cells reconnected on L4's database, the dead parts of the touched
+# nets cut, their new pins routed to their branch points with all other
+# wiring held, and the new routes spliced in beside the kept wiring
+$(eval $(call stamp_rule,eco_connect,eco/connect.tcl $(B)/stamps/6_1_fill.sum,$(ECO_ADDRESS_BUFFER) $(TOOL_VERSIONS)))
 $(E)/1_connect.def: $(B)/stamps/eco_connect.sum $(ECO_START).odb
 	@mkdir -p $(E)/logs $(E)/reports
-	STAGE_INPUT=$(abspath $(ECO_START).odb) SPARE_LISTING=$(abspath $(B))/reports/spares.rpt $(ECO_ENV) \
+	STAGE_INPUT=$(abspath $(ECO_START).odb) SPARE_LISTING=$(abspath $(B))/reports/spares.rpt \
+	    SCAN_CHAINS=$(abspath $(SCAN_CHAINS)) ECO_ADDRESS_BUFFER=$(ECO_ADDRESS_BUFFER) $(ECO_ENV) \
 	    $(call run_layout,eco/connect.tcl,$(E)/logs/1_connect.log)
+	@grep -h '^eco:' $(E)/logs/1_connect.log
 
-$(eval $(call stamp_rule,eco_route,eco/route.tcl $(B)/stamps/eco_connect.sum,$(ECO_LAYERS) $(TOOL_VERSIONS)))
-$(E)/2_route.def: $(B)/stamps/eco_route.sum $(E)/1_connect.def
+$(E)/1_trim.def: $(E)/1_connect.def eco/trim.py
+	python3 eco/trim.py --connected $< --pins $(E)/pins.txt --nets $(E)/touched_nets.txt --technology $(TECH_LEF) \
+	    --output $@ --targets $(E)/targets.txt --report $(E)/reports/trim.rpt
+
+$(eval $(call stamp_rule,eco_route,eco/route.tcl eco/trim.py $(B)/stamps/eco_connect.sum,$(ECO_LAYERS) $(TOOL_VERSIONS)))
+$(E)/2_route.def: $(B)/stamps/eco_route.sum $(E)/1_trim.def
 	ECO_LAYERS=$(ECO_LAYERS) $(ECO_ENV) $(call run_layout,eco/route.tcl,$(E)/logs/2_route.log)
 	@grep -h '^eco:' $(E)/logs/2_route.log
 
+# Listings that the connection and cut steps write beside their DEF
+$(E)/pins.txt $(E)/touched_nets.txt $(E)/scan_chains.txt $(E)/connections.rpt: $(E)/1_connect.def ;
+$(E)/targets.txt: $(E)/1_trim.def ;
+
 $(E)/3_splice.def: $(E)/2_route.def eco/splice.py
-	python3 eco/splice.py --connected $(E)/1_connect.def --routed $< --nets $(E)/touched_nets.txt --output $@
+	python3 eco/splice.py --connected $(E)/1_trim.def --routed $< --targets $(E)/targets.txt --output $@
 
 $(E)/final/$(TOP).def: $(E)/3_splice.def eco/finish.tcl
 	$(ECO_ENV) $(call run_layout,eco/finish.tcl,$(E)/logs/3_finish.log)
@@ -79,6 +93,8 @@ eco-signoff: eco
 	$(MAKE) --no-print-directory -k eco-views eco-timing eco-pictures || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-view-checks || status=1; \
 	echo "eco-signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
@@ -90,7 +106,8 @@ eco-equivalence: $(E)/final/$(TOP).def
 
 .PHONY: prove-equivalence-eco
 prove-equivalence-eco:
-	@$(call prove_equivalence,$(E)/3_eco.odb,$(E)/equivalence)
+	@$(call prove_equivalence,$(E)/3_eco.odb,$(E)/equivalence,python3 eco/register_map.py \
+	    --spares $(B)/reports/spares.rpt --connections $(E)/connections.rpt)
 
 eco-model: $(E)/source/design.json
 	python3 -m unittest discover -s $(E)/source/model -p 'test_*.py'
@@ -103,11 +120,16 @@ $(E)/parasitics/3_eco_rcmax.spef: $(E)/final/$(TOP).def flow/extract.tcl flow/se
 $(E)/parasitics/3_eco_rcmin.spef: $(E)/parasitics/3_eco_rcmax.spef ;
 
 $(E)/reports/timing.rpt: $(E)/parasitics/3_eco_rcmax.spef $(E)/parasitics/3_eco_rcmin.spef eco/timing.tcl
-	STAGE_INPUT=$(abspath $(E))/3_eco.odb SPEF_DIR=$(abspath $(E))/parasitics SPEF_NAME=3_eco \
+	STAGE_INPUT=$(abspath $(E))/3_eco.odb SPEF_DIR=$(abspath $(E))/parasitics SPEF_NAME=3_eco MODE=func \
 	    FUNC_SDC=$(abspath $(FUNC_SDC)) REPORT=$(abspath $@) $(call run_layout,eco/timing.tcl,$(E)/logs/timing.log)
 	@cat $@
 
-eco-timing: $(E)/reports/timing.rpt
+$(E)/reports/timing_shift.rpt: $(E)/parasitics/3_eco_rcmax.spef $(E)/parasitics/3_eco_rcmin.spef eco/timing.tcl
+	STAGE_INPUT=$(abspath $(E))/3_eco.odb SPEF_DIR=$(abspath $(E))/parasitics SPEF_NAME=3_eco MODE=shift \
+	    FUNC_SDC=$(abspath $(SHIFT_SDC)) REPORT=$(abspath $@) $(call run_layout,eco/timing.tcl,$(E)/logs/timing_shift.log)
+	@cat $@
+
+eco-timing: $(E)/reports/timing.rpt $(E)/reports/timing_shift.rpt
 .PHONY: eco-timing
 
 # The project's own checks on the fixed layout: scan shift through the new
@@ -118,7 +140,7 @@ $(E)/views/$(TOP)_rc%.spef: $(E)/parasitics/3_eco_rcmax.spef
 
 eco-checks: $(E)/views/$(TOP)_rcmax.spef $(E)/views/$(TOP)_rcmin.spef
 	@$(MAKE) --no-print-directory checks FINAL_NETLIST=$(E)/final/$(TOP).v FINAL_DEF=$(E)/final/$(TOP).def \
-	    V=$(E)/views CHECK_DIR=$(E)/checks SCAN_CHAINS=$(SCAN_CHAINS)
+	    V=$(E)/views CHECK_DIR=$(E)/checks SCAN_CHAINS=$(E)/scan_chains.txt
 .PHONY: eco-checks
 
 # CI: the patched model's tests and the patched bench on the patched RTL
@@ -127,30 +149,19 @@ ci-eco:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(CI_DIR)/eco
 .PHONY: ci-eco
 
-# The fix's routes and spare cells over the spine beside the decoder
-ECO_PICTURE_BOX := 900 820 1420 1500
-$(E)/reports/fix.png: $(E)/2_route.def eco/picture.py
-	klayout -zz -rd routed=$< -rd connections=$(E)/connections.rpt -rd box="$(ECO_PICTURE_BOX)" -rd png=$@ \
-	    -rd pixels=900 -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -r eco/picture.py > $(E)/logs/picture_fix.log 2>&1
+# Kept, cut and new wiring of the fix's nets over the spine, with close-ups
+# of the spare cell clusters that it uses
+ECO_PICTURE_BOX := 850 860 1500 1520
+$(E)/reports/fix.png: $(E)/2_route.def $(E)/1_trim.def eco/picture.py
+	klayout -zz -rd routed=$< -rd connected=$(E)/1_connect.def -rd trimmed=$(E)/1_trim.def \
+	    -rd nets=$(E)/touched_nets.txt -rd connections=$(E)/connections.rpt -rd box="$(ECO_PICTURE_BOX)" -rd png=$@ \
+	    -rd pixels=900 -rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -r eco/picture.py > $(E)/logs/picture_fix.log 2>&1 \
+	    || { tail -5 $(E)/logs/picture_fix.log; exit 1; }
 eco-pictures: $(E)/reports/fix.png $(E)/final/$(TOP).png
 .PHONY: eco-pictures
 
-# Hand-off views: the fix leaves pins, outline and the ports' paths alone,
-# so release 1.3's LEF and Liberty stand for release 1.4, and the view
-# checks test them against the fixed layout's GDS, netlist and extraction
-ECO_VIEWS := $(E)/views/$(TOP).lef $(E)/views/$(TOP)_slow.lib $(E)/views/$(TOP)_fast.lib \
-             $(E)/views/$(TOP)_func.sdc $(E)/views/$(TOP)_shift.sdc \
-             $(E)/views/$(TOP).gds $(E)/views/$(TOP).v $(E)/views/$(TOP).def \
-             $(E)/views/$(TOP)_rcmax.spef $(E)/views/$(TOP)_rcmin.spef
-$(E)/views/$(TOP).lef $(E)/views/$(TOP)_slow.lib $(E)/views/$(TOP)_fast.lib \
-$(E)/views/$(TOP)_func.sdc $(E)/views/$(TOP)_shift.sdc: $(E)/views/%: $(V)/%
-	@mkdir -p $(@D)
-	cp $< $@
-$(E)/views/$(TOP).gds $(E)/views/$(TOP).v $(E)/views/$(TOP).def: $(E)/views/%: $(E)/final/%
-	@mkdir -p $(@D)
-	cp $< $@
+# Hand-off views, written from the fix's database
+include eco/views.mk
 
-eco-views: $(ECO_VIEWS)
-eco-view-checks: $(ECO_VIEWS)
-	@$(MAKE) --no-print-directory view-checks V=$(E)/views FINAL_DEF=$(E)/final/$(TOP).def CHECK_DIR=$(E)/checks
-.PHONY: eco-views eco-view-checks
+# GDS comparison with layout L4, the fix's mask list
+include eco/masks.mk

@@ -22,7 +22,7 @@ if {[llength $response] != 3} {
 set report [open $::env(REPORT) w]
 puts $report [format "%-8s %-6s %-40s %-40s %8s" corner check from to slack]
 proc row {corner kind args} {
-    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 {*}$args]
+    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -sort_by_slack {*}$args]
     # A pin held constant in func (scan data of bits 8 and 9) has no path
     if {[llength $paths] == 0} {
         set pin   [lindex $args end]
@@ -39,29 +39,40 @@ proc row {corner kind args} {
     puts $::report [format "%-8s %-6s %-40s %-40s %8.3f" $corner $kind $start $end [expr {[$path slack] * 1e9}]]
 }
 
+# In shift mode, the flag's chain link on both sides; in func, the fix's
+# endpoints. The worst path of the whole block closes each list.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 foreach corner $corners {
     foreach kind {max min} {
-        row $corner $kind -to [get_pins $flag/D]
-        row $corner $kind -to [get_pins $gate/GATE]
-        row $corner $kind -from [get_pins $flag/CLK]
-        foreach cell $response {
-            foreach pin {SCE SCD D} {
-                row $corner $kind -to [get_pins [get_full_name $cell]/$pin]
+        if {$mode eq "shift"} {
+            row $corner $kind -to [get_pins $flag/SCD]
+            row $corner $kind -from [get_pins $flag/CLK]
+        } else {
+            row $corner $kind -to [get_pins $flag/D]
+            row $corner $kind -to [get_pins $gate/GATE]
+            row $corner $kind -from [get_pins $flag/CLK]
+            foreach cell $response {
+                foreach pin {SCE SCD D} {
+                    row $corner $kind -to [get_pins [get_full_name $cell]/$pin]
+                }
             }
+            row $corner $kind -through [get_nets eco_*]
         }
-        row $corner $kind -through [get_nets eco_*]
+        row $corner $kind
     }
 }
 close $report
 
 # Worst paths of the fix in full
-set detail [open $::env(REPORT).paths w]
-foreach {corner kind} {slow max fast min} {
-    foreach to [concat [get_pins $flag/D] [get_pins $gate/GATE] [get_pins -of_objects $response -filter "name == D || name == SCE || name == SCD"]] {
-        with_output_to_variable text {
-            report_checks -path_delay $kind -corner $corner -to $to -fields {capacitance slew fanout input_pins} -digits 3
+if {$mode eq "func"} {
+    set detail [open $::env(REPORT).paths w]
+    foreach {corner kind} {slow max fast min} {
+        foreach to [concat [get_pins $flag/D] [get_pins $gate/GATE] [get_pins -of_objects $response -filter "name == D || name == SCE || name == SCD"]] {
+            with_output_to_variable text {
+                report_checks -path_delay $kind -corner $corner -to $to -fields {capacitance slew fanout input_pins} -digits 3
+            }
+            puts $detail $text
         }
-        puts $detail $text
     }
+    close $detail
 }
-close $detail

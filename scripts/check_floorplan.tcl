@@ -536,12 +536,31 @@ proc clock_port {inst pin} {
 }
 
 check chains {
+    # A spare flop that a fix puts on a chain is named in the chain listing
+    # and counts as a chain flop; every other spare flop stays off the chains
+    set listed [dict create]
+    if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} {
+        set listing [open $::env(SCAN_CHAINS)]
+        while {[gets $listing line] >= 0} {
+            if {[string match "#*" $line]} continue
+            if {[llength $line] != 4} {
+                error "scan chain listing: unparsed line '$line'"
+            }
+            dict set listed [lindex $line 2] 1
+        }
+        close $listing
+    }
     set scan_flops {}
     set plain_flops {}
     set spare_flops {}
+    set stitched_spares 0
     foreach inst $cells {
         set master [$inst getMaster]
-        if {[$master findMTerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[$master findMTerm SCD] ne "NULL" && [string match spare_* $name] && [dict exists $listed $name]} {
+            dict set scan_flops [$inst getName] $inst
+            incr stitched_spares
+        } elseif {[$master findMTerm SCD] ne "NULL" && [string match spare_* $name]} {
             lappend spare_flops [$inst getName]
         } elseif {[$master findMTerm SCD] ne "NULL"} {
             dict set scan_flops [$inst getName] $inst
@@ -654,8 +673,8 @@ check chains {
     if {[llength $wrong]} {
         result FAIL chains "[llength $wrong] faults: [join [lrange $wrong 0 4] {; }]"
     } else {
-        result PASS chains [format "%d chains of %s flops (within %.1f of %.1f), %d lockup latches, every flop on a chain but %d spares" \
-            $chain_count [join $lengths /] $bound $mean $lockups [llength $spare_flops]]
+        result PASS chains [format "%d chains of %s flops (within %.1f of %.1f), %d lockup latches, every flop on a chain but %d spares, %d spare flops on chains as listed" \
+            $chain_count [join $lengths /] $bound $mean $lockups [llength $spare_flops] $stitched_spares]
     }
 }
 
