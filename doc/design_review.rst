@@ -409,12 +409,12 @@ runs/release_14.rst).
      - The flag register stays off the scan chains, so scan tests neither it
        nor its next-state gates, against the requirements' full scan.
      - Low
-     - None: the flag is listed as a register that scan does not test (spec
-       15.5). Stitching it ahead of response bit 3 would lengthen chain 5
-       and need the chain listing and the floorplan check's rule for spare
-       flops changed in the same fix.
-     - Not covered by scan; the bench's overrun and reset tests cover the
-       flag's function
+     - None in release 1.4: the flag is listed as a register that scan does
+       not test (spec 15.5). Closed by release 1.4.1, in which the flag
+       joins chain 5 (spec 15.6, section 5 below).
+     - Release 1.4: not covered by scan. Release 1.4.1: make eco-checks
+       (scan shift simulation shifts the flag at its listed position, chain
+       trace)
    * - EC-4
      - An overrun with a clear acting two cycles before, one before, in,
        one after and two after its sample cycle.
@@ -476,3 +476,136 @@ which the sign-off equivalence of the response register's next state
 against the patched RTL proves for every state. The flag's next state is
 right only because its gate's enable is exactly overrun, clear or reset,
 which the same equivalence check proves.
+
+5 Revision of the fix, release 1.4.1
+====================================
+
+The revised plan (spec 15.6, as first committed) was worked through against
+the requirements and the interface alone, with no part in the plan or the
+fix's scripts, on the cases below: a branch that joins held wiring, a cut
+under a Via3 that stays, the flag on its chain in shift at the fast corner,
+scan capture with the flag on the chain, the chain lengths after the stitch
+and the read path at the slow corner with and without a spare buffer. The
+cases were worked on L4's DEF and listings with the plan's rules written out
+as scratch scripts, without the layout tools. The review ran beside the
+first builds of the revision (G1 and G2), so rows RV-3 and RV-4 were also
+met there. Rows RV-1 to RV-8 are the faults that were shown, and rows RV-9
+to RV-13 the cases that held. The runs in the last column are those of
+layout G5, the revision's final build (runs/release_141.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV-1
+     - With one graph node for each via and leaves removed one at a time,
+       the Via1, Via2 and patch stacked on a lost pin touch one another and
+       are never a leaf: 40 of the 62 lost pins keep their old net's Via1,
+       a short against the new net (such as the tie-low net on the spare
+       gate's GATE, which would hold the overrun count's enable).
+     - High
+     - A node is removed when the nodes that it touches still touch one
+       another without it, which takes the via at a junction (spec 15.6).
+       The cut fails if any remaining shape touches a lost pin.
+     - The cut's own check on every build (G3 to G5: no lost pin touched);
+       sign-off LVS
+   * - RV-2
+     - The same rule leaves lone via enclosures of 0.061 um2 on Metal2 (four
+       Via2) and Metal3 (one Via3), below the minimum area of 0.144 um2.
+     - High
+     - The removal rule of RV-1 takes a via that joins nothing; the Metal3
+       that joins a Via3 of the dead part stays with it.
+     - Sign-off DRC (Metal2 and Metal3 minimum area)
+   * - RV-3
+     - Kept wiring held as special wiring leaves a kept pin that carries
+       its net's only Via1 with no access point, so a branch to the nearest
+       kept pin cannot be routed (address bit 0's branch point
+       u_decoder._2422_/B has room for one Via1).
+     - Medium
+     - The branch point is the driver pin, whose output pin has room for a
+       second via (spec 15.6). Build G1 showed 28 pins without access.
+     - The route step fails on a pin without access and on any violation
+       outside the pins set aside
+   * - RV-4
+     - The stub that stays of scan_en_buffer_0_791_net over response bit
+       3's SCE (a Metal3 pad under a kept Via3) is not named among the
+       shapes held in the scratch copy, so a new route could be drawn over
+       it.
+     - Medium
+     - Every remaining shape of a touched net, stubs included, is held in
+       the scratch copy as its own net's fixed wiring.
+     - The route step's violation check; sign-off LVS
+   * - RV-5
+     - The plan's worst path is wrong: +0.223 ns is at response bit 7
+       (+0.780 ns in L4), not bit 9, and the branch from the address
+       register to spine_2 (about 330 um) loads the register as release
+       1.4's route did, so kept wiring recovers little, and a buffer in
+       spine_2 takes off only two gate pins.
+     - Medium
+     - Figures corrected. Address bit 0 for spine_2 comes from the load
+       buffer on the register's net nearest spine_2 (G5): worst slack of
+       the block +0.475 ns, L4's own path; register G3 +0.170 ns, spare
+       buffer G4 +0.142 ns.
+     - make eco-timing on G3 to G5; sign-off slack, setup at the slow corner
+   * - RV-6
+     - "The planned count of rerouted nets" can mean 70 (wiring changed) or
+       53 (new routes), so the goal can be read two ways.
+     - Low
+     - The goal counts every touched net, 70, and spec 15.6 says how they
+       are counted.
+     - Sign-off goals, nets_rerouted
+   * - RV-7
+     - The interface's revision table names release 1.4 alone for revision
+       2, while release 1.4.1 also reads version 8'h02.
+     - Low
+     - Interface 5.1 names releases 1.4 and 1.4.1.
+     - The interface document
+   * - RV-8
+     - The floorplan check fails every spare flop on a chain, so it fails
+       the flag; exempting every spare flop would weaken it for L4.
+     - Low
+     - A spare flop counts as a chain flop only where the chain listing
+       names it; any other spare flop on a chain still fails.
+     - make eco-checks (floorplan check); fault eco_spare_unlisted
+   * - RV-9
+     - Branches at held wiring: fanout, antenna.
+     - None
+     - Two address nets and the cluster's scan enable reach 8 loads, the
+       limit, which the connection step checks for every touched net. The
+       longest branch gives an antenna ratio of about 115 before it joins
+       the driver, under 200, and every new route is whole on Metal3.
+     - Sign-off electrical and antenna checks
+   * - RV-10
+     - The flag on chain 5 in shift at the fast corner.
+     - None
+     - The link from resistance_sum[0][15] to voltage_sum[0][15] (29.9 um)
+       is the nearest and unique. The flag's clock arrives about 0.04 ns
+       before voltage_sum[0][15]'s. G5: hold +0.109 ns at fast from the
+       flag to voltage_sum[0][15]'s SCD, +0.284 ns into the flag's SCD.
+     - Sign-off slack, hold in shift at the fast corner; make eco-timing
+   * - RV-11
+     - Scan capture with the flag on the chain.
+     - None
+     - With scan_en 0 the flag's SCE is 0 and its clock is the count gate's;
+       its output into the next flop's SCD is not selected.
+     - Sign-off equivalence and gate simulation; the fix's own equivalence
+       proof
+   * - RV-12
+     - Chain lengths after the stitch.
+     - None
+     - Chain 5 grows from 1,889 to 1,890 flops: lengths 1,890 six times and
+       1,889 twice, within 37.8 of the mean.
+     - make eco-checks (floorplan check, chain trace)
+   * - RV-13
+     - The chain link's first flop in the exchange's accumulator loop,
+       metal fill and the flag's terms.
+     - None
+     - resistance_sum[0][15]'s output gains about 5 fF against +0.475 ns.
+       L4's GDS has no metal fill. The flag's terms match interface 5.1,
+       8.10 and 9.3.
+     - Sign-off slack and equivalence

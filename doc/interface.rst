@@ -447,8 +447,10 @@ load current and bitmap, VSUM, RSUM and the string currents.
 -------------
 
 Two revisions of the block answer on this interface. Revision 1 is releases
-1.0 to 1.3; revision 2 is release 1.4, made from release 1.3's layout by a
-change of the metal layers alone. Software tells them apart by INFO.version.
+1.0 to 1.3; revision 2 is releases 1.4 and 1.4.1, both made from release
+1.3's layout by a change of the metal layers alone, which differ in their
+layers and scan but not at the ports or registers. Software tells the
+revisions apart by INFO.version.
 Every register, field and rule of this document applies to both revisions,
 except for the fields below.
 

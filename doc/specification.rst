@@ -1849,20 +1849,20 @@ run to the cluster.
 ---------------------------------------
 
 Release 1.4.1 makes the same function as release 1.4 (interface revision 2,
-INFO version 8'h02) on the same layout L4, with the same spare cells and
-terms as section 15.5, before the fix's masks are ordered. It differs from
-release 1.4 in its layers, its scan and its hand-off views. Release 1.4
-stays buildable from its own commit.
+INFO version 8'h02) on the same layout L4, with the terms of section 15.5,
+before the fix's masks are ordered. It differs from release 1.4 in its
+layers, its scan, the source of one address bit and its hand-off views.
+Release 1.4 stays buildable from its own commit.
 
-The fix changes the masks of Metal1, Via1, Metal2, Via2 and Metal3 alone.
+The fix may change the masks of Metal1, Via1, Metal2, Via2 and Metal3 alone.
 Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 keep
-L4's shapes. Every touched net keeps the wiring of L4 that still serves it,
-and only the changes are routed, on Metal2 and Metal3 with vias down to the
+L4's shapes. A touched net keeps the wiring of L4 that still serves it, and
+only the changes are routed, on Metal2 and Metal3 with Via1 down to the
 Metal1 pins. The table below gives what happens to each kind of touched net.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 76
 
    * - Net
      - Wiring
@@ -1870,83 +1870,133 @@ Metal1 pins. The table below gives what happens to each kind of touched net.
      - Routed whole on Metal2 and Metal3
    * - Gains pins
      - L4's wiring is kept whole. A branch on Metal2 and Metal3 joins the
-       new pins to the net's kept pin that lies nearest them (Manhattan
-       distance), the branch point
-   * - Loses pins
-     - The old wiring that joins only the lost pins to the rest of the net
-       (the dead part) is cut. Its shapes on Metal1, Via1, Metal2 and Via2
-       are removed. Its Metal3 shapes are removed too, except those that
-       join, on Metal3, a Via3 of the dead part, since Via3 and above stay
-       and a lone Via3 enclosure is below the minimum Metal3 area (0.144
-       um2). What stays of the dead part hangs on the net as a stub and
-       touches neither the lost pin nor any new route
-   * - Loses and gains
-     - Cut as above, then branched from the nearest kept pin
-   * - Emptied tie nets
-     - Cut as above down to the tie cell's pin. The tie cell stays the
-       net's driver, as in release 1.4
+       new pins to the net's driver pin, the branch point
+   * - Loses pins, with wiring above Metal3
+     - The old wiring that serves only the lost pins (the dead part) is
+       cut. Its shapes on Metal1, Via1, Metal2 and Via2 are removed, and
+       so are its Metal3 shapes, except those that join a Via3 of the
+       dead part on Metal3, since Via3 and above stay and a lone Via3
+       enclosure is below the minimum Metal3 area (0.144 um2). What stays
+       of the dead part hangs on the net as a stub. A net that also gains
+       pins is then branched from its driver pin
+   * - Loses pins, wholly on Metal1 to Metal3
+     - Routed again whole on Metal2 and Metal3
+   * - Tie nets of the clusters
+     - Routed again whole on Metal2 and Metal3, or emptied, in which case
+       the tie cell stays the net's driver, as in release 1.4
    * - Untouched
      - Unchanged
 
-The dead part of a net is found on L4's wiring as a graph: every wire
-segment, via and patch of the net is a node, joined to the others that it
-touches on a layer, and the cell pins are nodes joined to the shapes that
-touch them. Leaves that are not kept pins are removed from the graph until
-none is left, so that what remains joins the kept pins, loops included. The
-leaves so removed are the dead part.
+The branch point is the driver pin and not the kept pin nearest the new
+pins. A kept input pin holds one Via1 of its own net, which stays, and the
+first build of the revision (G1), with the nearest kept pins as branch
+points, left 28 pins without an access point for the router. The output
+pins of the drivers have room for a second via. For the same reason a net
+that loses pins and lies wholly on the open layers is routed whole: its
+kept Metal2 runs over the pins that it loses, where the new nets must land.
+The second build (G2), which still cut such nets, left 9 pins without
+access: six spare gate inputs and two SCE pins of the response register
+below the kept Metal2 of the nets that lost them, and one tie cell pin. A
+tie cell's pin holds one via, so a tie net that gains pins is routed whole
+too.
 
-The router works on a scratch copy of the connected layout. In it every
-untouched net, and the kept wiring of every touched net, is special wiring
-that the router can neither move nor reroute, and each touched net holds
-only its new pins and its branch point, so that the router routes the branch
-and not the whole net again. The global router and the detailed router are
-both given Metal2 and Metal3 as signal layers. The new routes are then
-written into L4's DEF beside the kept wiring, with the removed shapes taken
-out. Where a net cannot be routed on Metal2 and Metal3 after attempts whose
-cause is shown, it may use Metal4 with Via3: the net, the layer and the
-reason are then listed here, the mask list grows by exactly those layers and
-the sign-off configuration's frozen layers say so.
+The dead part of a net is found on L4's wiring as a graph. Every wire
+segment, via and patch of the net is a node, joined to each node that it
+touches on a layer, and a kept pin is a terminal of the nodes that touch it.
+A node without a terminal is removed when the nodes that it touches still
+touch one another without it, which takes away leaves and also the via or
+stub at a junction, where the trunk's shapes overlap. This is repeated until
+nothing more is removed. Shapes that lead to no pin in L4 (patches and
+minimum area ends) go with the node that they hang on. The cut fails if any
+remaining shape touches a lost pin, if the kept pins no longer form one
+group, or if a piece is left that joins no pin.
+
+The router works on a scratch copy of the cut layout. In it every untouched
+net, and the kept wiring and stubs of every touched net, are special wiring
+that the router can neither move nor reroute. A branched net holds only its
+new pins and its driver pin, so that the router draws the branch and not
+the whole net again, and its other pins are set aside. The router reports a
+short and a small Metal1 area at each pin set aside, where the held via of
+its own net stands; these go when the pin rejoins its net, and any other
+violation fails the step. The global and detailed routers are given Metal2
+and Metal3 as signal layers. The new routes are written into L4's DEF beside
+the kept wiring, without the shapes cut. Where a net cannot be routed on
+Metal2 and Metal3 after attempts whose cause is shown, it may use Metal4
+with Via3: the net, the layer and the reason are then listed here, the mask
+list grows by exactly those layers, and the sign-off configuration's frozen
+layers say so. No net needed this.
 
 The flag register joins a scan chain. Of the chain links between two flops
-of clk_core without a lockup latch, the one is taken whose two flops lie
-nearest the flag register (the least sum of Manhattan distances from the
-first flop's Q pin to the flag's SCD pin and from the flag's Q pin to the
-second flop's SCD pin). The flag's SCD joins the first flop's output net,
-its SCE the scan enable net of the cluster's spare gate, and the second
-flop's SCD moves to the flag's output. The spare gate's SCE is already on
-that scan enable net, so in shift mode the flag is clocked with every
-shift. The chain listing of the fix is L4's with the flag at its new
-position, and the chain is one flop longer than in L4. In capture the flag
-loads flag_next when the overrun count's gate opens, as in functional mode.
+of clk_core, through buffers or an even number of inverters and without a
+lockup latch, the one is taken whose ends lie nearest the flag register
+(the least sum of Manhattan distances from the link's driver to the flag's
+SCD pin and from the flag's Q pin to the second flop's SCD pin). The flag's
+SCD joins the net on the second flop's SCD, its SCE the scan enable net of
+the cluster's spare gate, and the second flop's SCD moves to the flag's
+output. The spare gate's SCE is on that scan enable net, so in shift mode
+the flag is clocked at every shift. The link taken is on chain 5, between
+u_exchange.resistance_sum[0][15] and u_exchange.voltage_sum[0][15], with 29.7
+um of link wiring. The fix's chain listing is L4's with the flag at its new
+position, and chain 5 is one flop longer (1,890 flops). The floorplan check
+counts a spare flop as a chain flop only where the chain listing names it.
+In capture the flag loads flag_next when the overrun count's gate opens, as
+in functional mode.
 
-The worst setup path of release 1.4 at the slow corner is the read
-multiplexer's path from addr_held[0] into response bit 9 (+0.223 ns in run
-C7), which lost 0.25 ns against L4 because the address register now also
-drives the route to spine_2. With the old wiring kept, the address nets
-keep L4's wiring to their old loads and gain only the branch. A spare buffer
-near the address registers was looked for: the nearest cluster to
-addr_held[0] is spine_2 itself, about 330 um away, so a spare buffer can only
-take the two gate pins of address bit 0 in spine_2 off the net, not the
-branch. The fix is built with and without that buffer, and the one with the
-better slack of this path is taken. The target stays +0.10 ns or more at
-the slow corner in functional mode.
+The worst setup path of release 1.4 at the slow corner runs from
+addr_held[0] through the decoder's read multiplexer into response bit 7
+(+0.223 ns in run C7, +0.780 ns in L4), because the address register also
+drove the route to spine_2. Kept wiring alone does not mend it, since the
+branch from the register to spine_2 is about 330 um long. No spare cell lies
+near the address registers: the nearest cluster to addr_held[0] is spine_2
+itself. Three sources of address bit 0 for its two gates in spine_2 were
+built (G3 to G5) and timed with the flow's own extraction (make
+eco-timing). The table below gives the slack at the slow corner in
+functional mode, in ns.
 
-The fix touches 70 nets without the buffer: the 69 of release 1.4 and the
-output net of the chain flop before the flag, which loses its scan data pin
-to the flag and gains the flag's. The buffer adds one new net. The goals of
-the fix's sign-off configuration are 0 cells added, removed, moved or
-resized, the planned count of rerouted nets and the power of 77.6 mW in the
-window.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Source of address bit 0 in spine_2
+     - Response bit 7 D
+     - Response bit 9 D
+     - Worst of the block
+   * - The register's net, branched at its Q pin (G3)
+     - +0.170
+     - +0.207
+     - +0.170
+   * - A spare buffer of spine_2 on the register's net (G4)
+     - +0.142
+     - +0.179
+     - +0.142
+   * - The output of the load buffer on the register's net that lies
+       nearest spine_2 (G5)
+     - above +0.475
+     - +0.575
+     - +0.475
+
+The fix takes the third. The load buffer (load_slew137430 in L4) was placed
+by the main flow to share the register's loads. Its output gains the branch
+and the two gate pins, and the register keeps L4's load. The worst setup
+path of the block is then L4's own (+0.475 ns), outside the fix.
+
+The fix touches 70 nets: 28 new nets, 19 that gain pins, 6 that lose and
+gain pins, 15 that lose pins and 2 emptied tie nets. 67 of them are routed,
+21 as branches and 46 whole. The 3 others are the two emptied tie nets and
+one clock net that loses a pin and is only cut. The
+fix uses 26 gates, one flop and one clock gate, the same spare cells as
+release 1.4. The goals of the fix's sign-off configuration are 0 cells
+added, removed, moved or resized, at most 70 rerouted nets (all touched nets
+count) and the power of 77.6 mW in the window.
 
 Checks of the revised fix, beside the sign-off command:
 
 - The GDS comparison of L4 and the fix, layer by layer and datatype by
-  datatype, which must find differences only on the five masks above, none
-  below Metal1, and gives the fix's mask list.
+  datatype, which must find differences on the five masks above alone,
+  none below Metal1, and gives the fix's mask list.
 - The scan shift simulation with the fix's chain listing, which must shift
-  the flag through at its listed position, the chain trace of the
-  floorplan check, in which a spare flop that the fix puts on a chain
-  counts as a chain flop, and the reset, insertion delay and view checks.
+  the flag through at its listed position, the chain trace of the floorplan
+  check, and the reset, insertion delay and view checks.
 - The equivalence tool's proof of the fixed database against the patched
   RTL, with the flag register paired by a map that a script derives from the
   spare listing and the fix's connection report.
