@@ -510,13 +510,16 @@ foreach row $chain_rows {
     if {$chain == $flag_chain && $shift} {
         incr position
     }
-    puts $listing [list $chain $position $name $clock]
-    if {$chain == $flag_chain && $name eq [$chain_before getName]} {
-        puts $listing [list $chain [expr {$position + 1}] [$flop getName] clk_core]
+    puts $listing "$chain $position $name $clock"
+    if {$chain == $flag_chain && $name eq [path_of $chain_before]} {
+        puts $listing "$chain [expr {$position + 1}] [path_of $flop] clk_core"
         set shift 1
     }
 }
 close $listing
+if {!$shift} {
+    error "the flag register's chain neighbour [path_of $chain_before] is not in the chain listing"
+}
 
 # ------------------------------------------------------------------
 # Checks and listing
