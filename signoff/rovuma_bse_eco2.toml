@@ -76,8 +76,8 @@ says    = "has no route"
 [[fault]]
 name    = "eco_scan_select"
 build   = "tclsh tests/faults/eco_scan_select.tcl build/eco/final/rovuma_bse.def"
-command = "make check-floorplan-final FINAL_DEF=build/eco/final/rovuma_bse.def CHECK_DIR=build/eco/checks"
-needs   = ["build/eco/final/rovuma_bse.def", "build/flow/2_3_pdn.def"]
+command = "make check-floorplan-final FINAL_DEF=build/eco/final/rovuma_bse.def CHECK_DIR=build/eco/checks SCAN_CHAINS=build/eco/scan_chains.txt"
+needs   = ["build/eco/final/rovuma_bse.def", "build/flow/2_3_pdn.def", "build/eco/scan_chains.txt"]
 says    = "chain 5 breaks after"
 
 # The mask comparison fails a standard cell that the fix's GDS has moved
