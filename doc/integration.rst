@@ -758,9 +758,12 @@ still holds.
 
 The fix was routed in a session in which every net that it leaves alone was
 fixed wiring, and its 69 nets were spliced into L4's DEF. It changed the
-masks of Metal1 to Metal5 and Via1 to Via4. TopMetal1, TopMetal2, TopVia1
-and TopVia2, the base layers, pins and outline are those of L4, which the
-sign-off command's frozen check confirmed. The new STATUS and INFO bits
+masks of Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, as the
+GDS comparison of release 1.4.1 measured on F3 rebuilt from release 1.4's
+commit (Metal1 is unchanged, since the new Via1 cuts land inside the cells'
+pins). TopMetal1, TopMetal2, TopVia1 and TopVia2, the base layers, pins and
+outline are those of L4, which the sign-off command's frozen check
+confirmed. The new STATUS and INFO bits
 enter the decoder's response register through the scan multiplexers of its
 bits 3, 8 and 9, so the scan chains are those of L4 and release 1.3's chain
 listing holds. The overrun flag is a register that scan does not test.
@@ -769,11 +772,36 @@ The hand-off views of release 1.4 are F3's GDS, DEF, netlist and
 extraction, with release 1.3's LEF, Liberty and SDC. The fix changes no port
 path, and the view checks passed with release 1.3's LEF and Liberty against
 F3's layout and extraction (Liberty within 10 ps at both corners). The
-worst setup slack of F3 at the slow corner is +0.214 ns, on the decoder's
-read path into response bit 9, whose address registers now also feed the
-fix (release 1.3: +0.475 ns). Power at the operating point, hold, insertion
+worst setup slack of F3 at the slow corner is +0.223 ns (run C7), on the
+decoder's read path from addr_held[0] into response bit 7, whose address
+register also feeds the fix (release 1.3: +0.475 ns). Power at the operating point, hold, insertion
 delay and IR drop are those of release 1.3 within 0.01 mW, 1 ps, 2 ps and
 0.01 mV (run C7, insertion delay from make eco-checks; runs/release_14.rst).
+
+11.2 Release 1.4.1
+------------------
+
+Release 1.4.1 is the same function as release 1.4 on layout L4, made again
+so that the fix changes fewer masks, layout G5 (Rovuma-BSE specification,
+section 15.6). It uses the same spare cells as release 1.4 (section 11.1),
+and takes address bit 0 for spine_2 from the output of load_slew137430, a
+buffer of L4 on the address register's net. The touched nets keep their L4
+wiring, and the fix changes the masks of Via1, Metal2, Via2 and Metal3
+alone, by the GDS comparison with L4 (make eco-masks). Metal1, Cont and
+every base layer, Via3 to TopMetal2, pins and outline are unchanged.
+
+The overrun flag register (spare_spine_2_flop_0) is on scan chain 5, between
+u_exchange.resistance_sum[0][15] and u_exchange.voltage_sum[0][15], at
+position 1,691. Chain 5 holds 1,890 flops and the other chains 1,890 or
+1,889, as before. Its SCE is on the cluster's scan enable net and its clock
+is the cluster's spare clock gate, which passes the clock in shift. The
+fix's chain listing and a scan DEF of the eight chains are among its views.
+
+The hand-off views of release 1.4.1 are written from G5's routed database by
+the main flow's view step, one view a session. Against release 1.3's views,
+every LEF pin and obstruction is alike, no Liberty arc is added or removed,
+and the largest Liberty change is 1.3 ps at the slow corner (scan_out[7]
+clock to output). The manifest names the database and run of each view.
 
 12 Open items
 =============

@@ -546,3 +546,43 @@ sign-off run named.
      - 0
      - 2,363,680
      - release_14.rst
+   * - G1, G2
+     - release 1.4.1 fix, kept wiring; branches to kept pins (G1), then
+       from drivers (G2); router stopped with DRT-0073 (28, then 9 pins)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 2,363,680
+     - release_141.rst
+   * - G3
+     - whole routes for nets on Metal1 to Metal3 and tie nets, address bit
+       0 from its register; make eco-timing
+     - +0.170
+     - 0
+     - not judged
+     - not judged
+     - 0 (router)
+     - 2,363,680
+     - release_141.rst
+   * - G4
+     - address bit 0 through a spare buffer of spine_2; make eco-timing
+     - +0.142
+     - 0
+     - not judged
+     - not judged
+     - 0 (router)
+     - 2,363,680
+     - release_141.rst
+   * - C8
+     - release 1.4.1 fix G5, 70 nets, masks Via1, Metal2, Via2, Metal3;
+       recorded run, all but the faults check passed (clean copy of
+       eco_scan_select, fixed in ace5a8b)
+     - +0.475
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_141.rst
