@@ -1794,7 +1794,9 @@ Every route of the fix lies on Metal2 to Metal5 with Via1 to Via4, and the
 vias land on the cells' Metal1 pins. The touched nets already used Metal2 to
 Metal5 before the fix, and each is rerouted whole. TopMetal1 and TopMetal2,
 with TopVia1 and TopVia2, keep L4's power grid, pins and routes unchanged,
-so the fix needs the masks of Metal1 to Metal5 and Via1 to Via4. The router
+so the fix was planned to need the masks of Metal1 to Metal5 and Via1 to
+Via4. The GDS comparison of release 1.4.1 measured eight: Via1 to Metal5,
+without Metal1, since the new Via1 cuts land inside the cells' pins. The router
 works on a copy in which every other net is held as fixed wiring, so that it
 can move no neighbour, and the new routes are spliced into L4's DEF.
 

@@ -193,3 +193,14 @@ commit with an empty HOME, in 1,377 s.
   port can tell it apart (specification, section 19.1).
 - Release 1.3's LEF and Liberty are handed off for release 1.4 unchanged,
   checked against F3 but not written from it.
+
+6 Corrections
+=============
+
+Release 1.4.1's records correct two statements above (runs/release_141.rst).
+The GDS comparison of L4 with F3, rebuilt from commit 922cfb1, found eight
+masks changed, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5,
+not nine: Metal1 is unchanged, since the new Via1 cuts land inside the
+cells' pins. The sign-off command's +0.223 ns of run C7 is on the path from
+addr_held[0] into response bit 7, not bit 9; bit 9 has +0.251 ns there
+(design review, row RV-5).
