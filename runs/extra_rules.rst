@@ -104,3 +104,24 @@ Run C6 rebuilt L4's DEF byte for byte from the flow of the release 1.3
 commit, and its GDS equals E7's record for record apart from the date
 records of the library and its 220 cells, so the result holds for the
 layout of release 1.3.
+
+Run E8 took the same configuration to release 1.4.1's layout G5, from a
+copy of its final folder, with the patched RTL's synthesis, beside the
+release run S11:
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_extra.toml -j 4 --only drc \
+       -D synthesis=<G5's patched synthesis> -D layout=<copy of G5's final folder> \
+       --out build/signoff_runs/extra_e8
+
+It ran 862 rules with no marker, in 65 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3931 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Run S11 rebuilt G5's DEF byte for byte from the release commit, so the
+result holds for the layout of release 1.4.1.

@@ -1,13 +1,13 @@
-==========================================================
-Release 1.4.1: the fix on five masks, builds G1 to G5, C8
-==========================================================
+================================================================
+Release 1.4.1: the fix on five masks, builds G1 to G5, C8, S11
+================================================================
 
 Release 1.4.1 is release 1.4's function (interface revision 2) made again
 on layout L4, with the touched nets' old wiring kept, the flag register on
 scan chain 5 and the hand-off views written from the fix's own database
 (Rovuma-BSE specification, section 15.6). Five builds of the revision were
 laid out, G1 to G5, each on L4's routed database. Layout G5 is release
-1.4.1.
+1.4.1, commit 068de9f, signed off by the release run S11.
 
 .. image:: eco_fix_g5.png
    :width: 480
@@ -208,7 +208,7 @@ fix's chain listing, which the check now needs to count the flag on chain 5,
 so it failed on the clean layout too. The entry now passes the listing
 (commit ace5a8b), and ``signoff run ... --only faults`` then gave ``PASS
 faults 7 of 7 items passed``. The release run below signs the whole of G5
-off. The frozen check found 0 changes on the base layers, ports, pins, pin
+off (section 5). The frozen check found 0 changes on the base layers, ports, pins, pin
 order, outline and each of Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1,
 TopVia2 and TopMetal2. The fix's figures and release 1.4's are set against
 each other below.
@@ -265,7 +265,49 @@ each other below.
      - 9,255,682 um
      - 9,258,500 um
 
-5 Own checks and views
+5 Release run S11
+=================
+
+Run S11 rebuilt release 1.4.1 from a clean clone of commit 068de9f with an
+empty build folder, beside the locked limits, by ``make signoff
+SIGNOFF_FLAGS=--release RUN=S11 SIGNOFF_CORES=8``, which signs off both
+configurations. It rebuilt every stage of the main flow to GDS, and layout
+L4's DEF came out byte for byte equal to release 1.3's; it then rebuilt the
+patched sources, their synthesis and the fix, whose DEF equals G5's of run
+C8 byte for byte. Both sign-off runs passed with the release bars, and the
+own checks, the GDS comparison, the fix's equivalence proof and both view
+checks passed. The run took 98 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS rovuma_bse: 31 passed; not applicable: frozen, rebuilt, levels
+   checks: passed
+   view-checks: passed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       13 of 13 items passed, 322 s
+   PASS  lvs          10 of 10 items passed, 1044 s
+   PASS  drc          3 of 3 items passed, 1671 s
+   PASS  slack        36 of 36 items passed, 1870 s
+   PASS  ir           2 of 2 items passed, 2196 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 83 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rovuma_bse-eco2: 32 passed; not applicable: rebuilt, levels
+   checks: passed
+   masks changed: Via1 Metal2 Via2 Metal3
+   PASS  masks                  changes only within the mask list
+   equivalence, the RTL against the folded netlist: exit 0, EQUIVALENT, 2525 of 2525 compare points proved
+   equivalence, the folded netlist against the layout: exit 0, EQUIVALENT, 78547 of 78547 compare points proved
+   eco-view-checks: passed
+   signoff: passed
+
+Every other check of both runs passed as in C6 and C8. Run S11 is the
+release run of record for release 1.4.1. The kit's extra DRC rules ran once
+on G5 as run E8 (862 rules, no marker; runs/extra_rules.rst). ``make ci``
+passed beside S11 on another clean clone of the same commit with an empty
+HOME, in 1,407 s.
+
+6 Own checks and views
 ======================
 
 ``make eco-checks`` on G5, with the fix's chain listing: the scan shift
@@ -307,7 +349,7 @@ folded netlist; a NAND2 swapped on the flag's keep path ended INCONCLUSIVE
 (exit 2, which fails the target), since the flag shows only through a host
 read.
 
-6 Not done
+7 Not done
 ==========
 
 - The GDS comparison counts Metal1 as unchanged for both fixes, since new

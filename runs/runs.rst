@@ -586,3 +586,23 @@ sign-off run named.
      - 0
      - 2,363,680
      - release_141.rst
+   * - E8
+     - the kit's extra DRC rules on G5 (862 rules), no marker
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2,363,680
+     - extra_rules.rst
+   * - S11
+     - release 1.4.1, clean clone of 068de9f, make signoff --release, both
+       configurations SIGNOFF PASS with the lock compared; own checks,
+       masks, equivalence and view checks passed
+     - +0.475
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_141.rst
