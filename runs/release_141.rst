@@ -208,7 +208,10 @@ fix's chain listing, which the check now needs to count the flag on chain 5,
 so it failed on the clean layout too. The entry now passes the listing
 (commit ace5a8b), and ``signoff run ... --only faults`` then gave ``PASS
 faults 7 of 7 items passed``. The release run below signs the whole of G5
-off (section 5). The frozen check found 0 changes on the base layers, ports, pins, pin
+off (section 5), and run C9 repeated the recorded run on G5 at commit
+155b3bf, with the faults entry mended: ``SIGNOFF PASS rovuma_bse-eco2: 31
+passed; not applicable: rebuilt, levels, record``, faults 7 of 7; the rows
+it wrote into runs/signoff.csv equal C8's. The frozen check found 0 changes on the base layers, ports, pins, pin
 order, outline and each of Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1,
 TopVia2 and TopMetal2. The fix's figures and release 1.4's are set against
 each other below.
@@ -305,7 +308,8 @@ Every other check of both runs passed as in C6 and C8. Run S11 is the
 release run of record for release 1.4.1. The kit's extra DRC rules ran once
 on G5 as run E8 (862 rules, no marker; runs/extra_rules.rst). ``make ci``
 passed beside S11 on another clean clone of the same commit with an empty
-HOME, in 1,407 s.
+HOME, in 1,407 s, and on a clean clone of commit 155b3bf, whose changes after
+068de9f are records alone, in 1,293 s.
 
 6 Own checks and views
 ======================

@@ -606,3 +606,13 @@ sign-off run named.
      - 0
      - 2,363,680
      - release_141.rst
+   * - C9
+     - release 1.4.1 fix G5, recorded run at 155b3bf, SIGNOFF PASS, rows
+       equal to C8's
+     - +0.475
+     - 0
+     - +0.237 / +0.090
+     - not judged
+     - 0
+     - 2,363,680
+     - release_141.rst
