@@ -298,7 +298,8 @@ REG_STRING_CURRENT = 0x31
 REG_VSUM           = 0x38
 REG_RSUM           = 0x3C
 
-VERSION = 0x01
+# INFO.version of interface revision 2
+VERSION = 0x02
 
 # writable coefficient registers and their stored bits
 WRITE_MASKS = {
@@ -356,6 +357,7 @@ class Engine:
         self.dropped_frames = 0
         self.packet_errors = 0
         self.dac_overflow = 0
+        self.overrun = 0
         self.string_currents = [0] * STRINGS_MAX
         self.vsum = [0] * STRINGS_MAX
         self.rsum = [0] * STRINGS_MAX
@@ -441,6 +443,16 @@ class Engine:
         value = self.vsum[string]
         return min(value, (1 << 24) - 1) | (int(active) << 24) | (int(value >= 1 << 24) << 25)
 
+    def busy_strobe(self):
+        """Strobe sampled while a step is in progress, an overrun while run = 1.
+
+        The flag is set even when OVERRUN_COUNT is already saturated.
+        """
+        if not self.run:
+            return
+        self.overrun_count = min(self.overrun_count + 1, 0xFFFF)
+        self.overrun = 1
+
     # ------------------------------------------------------------------
     # Host packets
     # ------------------------------------------------------------------
@@ -522,6 +534,7 @@ class Engine:
                 self.dropped_frames = 0
                 self.packet_errors = 0
                 self.dac_overflow = 0
+                self.overrun = 0
         elif address in WRITE_MASKS:
             self.registers[address] = data & WRITE_MASKS[address]
         else:
@@ -532,7 +545,7 @@ class Engine:
         if address == REG_CONTROL:
             return self.run
         if address == REG_STATUS:
-            return (self.dac_overflow << 1) | (self.run << 2)
+            return (self.dac_overflow << 1) | (self.run << 2) | (self.overrun << 3)
         if address == REG_OVERRUN_COUNT:
             return self.overrun_count
         if address == REG_DROPPED_FRAMES:

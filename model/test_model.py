@@ -174,5 +174,75 @@ class HostMasking(unittest.TestCase):
         self.assertEqual(self.engine.packet_errors, 2)
 
 
+class OverrunFlag(unittest.TestCase):
+    """STATUS.overrun and INFO.version of revision 2."""
+
+    def setUp(self):
+        self.engine = model.Engine()
+
+    def write(self, address, data):
+        self.engine.host_packet([(model.header(model.OP_REG_WRITE, 0, address), 0), (data, 1)])
+
+    def read(self, address):
+        response = self.engine.host_packet([(model.header(model.OP_REG_READ, 0, address), 1)])
+        self.assertEqual(response[0], (model.header(model.OP_REG_READ, 0, address), 0))
+        return response[1][0]
+
+    def test_version(self):
+        self.assertEqual(self.read(model.REG_INFO), 0x0206)
+
+    def test_set_by_overrun(self):
+        self.write(model.REG_CONTROL, 1)
+        self.assertEqual(self.read(model.REG_STATUS), 0x4)
+        self.engine.busy_strobe()
+        self.assertEqual(self.read(model.REG_STATUS), 0xC)
+        self.assertEqual(self.read(model.REG_OVERRUN_COUNT), 1)
+
+    def test_not_set_with_run_cleared(self):
+        self.engine.busy_strobe()
+        self.assertEqual(self.read(model.REG_STATUS), 0x0)
+        self.assertEqual(self.read(model.REG_OVERRUN_COUNT), 0)
+
+    def test_sticky(self):
+        self.write(model.REG_CONTROL, 1)
+        self.engine.busy_strobe()
+        self.engine.step()
+        self.write(model.REG_CONTROL, 0)
+        self.engine.step()
+        self.write(model.REG_AMBIENT, 0x123)
+        self.assertEqual(self.read(model.REG_STATUS), 0x8)
+
+    def test_clear(self):
+        self.write(model.REG_CONTROL, 1)
+        self.engine.busy_strobe()
+        self.engine.busy_strobe()
+        self.write(model.REG_CONTROL, 3)
+        self.assertEqual(self.read(model.REG_STATUS), 0x4)
+        self.assertEqual(self.read(model.REG_OVERRUN_COUNT), 0)
+        self.engine.busy_strobe()
+        self.assertEqual(self.read(model.REG_STATUS), 0xC)
+        self.assertEqual(self.read(model.REG_OVERRUN_COUNT), 1)
+
+    def test_write_without_clear_keeps(self):
+        self.write(model.REG_CONTROL, 1)
+        self.engine.busy_strobe()
+        self.write(model.REG_CONTROL, 0)
+        self.assertEqual(self.read(model.REG_STATUS), 0x8)
+
+    def test_set_when_saturated(self):
+        self.write(model.REG_CONTROL, 1)
+        self.engine.overrun_count = 0xFFFF
+        self.engine.busy_strobe()
+        self.assertEqual(self.read(model.REG_OVERRUN_COUNT), 0xFFFF)
+        self.assertEqual(self.read(model.REG_STATUS), 0xC)
+
+    def test_core_reset(self):
+        self.write(model.REG_CONTROL, 1)
+        self.engine.busy_strobe()
+        self.engine.reset()
+        self.assertEqual(self.read(model.REG_STATUS), 0x0)
+        self.assertEqual(self.read(model.REG_INFO), 0x0206)
+
+
 if __name__ == "__main__":
     unittest.main()

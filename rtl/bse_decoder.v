@@ -43,6 +43,7 @@ module bse_decoder #(
   output wire                  clear_status,
 
   input  wire [15:0]           overrun_count,
+  input  wire                  overrun_flag,
   input  wire [15:0]           dropped_frames,
   input  wire                  dac_overflow,
   input  wire                  busy,
@@ -615,12 +616,12 @@ module bse_decoder #(
   always @(*) begin
     case (addr_held)
       8'h00:   read_word = {31'd0, run_bit};
-      8'h01:   read_word = {29'd0, run_bit, dac_overflow, busy};
+      8'h01:   read_word = {28'd0, overrun_flag, run_bit, dac_overflow, busy};
       8'h02:   read_word = {16'd0, overrun_count};
       8'h03:   read_word = {16'd0, dropped_frames};
       8'h04:   read_word = {16'd0, packet_errors};
       8'h05:   read_word = {16'd0, step_count};
-      8'h06:   read_word = {16'd0, 8'h01, 4'd0, LANES[3:0]};
+      8'h06:   read_word = {16'd0, 8'h02, 4'd0, LANES[3:0]};
       8'h10:   read_word = {20'd0, ambient_reg};
       8'h11:   read_word = {11'd0, coefficient[0]};
       8'h12:   read_word = {11'd0, coefficient[1]};

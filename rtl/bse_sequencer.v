@@ -24,6 +24,7 @@ module bse_sequencer #(
   output reg              totals,
   output reg              busy,
   output reg  [15:0]      overrun_count,
+  output reg              overrun_flag,
   output reg  [15:0]      step_count
 );
 
@@ -178,6 +179,18 @@ module bse_sequencer #(
       overrun_count <= {15'd0, overrun};
     else if (overrun_count != 16'hFFFF)
       overrun_count <= overrun_count + 16'd1;
+  end
+
+  // sticky overrun flag, STATUS[3] of revision 2: set by every overrun, the
+  // count saturated or not; cleared like the count, so a clear in the cycle
+  // of an overrun keeps the new overrun; reset by the core reset alone
+  always @(posedge overrun_clock) begin
+    if (!rst_n)
+      overrun_flag <= 1'b0;
+    else if (clear_status)
+      overrun_flag <= overrun;
+    else
+      overrun_flag <= 1'b1;
   end
 
 endmodule

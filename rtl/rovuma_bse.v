@@ -120,6 +120,7 @@ module rovuma_bse #(
   wire                clear_status;
 
   wire [15:0]         overrun_count;
+  wire                overrun_flag;
   wire [15:0]         dropped_frames;
   wire                dac_overflow;
   wire                busy;
@@ -175,6 +176,7 @@ module rovuma_bse #(
     .bitmap         (bitmap),
     .clear_status   (clear_status),
     .overrun_count  (overrun_count),
+    .overrun_flag   (overrun_flag),
     .dropped_frames (dropped_frames),
     .dac_overflow   (dac_overflow),
     .busy           (busy),
@@ -227,6 +229,7 @@ module rovuma_bse #(
     .totals        (totals),
     .busy          (busy),
     .overrun_count (overrun_count),
+    .overrun_flag  (overrun_flag),
     .step_count    (step_count)
   );
 

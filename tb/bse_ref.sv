@@ -11,6 +11,9 @@ package bse_ref;
   localparam int SLOTS      = 64;
   localparam int CURVE_BASE = 128;
 
+  // INFO.version of revision 2 (release 1.4)
+  localparam logic [7:0] VERSION = 8'h02;
+
   typedef logic signed [127:0] wide_t;
 
   // ================================================================
@@ -119,6 +122,7 @@ package bse_ref;
     int dropped_frames;
     int packet_errors;
     bit dac_overflow;
+    bit overrun;
 
     // Engine state across steps
     longint vsum [4];
@@ -169,6 +173,7 @@ package bse_ref;
       dropped_frames = 0;
       packet_errors  = 0;
       dac_overflow   = 0;
+      overrun        = 0;
       for (int s = 0; s < 4; s++) begin
         vsum[s]           = 0;
         rsum[s]           = 0;
@@ -206,6 +211,7 @@ package bse_ref;
       other.dropped_frames = dropped_frames;
       other.packet_errors  = packet_errors;
       other.dac_overflow   = dac_overflow;
+      other.overrun        = overrun;
       other.vsum           = vsum;
       other.rsum           = rsum;
       other.string_current = string_current;
@@ -230,6 +236,7 @@ package bse_ref;
             dropped_frames = 0;
             packet_errors  = 0;
             dac_overflow   = 0;
+            overrun        = 0;
           end
         end
         8'h10: ambient = data[11:0];
@@ -272,17 +279,24 @@ package bse_ref;
       return 1;
     endfunction
 
+    // Strobe sampled with run = 1 while a step is in progress
+    function void overrun_strobe();
+      if (overrun_count < 16'hFFFF)
+        overrun_count++;
+      overrun = 1;
+    endfunction
+
     // Returns 1 when the address is defined; busy is given by the caller
     function bit read_register(logic [7:0] address, bit busy, output logic [31:0] data);
       data = '0;
       case (address)
         8'h00: data[0] = run;
-        8'h01: data = {29'd0, run, dac_overflow, busy};
+        8'h01: data = {28'd0, overrun, run, dac_overflow, busy};
         8'h02: data[15:0] = 16'(overrun_count);
         8'h03: data[15:0] = 16'(dropped_frames);
         8'h04: data[15:0] = 16'(packet_errors);
         8'h05: data[15:0] = 16'(step_count);
-        8'h06: data = {16'd0, 8'h01, 4'd0, 4'(lanes)};
+        8'h06: data = {16'd0, VERSION, 4'd0, 4'(lanes)};
         8'h10: data[11:0] = ambient;
         8'h11: data = {11'd0, rc_shift, rc_factor};
         8'h12: data = {11'd0, hyst_shift, hyst_rate};
