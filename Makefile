@@ -57,7 +57,9 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp \
 # Design
 # ------------------------------------------------------------------
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-FUNC_SDC  ?= constraints/func.sdc
+# The layout is built for the 160 MHz part and signed off at both periods
+PART      ?= 160
+FUNC_SDC  ?= constraints/func_$(PART).sdc
 SHIFT_SDC ?= constraints/shift.sdc
 FLOW_SDC  ?= constraints/flow.sdc
 SYNTH_SDC ?= $(FUNC_SDC)
@@ -93,13 +95,15 @@ $(B)/stamps/$(1).sum: $(2) FORCE
 endef
 
 KIT_FILES   := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(CELL_LIB_FAST) $(SRAM_LIB_SLOW) $(SRAM_LIB_FAST)
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/settings/kit.tcl $(KIT_FILES)
+# Both parts' SDC files read the shared body
+SDC_BODY    := constraints/func.sdc
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/settings/kit.tcl $(KIT_FILES) $(SDC_BODY)
 S           := flow/settings
 
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
-$(eval $(call stamp_rule,1_synth,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SIGNOFF_SDC_HELPER) $(KIT_FILES),$(LANES) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,1_synth,$(RTL_FILES) $(SYNTH_SDC) $(SDC_BODY) tools/synth.tcl $(SIGNOFF_SDC_HELPER) $(KIT_FILES),$(LANES) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
 
 $(NETLIST): $(B)/stamps/1_synth.sum
 	@mkdir -p $(@D) $(B)/logs
@@ -248,6 +252,17 @@ $(B)/reports/paths.rpt: $(FINAL_ODB) $(B)/parasitics/6_1_fill_rcmax.spef flow/pa
 	STAGE_INPUT=$(abspath $(FINAL_ODB)) SPEF_DIR=$(abspath $(B))/parasitics SPEF_NAME=6_1_fill \
 	    FUNC_SDC=$(abspath $(FUNC_SDC)) REPORT=$(abspath $@) $(call run_layout,flow/paths.tcl,$(B)/logs/paths.log)
 
+# The same lists on a placed stage (PATH_STAGE), on placement estimates;
+# past the tree with its clocks propagated
+PATH_STAGE ?= 3_4_place
+PATH_COUNT ?= 100
+.PHONY: paths-placed
+paths-placed: $(B)/$(PATH_STAGE).odb flow/paths.tcl
+	@mkdir -p $(B)/reports
+	STAGE_INPUT=$(abspath $<) FUNC_SDC=$(abspath $(FUNC_SDC)) PATH_COUNT=$(PATH_COUNT) SUMMARY_COUNT=5000 SUMMARY_MARGIN=0.1 \
+	    $(if $(filter 4_cts,$(PATH_STAGE)),CLOCK_TREE_BUILT=1) REPORT=$(abspath $(B))/reports/paths_$(PATH_STAGE).rpt \
+	    $(call run_layout,flow/paths.tcl,$(B)/logs/paths_$(PATH_STAGE).log)
+
 # Clock tree by level, cell and unit at one corner: a stage's database on
 # placement parasitics, or the final layout on its extraction
 .PHONY: clock-tree-report
@@ -375,7 +390,10 @@ clean-flow:
 # ------------------------------------------------------------------
 # CI and sign-off
 # ------------------------------------------------------------------
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Both parts are signed off on the one layout, which is built for the
+# 160 MHz part; CI judges that part
+SIGNOFF_CONFIG := signoff/$(TOP)_160.toml
+SIGNOFF_PARTS  := signoff/$(TOP)_160.toml signoff/$(TOP).toml
 SIGNOFF_CORES  ?= 4
 # --record after a change that moves the recorded figures
 SIGNOFF_FLAGS  ?=
@@ -405,7 +423,6 @@ ci_step = ( begin=$$(date +%s); \
 ci:
 	@mkdir -p $(B); begin=$$(date +%s); status=0; \
 	( $(call ci_step,ci-signoff) ) > $(CI_DIR).signoff.out 2>&1 & signoff_job=$$!; \
-	( $(call ci_step,ci-eco) ) > $(CI_DIR).eco.out 2>&1 & eco_job=$$!; \
 	if $(call ci_step,ci-flow); then \
 	    $(call ci_step,ci-equivalence) || status=1; \
 	    $(call ci_step,signoff-early) || status=1; \
@@ -415,8 +432,7 @@ ci:
 	    echo "ci: ci-equivalence, signoff-early and ci-floorplan not run, since ci-flow failed"; \
 	fi; \
 	wait $$signoff_job || status=1; \
-	wait $$eco_job || status=1; \
-	cat $(CI_DIR).signoff.out $(CI_DIR).eco.out; \
+	cat $(CI_DIR).signoff.out; \
 	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - begin )) s"; \
 	exit $$status
 
@@ -434,16 +450,17 @@ ci-floorplan: $(PLACED).odb
 	@mkdir -p $(CI_DIR)
 	@$(call run_check,scripts/check_floorplan.tcl,$(CI_DIR)/check_floorplan.log,PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOORPLAN_DEF))
 
-# Past the GDS every part runs, so that one run lists all that fails. The
-# release is the fix of layout L4, so both are signed off.
+# Past the GDS every part runs, so that one run lists all that fails. Each
+# part's configuration reads the same layout at its own period.
 signoff:
 	$(MAKE) --no-print-directory finish
 	@status=0; \
 	$(MAKE) --no-print-directory -k views || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D synthesis=$(NETLIST) -D layout=$(B)/final || status=1; \
+	for config in $(SIGNOFF_PARTS); do \
+	    signoff run $$config -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) -D synthesis=$(NETLIST) -D layout=$(B)/final || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory view-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "signoff: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -492,8 +509,3 @@ model:
 
 model-rates:
 	python3 model/check_rates.py
-
-# ------------------------------------------------------------------
-# Release 1.4: the metal-only fix of layout L4
-# ------------------------------------------------------------------
-include eco/eco.mk

@@ -1,8 +1,8 @@
 # ------------------------------------------------------------------
-# flow.sdc  layout constraints, test controls left free
+# flow.sdc  layout constraints of the 160 MHz part, test controls free
 # ------------------------------------------------------------------
 set test_controls_free 1
-source [file join [file dirname [info script]] func.sdc]
+source [file join [file dirname [info script]] func_160.sdc]
 
 # ------------------------------------------------------------------
 # Test controls

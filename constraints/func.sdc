@@ -5,10 +5,15 @@
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
-create_clock -name clk_core -period 6.944  -waveform {0 3.472} [get_ports clk_core]
+# The part's own file sets the clk_core period and setup uncertainty and
+# then reads this one, so that both parts share every other constraint.
+if {![info exists core_period_ns] || ![info exists core_setup_uncertainty_ns]} {
+    error "func.sdc: read constraints/func_144.sdc or constraints/func_160.sdc, which set the clk_core period"
+}
+create_clock -name clk_core -period $core_period_ns -waveform [list 0 [expr {$core_period_ns / 2.0}]] [get_ports clk_core]
 create_clock -name clk_fab  -period 10.000 -waveform {0 5.000} [get_ports clk_fab]
 
-set_clock_uncertainty -setup 0.2083 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty_ns [get_clocks clk_core]
 set_clock_uncertainty -hold  0.0500 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.3000 [get_clocks clk_fab]
 set_clock_uncertainty -hold  0.0500 [get_clocks clk_fab]
@@ -33,7 +38,7 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # Slew limit well inside the cells' 2.5 ns tables, so that edges stay a
-# small part of the 6.944 ns period; the SRAM inputs keep their own 0.595 ns.
+# small part of the period; the SRAM inputs keep their own 0.595 ns.
 set_max_fanout     8   [current_design]
 set_max_transition 1.0 [current_design]
 

@@ -1,5 +1,15 @@
-# ==== rovuma_bse.toml  Sign-off configuration of the engine =================
-include = "signoff/rovuma_bse_base.toml"
+# ==== rovuma_bse.toml  Sign-off of the 144 MHz part ========================
+include = ["signoff/rovuma_bse.limits.toml", "signoff/rovuma_bse_base.toml"]
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_144.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
 
 # IHP's extra rules are left out above 10,000 cells, as at a release
 [decks]

@@ -1,19 +1,8 @@
-# ==== rovuma_bse_common.toml  Engine sign-off settings of every release ====
-include  = "signoff/rovuma_bse.limits.toml"
+# ==== rovuma_bse_common.toml  Engine sign-off settings of both parts ======
 patience = 3
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# ---------------------------------------------------------------- modes
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------- ports
 

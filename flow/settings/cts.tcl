@@ -59,6 +59,8 @@ set pad_step          0.18
 set pad_percentile    0.9
 
 # SRAM clock pins on the register tree
-set sram_clock_radius 150.0
+# At 6.25 ns placement draws lane 2's free registers more than 150 um from
+# its SRAM's clock pin (no peer left there in the first 2.0 placement)
+set sram_clock_radius 300.0
 set sram_branch_radius 300.0
 set sram_clock_lead   0.8
