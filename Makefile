@@ -492,6 +492,22 @@ check-reset: $(CELL_MODELS)
 	@$(SIMULATION_INPUTS) NETLIST=$(abspath $(FINAL_NETLIST)) WORK_DIR=$(abspath $(CHECK_DIR))/reset_xcheck \
 	    scripts/reset_xcheck
 
+# Sequencer unit test of the overrun flag at a saturated count, a state that
+# the ports cannot tell apart. It reads the RTL, so it runs from a checkout.
+.PHONY: check-sequencer
+check-sequencer:
+	@work=$(abspath $(CHECK_DIR))/sequencer; mkdir -p $$work; rm -f $$work/sequencer.log; \
+	printf '%s\n' $(addprefix $(CURDIR)/,tests/sequencer_overrun_tb.sv tests/clock_gate_cell.v \
+	    rtl/bse_clock_gate.v rtl/bse_sequencer.v) > $$work/files.f; \
+	status=0; $(SIMULATE) $$work/files.f sequencer_overrun_tb > $$work/sequencer.log 2>&1 || status=$$?; \
+	result=$$(grep -oE 'SEQUENCER (PASS|FAIL).*' $$work/sequencer.log | tail -1 || true); \
+	if [ $$status -eq 0 ] && [ "$$result" = 'SEQUENCER PASS' ]; then \
+	    echo "PASS  check-sequencer  $$(grep -E '^[0-9]+ checks' $$work/sequencer.log)"; \
+	else \
+	    grep 'SEQUENCER FAIL' $$work/sequencer.log || tail -20 $$work/sequencer.log || true; \
+	    echo "FAIL  check-sequencer  no SEQUENCER PASS line, simulation exited $$status; see $$work/sequencer.log"; exit 1; \
+	fi
+
 check-insertion-slow check-insertion-fast: check-insertion-%:
 	@mkdir -p $(CHECK_DIR)
 	@$(call run_check,scripts/clock_insertion.tcl,$(CHECK_DIR)/clock_insertion_$*.log,$(INSERTION_$*) \

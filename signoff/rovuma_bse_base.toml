@@ -85,6 +85,13 @@ says    = "FAIL  clk_core  slow"
 patch = "tests/faults/slot_pace_halved.patch"
 fails = "bench:run/test=workload"
 
+# sequencer unit test: overrun flag left alone at a saturated count
+[[fault]]
+name    = "overrun_flag_saturated"
+patch   = "tests/faults/overrun_flag_saturated.patch"
+command = "make check-sequencer"
+says    = "SEQUENCER FAIL saturated overrun"
+
 # views: host_in_tvalid moved to Metal4 in the LEF
 [[fault]]
 name    = "lef_pin_layer"
