@@ -294,7 +294,10 @@ $(B)/reports/clock_tree_$(TREE_STAGE).png: $(B)/reports/clock_tree_$(TREE_STAGE)
 # prints, and POWER_CONFIG= without them gives the whole run. Each window
 # wants a folder of its own (P).
 POWER_STAGE   ?= 4_cts
-POWER_CONFIG  ?= signoff/$(TOP).toml
+POWER_PART    ?= $(PART)
+POWER_CONFIG  ?= signoff/$(TOP)$(if $(filter 160,$(POWER_PART)),_160).toml
+# The bench runs at the part's clk_core period, as its SDC sets it
+POWER_PERIOD   = $(shell sed -n 's/^set core_period_ns *//p' constraints/func_$(POWER_PART).sdc)
 POWER_FROM_NS ?=
 POWER_TO_NS   ?=
 POWER_SEED    ?= 1
@@ -322,7 +325,7 @@ $(P)/%.v: $(B)/%.odb flow/power.tcl
 # Window and seed, rewritten only when they change
 $(P)/activity.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(POWER_CONFIG) $(POWER_FROM_NS) $(POWER_TO_NS) $(POWER_SEED)'; cat $(POWER_CONFIG) /dev/null; } | sha256sum > $@.new
+	@{ echo '$(POWER_CONFIG) $(POWER_FROM_NS) $(POWER_TO_NS) $(POWER_SEED) $(POWER_PERIOD)'; cat $(POWER_CONFIG) /dev/null; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(P)/%.saif: $(P)/%.v $(CELL_MODELS) $(ACTIVITY_FILES) $(P)/activity.sum
@@ -330,7 +333,7 @@ $(P)/%.saif: $(P)/%.v $(CELL_MODELS) $(ACTIVITY_FILES) $(P)/activity.sum
 	    $(abspath tb/bse_ref.sv) $(abspath tb/rovuma_bse_tb.sv) > $(P)/$*.files
 	scripts/workload_activity --config "$(POWER_CONFIG)" --from-ns "$(POWER_FROM_NS)" --to-ns "$(POWER_TO_NS)" \
 	    --seed $(POWER_SEED) --scope $(POWER_SCOPE) --work $(P)/$*_bench $(P)/$*.files rovuma_bse_tb $@ \
-	    $(P)/$*_workload.log +test=workload +period_ns=6.944
+	    $(P)/$*_workload.log +test=workload +period_ns=$(POWER_PERIOD)
 
 # Fails when the SAIF annotates fewer than 95% of the pins
 $(P)/%.tsv: $(P)/%.saif $(B)/%.odb flow/power.tcl

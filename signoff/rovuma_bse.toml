@@ -1,5 +1,6 @@
 # ==== rovuma_bse.toml  Sign-off of the 144 MHz part ========================
 include = ["signoff/rovuma_bse.limits.toml", "signoff/rovuma_bse_base.toml"]
+design  = "design.json"
 
 # ---------------------------------------------------------------- modes
 

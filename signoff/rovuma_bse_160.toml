@@ -1,6 +1,7 @@
 # ==== rovuma_bse_160.toml  Sign-off of the 160 MHz part ====================
 include = ["signoff/rovuma_bse_160.limits.toml", "signoff/rovuma_bse_base.toml"]
 name    = "rovuma_bse_160"
+design  = "design_160.json"
 
 # ---------------------------------------------------------------- modes
 

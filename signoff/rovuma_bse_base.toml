@@ -1,6 +1,5 @@
 # ==== rovuma_bse_base.toml  Sign-off configuration shared by the engine's runs ====
 include  = "signoff/rovuma_bse_common.toml"
-design   = "design.json"
 
 [vars]
 synthesis = "build/flow/synth/rovuma_bse.v"

@@ -4,6 +4,7 @@
 # depend on the part, so it reads the 160 MHz part's limits.
 include = ["signoff/rovuma_bse_160.limits.toml", "signoff/rovuma_bse_base.toml"]
 name    = "rovuma_bse-extra"
+design  = "design_160.json"
 
 [decks]
 extra_rules = true

@@ -5,6 +5,7 @@
 # releases ran.
 include = ["signoff/rovuma_bse.limits.toml", "signoff/rovuma_bse_base.toml"]
 name    = "rovuma_bse-whole-run"
+design  = "design.json"
 
 [decks]
 extra_rules = false
