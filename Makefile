@@ -122,7 +122,7 @@ $(B)/$(1).odb: $(B)/stamps/$(1).sum $(3)
 	STAGE_INPUT=$(abspath $(3)) $(6) $$(call run_layout,$(2),$(B)/logs/$(1).log)
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(NETLIST),flow/pins.tcl $(S)/floorplan.tcl $(S)/scan.tcl,OUTLINE_BASIS=$(OUTLINE_BASIS)))
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(NETLIST),flow/pins.tcl $(S)/pin_places.tcl $(S)/floorplan.tcl $(S)/scan.tcl,OUTLINE_BASIS=$(OUTLINE_BASIS)))
 $(eval $(call layout_stage,2_2_scan,flow/scan_replace.tcl,$(B)/2_1_floorplan.odb,$(B)/stamps/2_1_floorplan.sum,$(S)/scan.tcl))
 $(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(B)/2_2_scan.odb,$(B)/stamps/2_2_scan.sum,$(S)/pdn.tcl))
 $(eval $(call layout_stage,3_1_place_scan,flow/place.tcl,$(B)/2_3_pdn.odb,$(B)/stamps/2_3_pdn.sum,$(S)/place.tcl,PLACE_STEP=initial))
@@ -175,11 +175,11 @@ $(B)/final/$(TOP).gds: $(B)/stamps/6_2_gds.sum $(B)/6_1_fill.odb
 # ------------------------------------------------------------------
 V         := $(B)/views
 FINAL_ODB := $(B)/6_1_fill.odb
-VIEWS     := lef lib_slow lib_fast netlist sdc_func sdc_shift
+VIEWS     := lef lib_slow lib_fast netlist sdc_func_160 sdc_func_144 sdc_shift
 
 # $(call view_rule,VIEW)
 define view_rule
-$(eval $(call stamp_rule,7_$(1),flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(B)/stamps/6_1_fill.sum,$(1) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,7_$(1),flow/views.tcl $(FLOW_COMMON) $(wildcard constraints/func_*.sdc) $(SHIFT_SDC) $(B)/stamps/6_1_fill.sum,$(1) $(TOOL_VERSIONS)))
 $(V)/$(1).done: $(B)/stamps/7_$(1).sum $(FINAL_ODB) $(V)/$(TOP)_rcmax.spef
 	@mkdir -p $(B)/logs
 	STAGE_INPUT=$(abspath $(FINAL_ODB)) VIEW=$(1) FUNC_SDC=$(abspath $(FUNC_SDC)) SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
@@ -203,8 +203,14 @@ $(V)/$(TOP)_insertion_%.rpt: $(V)/$(TOP)_rcmax.spef $(V)/$(TOP)_rcmin.spef scrip
 	@$(call run_check,scripts/clock_insertion.tcl,$(B)/logs/insertion_$*.log,$(INSERTION_$*) \
 	    ROUTED_DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) REPORT=$@)
 
-VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP)_rcmax.spef $(V)/$(TOP)_rcmin.spef \
+VIEW_FILES := $(V)/$(TOP).gds $(V)/$(TOP)_rcmax.spef $(V)/$(TOP)_rcmin.spef $(V)/$(TOP)_scan.def \
               $(V)/$(TOP)_insertion_slow.rpt $(V)/$(TOP)_insertion_fast.rpt $(foreach view,$(VIEWS),$(V)/$(view).done)
+
+# Scan chains as the stitched netlist holds them, lockup latches included
+$(V)/$(TOP)_scan.def: $(B)/final/$(TOP).def $(B)/scan_chains.txt scripts/scan_def.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_def.py --chains $(SCAN_CHAINS) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	    --top $(TOP) --output $@
 
 # Manifest of the views, with the commit and the run that built them
 RUN ?= unnamed
@@ -234,6 +240,16 @@ view-check-liberty-slow view-check-liberty-fast: view-check-liberty-%:
 	@mkdir -p $(CHECK_DIR)
 	@$(call run_check,scripts/check_liberty.tcl,$(CHECK_DIR)/liberty_$*.log,$(LIBERTY_$*) \
 	    DEF=$(FINAL_DEF) SDC=$(FUNC_SDC) REPORT_DIR=$(CHECK_DIR)/liberty)
+
+# The views against another release's (COMPARE_REFERENCE, a folder of its
+# views, such as release 1.4.1's built at its own commit): LEF pins and
+# obstructions must be equal, and every Liberty arc's change is listed
+.PHONY: compare-views
+compare-views:
+	@test -n "$(COMPARE_REFERENCE)" || { echo "FAIL  compare-views  no COMPARE_REFERENCE folder given"; exit 1; }
+	@mkdir -p $(B)/reports
+	@python3 scripts/compare_views.py --reference $(COMPARE_REFERENCE) --views $(V) --top $(TOP) \
+	    --report $(B)/reports/compare_views.rpt
 
 # Worst slack at each lane's SRAM pins, per corner
 .PHONY: sram-pins

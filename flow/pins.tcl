@@ -1,47 +1,32 @@
 # ------------------------------------------------------------------
-# pins.tcl  port sides by interface
+# pins.tcl  signal pins in the places of release 1.4.1
 # ------------------------------------------------------------------
 
-proc ports_matching {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                lappend names $name
-                break
-            }
-        }
+# Every signal pin keeps the edge, place, layer and shape of release 1.4.1,
+# so that chip integration can drop a later layout into the same place:
+# the host link and timebase on the west edge beside lane 1, the DAC stream
+# on the east edge beside lane 4, and the core clock, core reset and scan
+# ports at the south end of the spine. The floorplan check holds each pin
+# to its edge.
+source [file join $flow_dir settings pin_places.tcl]
+
+set all_ports {}
+foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend all_ports [$bterm getName]
     }
-    return [lsort -dictionary $names]
 }
 
-# Edge stretch of the middle of a span, in microns
-proc middle_of {low high share} {
-    set middle [expr {($low + $high) / 2.0}]
-    set half   [expr {($high - $low) * $share / 2.0}]
-    format "%.2f-%.2f" [expr {$middle - $half}] [expr {$middle + $half}]
+set listed {}
+foreach {name layer x y width height} $pin_places {
+    if {$name ni $all_ports} {
+        error "pin_places.tcl names $name, which the design lacks"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    lappend listed $name
 }
-
-# West edge: host link and timebase, beside lane 1's band
-set west_ports [ports_matching {host_in_* host_out_* step_strobe clk_fab rst_fab_n}]
-lassign [dict get $band $host_lane] lx ly ux uy
-set_io_pin_constraint -pin_names $west_ports -region left:[middle_of $ly $uy 0.8]
-
-# East edge: DAC stream, beside lane 4's band
-set east_ports [ports_matching {dac_*}]
-lassign [dict get $band $dac_lane] lx ly ux uy
-set_io_pin_constraint -pin_names $east_ports -region right:[middle_of $ly $uy 0.8]
-
-# South end of the spine: core clock, core reset and scan
-set south_ports [ports_matching {clk_core rst_core_n scan_*}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:[middle_of $spine_lx $spine_ux 0.6]
-
-set placed_ports [concat $west_ports $east_ports $south_ports]
-set all_ports    [ports_matching {*}]
-if {[llength $placed_ports] != [llength $all_ports]} {
-    error "ports without a side: [lmap port $all_ports { expr {$port in $placed_ports ? [continue] : $port} }]"
+foreach port $all_ports {
+    if {$port ni $listed} {
+        error "pin_places.tcl has no place for $port"
+    }
 }
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks

@@ -16,17 +16,30 @@ load_design $::env(STAGE_INPUT)
 set view_dir $build_dir/views
 file mkdir $view_dir
 
+# Text of an SDC with the files that it sources from its own folder read in
+proc sdc_text {sdc} {
+    set in [open $sdc]
+    set lines {}
+    foreach line [split [read $in] \n] {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
+            lappend lines [sdc_text [file join [file dirname $sdc] $name]]
+        } else {
+            lappend lines $line
+        }
+    }
+    close $in
+    join $lines \n
+}
+
 # Constraints without the driving cells of the slow library
 proc read_port_constraints {sdc mode} {
     global view_dir
-    set in  [open $sdc]
     set out [open $view_dir/$mode.boundary.sdc w]
-    foreach line [split [read $in] \n] {
+    foreach line [split [sdc_text $sdc] \n] {
         if {![string match *set_driving_cell* $line]} {
             puts $out $line
         }
     }
-    close $in
     close $out
     read_sdc $view_dir/$mode.boundary.sdc
     set_propagated_clock [all_clocks]
@@ -51,10 +64,12 @@ switch $view {
         write_verilog -remove_cells $physical_only $view_dir/$design_top.v
         write_verilog -include_pwr_gnd $view_dir/${design_top}_physical.v
     }
-    sdc_func {
-        read_sdc $::env(FUNC_SDC)
+    sdc_func_144 -
+    sdc_func_160 {
+        set part [string range $view 9 end]
+        read_sdc [file join [file dirname $::env(FUNC_SDC)] func_$part.sdc]
         set_propagated_clock [all_clocks]
-        write_sdc $view_dir/${design_top}_func.sdc
+        write_sdc $view_dir/${design_top}_func_$part.sdc
     }
     sdc_shift {
         read_sdc $::env(SHIFT_SDC)

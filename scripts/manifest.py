@@ -19,16 +19,17 @@ VIEWS = [
     ("{top}_physical.v",        "Gate netlist with physical-only cells and supplies"),
     ("{top}_rcmax.spef",        "Parasitics at maximum RC"),
     ("{top}_rcmin.spef",        "Parasitics at minimum RC"),
-    ("{top}_func.sdc",          "Constraints of the functional mode"),
+    ("{top}_func_160.sdc",      "Constraints of the functional mode, 160 MHz part"),
+    ("{top}_func_144.sdc",      "Constraints of the functional mode, 144 MHz part"),
     ("{top}_shift.sdc",         "Constraints of the scan shift mode"),
     ("{top}_insertion_slow.rpt", "Insertion delay per clock pin, slow corner"),
     ("{top}_insertion_fast.rpt", "Insertion delay per clock pin, fast corner"),
+    ("{top}_scan.def",          "Scan chains in DEF, each ordered from scan_in to scan_out"),
 ]
 
 # Views that a build names with --extra
 EXTRA_VIEWS = [
     ("{top}.def",               "DEF of the routed block"),
-    ("{top}_scan.def",          "Scan chains in DEF, each ordered from scan_in to scan_out"),
 ]
 
 

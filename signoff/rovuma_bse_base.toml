@@ -91,6 +91,14 @@ patch   = "tests/faults/overrun_flag_saturated.patch"
 command = "make check-sequencer"
 says    = "SEQUENCER FAIL saturated overrun"
 
+# views: the scan DEF writer refuses a chain listing with a gap
+[[fault]]
+name    = "scan_listing_gap"
+build   = "tclsh tests/faults/scan_chain_gap.tcl build/flow/scan_chains.txt"
+command = "python3 scripts/scan_def.py --chains build/flow/scan_chains.txt --netlist build/flow/final/rovuma_bse.v --def build/flow/final/rovuma_bse.def --top rovuma_bse --output build/flow/scan_check.def"
+needs   = ["build/flow/scan_chains.txt", "build/flow/final/rovuma_bse.v", "build/flow/final/rovuma_bse.def"]
+says    = "gap in its positions"
+
 # views: host_in_tvalid moved to Metal4 in the LEF
 [[fault]]
 name    = "lef_pin_layer"

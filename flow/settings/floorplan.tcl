@@ -38,7 +38,3 @@ set spine_channel     40.0
 # Free rows under the strip for the SRAM input hold buffers
 set hold_channel      15.12
 
-# Pin edges
-set pin_layer_horizontal  Metal3
-set pin_layer_vertical    Metal2
-set pin_spacing_tracks    3
