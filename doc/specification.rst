@@ -2597,3 +2597,219 @@ voltage_next is not stored there. The limits themselves are reached.
 test=fullscale ends RC branches exactly on 2^23 - 1, and a bit inverted in the
 compare constant 27'sd8388607 fails that run. Only the two result constants
 24'sd8388607 and -24'sd8388608 never reach a register.
+
+20 The 160 MHz part
+===================
+
+Release 2.0 builds one layout that is signed off as two parts: a 160 MHz
+part, whose clk_core period of 6.25 ns gives 720 cycles in a 4.5 us step
+(a 222.2 kHz step rate), and the 144 MHz part of the requirements. The
+outline, pins, views, fabric clock, port budgets, insertion cap, layers, IR
+limit, scan plan and throughput targets stay those of the 144 MHz part. The
+layout is built and repaired at 6.25 ns with a setup uncertainty of
+0.1875 ns (3%), and the 144 MHz sign-off reads the same layout at 6.944 ns.
+Each part has its own functional SDC, which sets the clk_core period and
+uncertainty and then reads the shared constraints.
+
+20.1 Budgets at 6.25 ns
+-----------------------
+
+A register-to-register path at the slow corner has 6.25 - 0.1875 - 0.33 -
+0.37 = 5.36 ns from clock to setup, with the flop figures of section 18. The
+5% late derate on the data path leaves 5.11 ns of logic and wire, less the
+early derate on the capture clock's own part of the tree, about 0.05 ns, and
+the setup target of +0.10 ns, so about 4.95 ns against 5.61 ns at 6.944 ns.
+Every path with less than about +0.67 ns at 6.944 ns misses at 6.25 ns unless
+it is changed.
+
+The groups are listed below with their budget, their worst endpoint in
+layout M1 (the revision 2 RTL laid out at 6.25 ns before any change, run
+records M1 and V1), the fix, the cycles that it adds to the step, and its
+price. Areas are placed scan flops and clock gates; power is at 6.25 ns in
+the power window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 10 26 8 18
+
+   * - Group
+     - Budget at 6.25 ns
+     - M1 (ns)
+     - Fix
+     - Cycles
+     - Area, power
+   * - Configuration and string-current registers into the lanes
+     - One cycle from the spine register to a lane's arithmetic, about
+       0.17 ns of it wire across the spine
+     - +0.054
+     - A copy of AMBIENT in every lane, loaded in the cycle after a write
+       (20.2)
+     - 0
+     - 72 flops and 6 gates, 4,900 um2; the copies hold, so only the
+       gates' clock pins, about 0.02 mW
+   * - SRAM read with its clock lead
+     - 6.25 - 0.1875 - 1.05 x 5.29 - 0.37 + 0.95 x 0.8 = 0.90 ns for the
+       wire and the spread of the two clocks
+     - +0.397
+     - None; the 0.8 ns lead stays
+     - 0
+     - None
+   * - SRAM inputs (setup) and read data (hold at fast)
+     - The lead takes 0.8 ns from the address, data, mask and enable pins,
+       which had about 5 ns to spare at 6.944 ns
+     - Hold +0.092 at the SRAM data pins
+     - None
+     - 0
+     - None
+   * - Curve read into the interpolator, lane multiply and accumulate
+     - 4.95 ns of logic and wire a stage
+     - +0.075
+     - Sizing; the stages are fixed by the slot schedule of section 7.1,
+       one cell per eight cycles
+     - 0
+     - Sizing of the few endpoints below +0.10 ns
+   * - Decode into a lane (host access address and lane select)
+     - One cycle from the decoder to the lane's address gate
+     - +0.633 after the tree, above +0.50 routed
+     - None; the lane select stays unregistered
+     - 0
+     - None
+   * - Solver divider loop, two quotient bits a cycle
+     - Two 37-bit trial subtractions in one cycle
+     - Above +0.10 (loop); +0.066 on the bus dividend load
+     - A copy of the accumulator's sign bit, which selects the negation of
+       the 64-bit dividend, so that accumulator[63] drives one flop and the
+       copy the 64 selects (20.2)
+     - 0
+     - 1 flop on the accumulator's gated clock, 64 um2, under 0.01 mW
+   * - Solver multiply
+     - 30 x 17 signed product in one cycle
+     - +0.068
+     - Sizing
+     - 0
+     - Sizing
+   * - Reduction trees and the accumulator loop
+     - Tree in one cycle; one reduced word a cycle in the saturating loop
+     - +0.080 (tree), above +0.10 (loop)
+     - A copy of resistance_phase for each string's tree, which selects
+       between the voltage and resistance words of six lanes (20.2)
+     - 0
+     - 4 free-running flops, 260 um2, about 0.03 mW
+   * - Exchange into the solver
+     - One cycle from the string sums to the solver's accumulator
+     - +0.089
+     - Sizing
+     - 0
+     - Sizing
+   * - Receive and transmit FIFO crossings
+     - 6.0 ns bound without the clock trees, below the faster period of
+       6.25 ns
+     - Met
+     - None
+     - 0
+     - None
+   * - Host, strobe and DAC port registers
+     - Section 18 with 6.25 ns for clk_core: step_strobe 2.19 ns and the
+       DAC ports 2.89 to 2.93 ns of wire
+     - +1.051 or more
+     - None
+     - 0
+     - None
+
+The divider keeps two quotient bits a cycle; one bit a cycle would add 79
+cycles and give a step of 735 cycles. Its loop passes at 6.25 ns in M1, so
+neither parallel trials nor a carry-save remainder are needed. No fix adds a
+pipeline stage, so the step schedule of section 10 is unchanged: at most 660
+cycles in the plan, 653 in the bench at 6.944 ns, within 720. The reduction
+keeps five of its six cycles and its single-cycle accumulator loop, and every
+lane still retires one cell per eight cycles.
+
+Sizing is asked of the flow by raising the setup margin of the repair on
+the routed database from 0.05 to 0.15 ns, so that the repair works on the
+endpoints below +0.15 ns; in M1 these are 54 endpoints in the groups above.
+
+20.2 Register copies
+--------------------
+
+Each copy removes a spine register's long wire or its fanout from a path
+that misses, without a cycle of latency where the function would see it.
+
+1. AMBIENT. Every lane takes a copy of the ambient register on its own gated
+   clock, enabled in the cycle after the decoder writes AMBIENT, and at a
+   core reset. A write therefore reaches the lanes one cycle later than
+   before, two cycles after the write's tlast beat is consumed. The
+   interface, section 8.4, leaves the order free within a step that is in
+   progress, and a step never reads AMBIENT before its sweep, more than 100
+   cycles after its strobe, so every step that starts after the write uses
+   the new value. The readback of AMBIENT returns the decoder's register.
+2. Accumulator sign. The solver keeps a second register of bit 63 of the
+   accumulator, loaded with the same value on the same gated clock. It
+   selects the negation of 2N in the bus dividend and is stored as
+   bus_negative, so accumulator[63] keeps no other load.
+3. resistance_phase. Each of the four string trees selects the voltage or
+   the resistance words of the six lanes with its own copy of
+   resistance_phase. The copies are loaded with row_valid in every cycle,
+   as resistance_phase is; the original still controls the tree clock and
+   the accumulators.
+
+Synthesis keeps every register of the RTL under its own name, so the copies
+are not merged with their originals, and the equivalence proof pairs them
+one to one.
+
+20.3 Area
+---------
+
+The floorplan check holds the starting utilization to 46% within one point,
+so every RTL and sizing change together has about 42,400 um2 above M1's
+2,174,141 um2 (47.0% of 4,718,601 um2). The three copies add about
+5,200 um2, 0.11 points. The die is not widened.
+
+20.4 Power
+----------
+
+The 144 MHz part keeps release 1.2's goal of 77.6 mW in the power window,
+and the 160 MHz part the same energy per step, 388 nJ in a 4.5 us step, or
+86.2 mW. Both are the sign-off command's power check at the part's period.
+The energy of a step that does the same work is nearly the same at either
+period, since dynamic energy follows the switched capacitance and leakage is
+a small part at the typical corner. Layout L4 gave 77.53 mW at 6.944 ns, which
+is about 86.1 mW at 6.25 ns, so the 160 MHz part must be power-neutral:
+every register added is paid for by a measured saving. M1 took 77.21 mW
+with the bench at 6.944 ns (run V2).
+
+The sign-off command's instance table of run V2 gives an idle scan flop on a
+free clock 6.2 uW and an idle clock gate 2.16 uW at 6.944 ns. The copies of
+20.2 add 12 flops behind a gate in each lane, one flop behind the solver's
+accumulator gate and four free flops in the exchange, about 0.05 mW at
+6.25 ns. They are paid for by two clock gates on host-written registers
+below the eight bits at which banks have been gated so far (section 14),
+which run V2 lists among the free-running flops whose outputs toggle in
+under 1% of their cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - Registers
+     - Flops
+     - Gates added
+     - Saving at 6.944 ns
+     - Saving at 6.25 ns
+   * - ADJ_l, left and right neighbour of each lane
+     - 36
+     - 6, one per lane
+     - 0.21 mW
+     - 0.23 mW
+   * - STRINGS and CHARGE
+     - 8
+     - 2
+     - 0.05 mW
+     - 0.05 mW
+
+Each register then loads only in the cycle of its write and at a core
+reset, as the gated banks do, and its value and readback do not change. The
+savings, about 0.28 mW at 6.25 ns, exceed the copies' 0.05 mW, so the
+changes together lower the power at both periods. The figures of the part
+are those of the sign-off command's power check on the final layout; if the
+savings cannot pay for the changes and the sizing, the miss stands in the
+pending list with its figure, and the goal is not moved.
