@@ -85,6 +85,10 @@ proc rtl_registers {path {except ""}} {
 }
 
 set crossing_ns 6.0
+# The Gray pointers' bound also leaves room for the spread of their launch
+# clocks and the derate of the divergent tree, about 0.55 ns together at
+# the slow corner, inside the 6.25 ns period of the faster part
+set pointer_ns  5.5
 
 # Receive FIFO, written in clk_fab and read in clk_core
 set rx_write_gray  [rtl_registers *rx_fifo?write_gray* *write_gray_sync*]
@@ -103,10 +107,10 @@ set tx_words       [rtl_registers *tx_fifo?storage*entry* *entry_gate*]
 # The clocks are in phase here, but every register takes its scan data
 # pin, so nothing is captured across the host FIFOs. They keep their
 # functional bound, and hold is not checked on them.
-set_max_delay  $crossing_ns -ignore_clock_latency -from $rx_write_gray -to $rx_write_first
-set_max_delay  $crossing_ns -ignore_clock_latency -from $rx_read_gray  -to $rx_read_first
-set_max_delay  $crossing_ns -ignore_clock_latency -from $tx_write_gray -to $tx_write_first
-set_max_delay  $crossing_ns -ignore_clock_latency -from $tx_read_gray  -to $tx_read_first
+set_max_delay  $pointer_ns  -ignore_clock_latency -from $rx_write_gray -to $rx_write_first
+set_max_delay  $pointer_ns  -ignore_clock_latency -from $rx_read_gray  -to $rx_read_first
+set_max_delay  $pointer_ns  -ignore_clock_latency -from $tx_write_gray -to $tx_write_first
+set_max_delay  $pointer_ns  -ignore_clock_latency -from $tx_read_gray  -to $tx_read_first
 set_false_path -hold                              -from $rx_write_gray -to $rx_write_first
 set_false_path -hold                              -from $rx_read_gray  -to $rx_read_first
 set_false_path -hold                              -from $tx_write_gray -to $tx_write_first

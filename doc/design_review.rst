@@ -609,3 +609,150 @@ layout G5, the revision's final build (runs/release_141.rst).
        L4's GDS has no metal fill. The flag's terms match interface 5.1,
        8.10 and 9.3.
      - Sign-off slack and equivalence
+
+6 The 160 MHz part, release 2.0
+===============================
+
+The 160 MHz plan (spec 20, as first committed) was worked through against
+the requirements, the interface and the plan alone, with no part in the
+plan, before any RTL change. The budgets were recomputed from the kit's
+Liberty. Rows RV2-1 to RV2-8 are the faults that were shown, each fixed in
+the plan, the interface or the constraints before the RTL changed, and rows
+RV2-9 to RV2-16 the cases that held. The runs named in the last column are
+those of the 2.0 layout and its sign-off runs (runs/release_20.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV2-1
+     - A fab reset whose link reset falls in the cycle of an AMBIENT write:
+       if the delayed write enable of the lane copies were cleared with the
+       packet parser, the decoder's AMBIENT would take the new value and
+       the lanes keep the old one, while readback shows the new one.
+     - Medium
+     - The delayed enable sits beside AMBIENT in the decoder and is cleared
+       by the core reset alone (spec 20.2); a core reset clears AMBIENT and
+       the copies together.
+     - test=reset_fab and test=reset_both of the bench; equivalence of the
+       RTL; no own test places the fab reset on the write's cycle
+   * - RV2-2
+     - The interface described only the 144 MHz part: clk_core at
+       6.944 ns, the reset chain of 37.8 ns, and AMBIENT fed to the lanes
+       directly.
+     - Low
+     - Interface 1, 5.1, 8.4 and 9.1 and spec 13 name both parts; the
+       chain is 35.0 ns at 6.25 ns within the same 40 ns.
+     - The bench at 6.25 ns in the rovuma_bse_160 configuration
+   * - RV2-3
+     - The coefficient rules of spec 12 assume a 5 us step; at 4.5 us a
+       host that programs kq for a 50 Ah cell by spec 12.2 integrates
+       charge 11.1% fast, and the RC, hysteresis and thermal time
+       constants are 10% short.
+     - Low
+     - Spec 20.5 gives the rules at 4.5 us (9,007 / C); the arithmetic does
+       not change.
+     - None; a rule for the host, not a function of the block
+   * - RV2-4
+     - The Gray pointers' 6.0 ns bound leaves 0.25 ns inside 6.25 ns, and
+       the launch spread of a pointer's bits (up to 0.39 ns) and the
+       derates of the divergent tree (about 0.16 ns) are not in it.
+     - Low
+     - The pointers' bound falls to 5.5 ns in both modes; FIFO words,
+       resets and scan ports keep 6.0 ns.
+     - Sign-off crossings and exceptions checks; the sign-off slack on the
+       bounded paths
+   * - RV2-5
+     - The budget of 20.1 left out the derate of the launch clock's own
+       part of the tree; between the spine and a lane it is about 0.17 ns,
+       not 0.05 ns.
+     - Low
+     - Spec 20.1 gives 4.95 ns inside a region and 4.84 ns from the spine
+       to a lane.
+     - The path report of the final layout by group
+   * - RV2-6
+     - The area of 20.3 counted only the copies, and 20.4 named two gates
+       where its table has eight; spec 14 still gated only banks of eight
+       bits or more.
+     - Low
+     - Spec 20.3 counts about 5,760 um2 (0.12 points) against 43,601 um2 of
+       headroom, 20.4 names eight gates, and spec 14 lists the new gated
+       registers.
+     - The floorplan check of CI and of the final layout
+   * - RV2-7
+     - Copies with the same input and clock as their original may be merged
+       by a synthesis pass that removes equal flops, which undoes the fix.
+     - Low
+     - Synthesis keeps every register of the RTL under its own name (its
+       register policy); the copies are counted in the netlist.
+     - The synthesized netlist of the release; the equivalence proof pairs
+       registers by name
+   * - RV2-8
+     - The current of a step rises by 1.11 at 160 MHz, so IR drop above
+       1.80% at 144 MHz would exceed 2% at 160 MHz.
+     - Low
+     - Each part's configuration runs its own IR check on its own power.
+     - Sign-off IR check of both configurations
+   * - RV2-9
+     - The saturating accumulator loop at 6.25 ns, slow corner.
+     - None
+     - The 32-bit add, carry, saturation select and clear mux take about
+       3.1 ns plus 0.70 ns of flop overhead against 5.36 ns.
+     - Path report by group
+   * - RV2-10
+     - The reduction path and the step schedule at their longest, with a
+       configuration packet and host back-pressure.
+     - None
+     - No stage is added, so the reduction keeps 5 of its 6 cycles and the
+       step 660 cycles at most in the plan. Host accesses use window cycles
+       6 and 7, and back-pressure stalls only packets.
+     - test=workload and test=backpressure, step_cycles at both periods
+   * - RV2-11
+     - AMBIENT copy against a write and a readback around a strobe and a
+       core reset; a lane select against a memory write and readback of
+       the same lane.
+     - None
+     - A write in the cycle before, of or after the sample cycle reaches the
+       copies three cycles after it, and the first use comes at least 31
+       cycles after it. The lane select path is unchanged.
+     - test=config, test=strobe_commit and test=reset_core
+   * - RV2-12
+     - ADJ_l, STRINGS and CHARGE behind clock gates: reset values, readback,
+       a write during a step, a core reset alone, scan shift.
+     - None
+     - The gates open for a write and for the core reset, so values,
+       readback and write cycles are unchanged; the test enable runs them in
+       shift.
+     - test=config, test=strings4, test=reset_core; scan shift simulation
+   * - RV2-13
+     - The SRAM read with its 0.8 ns lead, the SRAM inputs' setup, the read
+       data's hold at fast, and shift.
+     - None
+     - Read budget 0.898 ns (M1 +0.397); inputs keep about 4.3 ns; clock to
+       A_DOUT at fast is at least 1.85 ns against the lead.
+     - Sign-off slack in func and shift at both corners
+   * - RV2-14
+     - Each reset alone and together at its stated length at 6.25 ns.
+     - None
+     - The longest chain is 35 ns within 40 ns.
+     - test=reset_core, test=reset_fab, test=reset_both at 6.25 ns
+   * - RV2-15
+     - Power of the copies against the gates that pay for them, at both
+       periods; the divider at two bits a cycle.
+     - None
+     - Savings about 0.26 mW at 6.25 ns against 0.05 mW of copies. One bit
+       a cycle would need 80 more cycles and break 720; M1 meets the loop.
+     - Sign-off power at both periods; step_cycles
+   * - RV2-16
+     - The configuration and string-current registers into the lanes, the
+       port budgets at 6.25 ns and the insertion cap.
+     - None
+     - The AMBIENT copy's load path is a register-to-register broadcast like
+       the string currents'. Port budgets 2.19 to 2.93 ns of wire; insertion
+       at most about 2.49 ns with one more level.
+     - Sign-off slack and port checks; the insertion check of both clocks

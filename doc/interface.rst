@@ -5,6 +5,12 @@ Rovuma-BSE interface
 1 Ports
 =======
 
+Rovuma-BSE is made as two parts on one layout, which differ only in the
+period of clk_core: the 144 MHz part of the requirements, with 720 cycles in
+a 5 us step, and the 160 MHz part, with 720 cycles in a 4.5 us step (a
+222.2 kHz step rate). Every rule of this document holds for both, in cycles
+of clk_core where it counts cycles.
+
 Rovuma-BSE has the ports below. Every input and output is registered next to its
 pin, with no logic before an input's register or after an output's register, and
 a tready input feeds only a skid buffer. Budgets are the external delays of the
@@ -28,7 +34,8 @@ registers.
      -
      - South
      -
-     - Core clock, 6.944 ns in func, 40 ns in shift
+     - Core clock, 6.25 ns (160 MHz part) or 6.944 ns (144 MHz part) in
+       func, 40 ns in shift
    * - rst_core_n
      - in
      - 1
@@ -449,8 +456,9 @@ load current and bitmap, VSUM, RSUM and the string currents.
 Two revisions of the block answer on this interface. Revision 1 is releases
 1.0 to 1.3; revision 2 is releases 1.4 and 1.4.1, both made from release
 1.3's layout by a change of the metal layers alone, which differ in their
-layers and scan but not at the ports or registers. Software tells the
-revisions apart by INFO.version.
+layers and scan but not at the ports or registers, and release 2.0, whose
+RTL holds revision 2 and whose layout is new. Software tells the revisions
+apart by INFO.version.
 Every register, field and rule of this document applies to both revisions,
 except for the fields below.
 
@@ -602,7 +610,9 @@ run = 0 and STATUS.busy = 0 to avoid this.
 -------------------------------------
 
 The coefficient registers (0x10 to 0x1B and ADJ_l) feed the lanes, the solver
-and the exchange network directly. A write applied while a step is in progress
+and the exchange network directly, except AMBIENT, which reaches the lanes
+through a copy one cycle after the register is written. A write applied while
+a step is in progress
 can be seen by part of that step, and each operation of each cell of that step
 can use the old or the new value, so the order is free within that step. Every
 step that starts after the write's tlast beat has been consumed uses the new
@@ -704,7 +714,8 @@ raw reset is captured by the first flop of its synchronizer within one cycle of
 the clock, passes two flops there and, in clk_core, one more. The longest chain
 is a core reset that must empty the transmit FIFO: four clk_core edges to reach
 the FIFO's write side and one clk_fab edge for its read side to see the empty
-pointer, 37.8 ns in func, so 40 ns leaves 2.2 ns. Both resets may be asserted
+pointer, 37.8 ns in func for the 144 MHz part and 35.0 ns for the 160 MHz
+part, so 40 ns leaves 2.2 ns and 5.0 ns. Both resets may be asserted
 at any time, alone or together, and released in any order.
 
 9.2 Core reset alone

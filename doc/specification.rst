@@ -1264,7 +1264,8 @@ The block has two clocks and two resets, listed below.
      - Period or use
    * - clk_core
      - Clock
-     - 6.944 ns in func, 40 ns in shift
+     - 6.25 ns (160 MHz part) or 6.944 ns (144 MHz part) in func, 40 ns in
+       shift
    * - clk_fab
      - Clock
      - 10 ns in func, 40 ns in shift, asynchronous to clk_core
@@ -1328,9 +1329,10 @@ chains exist only in the layout. Where a chain passes from one clock to the
 other it goes through a lockup latch, and no chain ends on the first stage of a
 synchronizer. scan_en is driven through a buffer tree.
 
-Register banks with an enable, eight bits wide or more, are clocked through
-bse_clock_gate (sg13g2_slgcp_1) with its test enable on scan_en, so every gated
-clock runs during shift. bse_reset_sync passes its raw reset input to its output
+Register banks with an enable, eight bits wide or more, and from release 2.0
+the host-written ADJ_l, CHARGE and STRINGS registers and the lanes' copies of
+AMBIENT, are clocked through bse_clock_gate (sg13g2_slgcp_1) with its test
+enable on scan_en, so every gated clock runs during shift. bse_reset_sync passes its raw reset input to its output
 while scan_mode is 1, and the tester holds both resets high during shift, so
 shift never resets a flop. The core reset acts through the flops' data inputs,
 so it has no effect during shift either.
@@ -2616,11 +2618,15 @@ uncertainty and then reads the shared constraints.
 
 A register-to-register path at the slow corner has 6.25 - 0.1875 - 0.33 -
 0.37 = 5.36 ns from clock to setup, with the flop figures of section 18. The
-5% late derate on the data path leaves 5.11 ns of logic and wire, less the
-early derate on the capture clock's own part of the tree, about 0.05 ns, and
-the setup target of +0.10 ns, so about 4.95 ns against 5.61 ns at 6.944 ns.
-Every path with less than about +0.67 ns at 6.944 ns misses at 6.25 ns unless
-it is changed.
+5% late derate on the data path leaves 5.11 ns of logic and wire. The 5%
+derates on the launch and capture clocks count on the parts of the tree that
+the two do not share: within a lane or the spine about 0.05 ns, and between
+the spine and a lane, where the tree divides at its top (about 0.65 ns) and
+the sinks sit at about 2.3 ns, about 0.17 ns. With the setup target of
++0.10 ns, a path inside one region has about 4.95 ns of logic and wire, and
+a path from the spine to a lane about 4.84 ns, against 5.61 and 5.50 ns at
+6.944 ns. Every path with less than about +0.67 ns at 6.944 ns misses at
+6.25 ns unless it is changed.
 
 The groups are listed below with their budget, their worst endpoint in
 layout M1 (the revision 2 RTL laid out at 6.25 ns before any change, run
@@ -2639,8 +2645,8 @@ the power window.
      - Cycles
      - Area, power
    * - Configuration and string-current registers into the lanes
-     - One cycle from the spine register to a lane's arithmetic, about
-       0.17 ns of it wire across the spine
+     - 4.84 ns of logic and wire from the spine register to a lane's
+       arithmetic, about 0.17 ns of it wire across the spine
      - +0.054
      - A copy of AMBIENT in every lane, loaded in the cycle after a write
        (20.2)
@@ -2702,10 +2708,12 @@ the power window.
      - 0
      - Sizing
    * - Receive and transmit FIFO crossings
-     - 6.0 ns bound without the clock trees, below the faster period of
-       6.25 ns
-     - Met
-     - None
+     - A bound without the clock trees, below the faster period of 6.25 ns
+       less the launch spread of a pointer's bits and the derates of the
+       divergent tree, about 0.55 ns
+     - Met at 6.0 ns
+     - The Gray pointers' bound falls from 6.0 to 5.5 ns; FIFO words,
+       resets and scan ports keep 6.0 ns
      - 0
      - None
    * - Host, strobe and DAC port registers
@@ -2717,7 +2725,8 @@ the power window.
      - None
 
 The divider keeps two quotient bits a cycle; one bit a cycle would add 79
-cycles and give a step of 735 cycles. Its loop passes at 6.25 ns in M1, so
+cycles to the 656 that the bench measures at 6.25 ns and give a step of 735
+cycles. Its loop passes at 6.25 ns in M1, so
 neither parallel trials nor a carry-save remainder are needed. No fix adds a
 pipeline stage, so the step schedule of section 10 is unchanged: at most 660
 cycles in the plan, 653 in the bench at 6.944 ns, within 720. The reduction
@@ -2736,33 +2745,40 @@ that misses, without a cycle of latency where the function would see it.
 
 1. AMBIENT. Every lane takes a copy of the ambient register on its own gated
    clock, enabled in the cycle after the decoder writes AMBIENT, and at a
-   core reset. A write therefore reaches the lanes one cycle later than
-   before, two cycles after the write's tlast beat is consumed. The
-   interface, section 8.4, leaves the order free within a step that is in
-   progress, and a step never reads AMBIENT before its sweep, more than 100
-   cycles after its strobe, so every step that starts after the write uses
+   core reset. The delayed enable is a register beside AMBIENT in the
+   decoder, cleared by the core reset alone, so a fab reset that falls on a
+   write never separates the copies from the register that readback
+   returns. A write reaches the lanes one cycle later than before, two
+   cycles after the write's tlast beat is consumed. The interface, section
+   8.4, leaves the order free within a step that is in progress, and a step
+   reads AMBIENT first for the cooling of its first cell, at least 31 cycles
+   after its sample cycle, so every step that starts after the write uses
    the new value. The readback of AMBIENT returns the decoder's register.
 2. Accumulator sign. The solver keeps a second register of bit 63 of the
    accumulator, loaded with the same value on the same gated clock. It
    selects the negation of 2N in the bus dividend and is stored as
-   bus_negative, so accumulator[63] keeps no other load.
+   bus_negative, so accumulator[63] keeps only its loads in the accumulate
+   loop and the current extraction.
 3. resistance_phase. Each of the four string trees selects the voltage or
    the resistance words of the six lanes with its own copy of
    resistance_phase. The copies are loaded with row_valid in every cycle,
    as resistance_phase is; the original still controls the tree clock and
    the accumulators.
 
-Synthesis keeps every register of the RTL under its own name, so the copies
-are not merged with their originals, and the equivalence proof pairs them
-one to one.
+Synthesis keeps every register of the RTL under its own name (its register
+policy, Tools of the Rovuma-BSE flow, section 3), so the copies are not
+merged with their originals, and the equivalence proof pairs them one to
+one. The copies are counted in the synthesized netlist of the release.
 
 20.3 Area
 ---------
 
 The floorplan check holds the starting utilization to 46% within one point,
-so every RTL and sizing change together has about 42,400 um2 above M1's
-2,174,141 um2 (47.0% of 4,718,601 um2). The three copies add about
-5,200 um2, 0.11 points. The die is not widened.
+so every RTL and sizing change together has 43,601 um2 above M1's
+2,174,141 um2 (46.08%) before the 47.0% limit of the 4,718,601 um2 core. The
+copies of 20.2, the eight clock gates of 20.4, their share of the gated
+clock trees and the delayed write enable of AMBIENT add about 5,760 um2,
+0.12 points. The die is not widened.
 
 20.4 Power
 ----------
@@ -2781,8 +2797,9 @@ The sign-off command's instance table of run V2 gives an idle scan flop on a
 free clock 6.2 uW and an idle clock gate 2.16 uW at 6.944 ns. The copies of
 20.2 add 12 flops behind a gate in each lane, one flop behind the solver's
 accumulator gate and four free flops in the exchange, about 0.05 mW at
-6.25 ns. They are paid for by two clock gates on host-written registers
-below the eight bits at which banks have been gated so far (section 14),
+6.25 ns. They are paid for by eight clock gates on host-written registers
+below the eight bits at which banks had been gated up to release 1.4.1
+(section 14),
 which run V2 lists among the free-running flops whose outputs toggle in
 under 1% of their cycles:
 
@@ -2813,3 +2830,17 @@ changes together lower the power at both periods. The figures of the part
 are those of the sign-off command's power check on the final layout; if the
 savings cannot pay for the changes and the sizing, the miss stands in the
 pending list with its figure, and the goal is not moved.
+
+IR drop is judged at each part's period and activity, since the current of
+a step rises by 6.944 / 6.25 = 1.11 at 160 MHz: the 160 MHz configuration's
+IR check reads its own power.
+
+20.5 Step time
+--------------
+
+Every step of the 160 MHz part lasts 4.5 us, so the coefficient rules of
+section 12, which assume a 5 us step, scale by 0.9 with it. The host programs
+kq / 2^charge_shift = 9,007 / C for a cell of capacity C in Ah (10,008 / C at
+5 us), and the RC-branch, hysteresis and thermal time constants of the same
+register values are 10% shorter; a time constant is kept by scaling its
+factor by 0.9. The engine's arithmetic does not depend on the step time.
