@@ -20,6 +20,7 @@ module bse_decoder #(
 
   output wire                  run,
   output wire [11:0]           ambient,
+  output reg                   ambient_load,
   output wire [15:0]           rc_factor,
   output wire [4:0]            rc_shift,
   output wire [15:0]           hyst_rate,
@@ -303,7 +304,9 @@ module bse_decoder #(
   reg [15:0] packet_errors;
 
   wire ambient_clk;
+  wire charge_clk;
   wire bleed_clk;
+  wire strings_clk;
   wire errors_clk;
 
   wire write_control = register_write & (addr_held == 8'h00);
@@ -315,21 +318,47 @@ module bse_decoder #(
 
   always @(posedge clk) begin
     if (!core_rst_n) begin
-      run_bit     <= 1'b0;
-      clear_pulse <= 1'b0;
-      charge_reg  <= 5'd0;
-      strings_reg <= 3'd0;
+      run_bit      <= 1'b0;
+      clear_pulse  <= 1'b0;
+      ambient_load <= 1'b0;
     end else begin
-      clear_pulse <= clear_request;
+      clear_pulse  <= clear_request;
+      ambient_load <= write_ambient;
       if (write_control) begin
         run_bit <= beat_data[0];
       end
-      if (write_charge) begin
-        charge_reg <= beat_data[4:0];
-      end
-      if (write_strings) begin
-        strings_reg <= beat_data[2:0];
-      end
+    end
+  end
+
+  // CHARGE and STRINGS are narrower than the gated banks, but hold for
+  // whole runs, so gating them saves their flops' clock power
+  bse_clock_gate charge_gate (
+    .clk         (clk),
+    .enable      (write_charge | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (charge_clk)
+  );
+
+  always @(posedge charge_clk) begin
+    if (!core_rst_n) begin
+      charge_reg <= 5'd0;
+    end else begin
+      charge_reg <= beat_data[4:0];
+    end
+  end
+
+  bse_clock_gate strings_gate (
+    .clk         (clk),
+    .enable      (write_strings | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (strings_clk)
+  );
+
+  always @(posedge strings_clk) begin
+    if (!core_rst_n) begin
+      strings_reg <= 3'd0;
+    end else begin
+      strings_reg <= beat_data[2:0];
     end
   end
 
@@ -426,14 +455,22 @@ module bse_decoder #(
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : adjacency
       wire      adjacency_write = register_write & (addr_held == 8'h20 + lane);
+      wire      adjacency_clk;
       reg [2:0] left_reg;
       reg [2:0] right_reg;
 
-      always @(posedge clk) begin
+      bse_clock_gate adjacency_gate (
+        .clk         (clk),
+        .enable      (adjacency_write | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (adjacency_clk)
+      );
+
+      always @(posedge adjacency_clk) begin
         if (!core_rst_n) begin
           left_reg  <= lane;
           right_reg <= lane;
-        end else if (adjacency_write) begin
+        end else begin
           left_reg  <= beat_data[2:0];
           right_reg <= beat_data[6:4];
         end

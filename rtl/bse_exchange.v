@@ -54,8 +54,11 @@ module bse_exchange #(
 
   // ------------------------------------------------------------ adder trees
 
-  // voltages go through the trees in the cycle after the row arrives, resistances in the next
+  // voltages go through the trees in the cycle after the row arrives, resistances in the next;
+  // each string's tree selects by its own copy of resistance_phase, which
+  // would otherwise drive the selects of all four trees
   reg         resistance_phase;
+  reg  [3:0]  string_phase;
   reg         tree_valid;
   reg         tree_resistance;
   reg  [18:0] tree_sum [0:3];
@@ -68,11 +71,13 @@ module bse_exchange #(
     if (!rst_n) begin
       row_valid        <= 1'b0;
       resistance_phase <= 1'b0;
+      string_phase     <= 4'd0;
       tree_valid       <= 1'b0;
       tree_resistance  <= 1'b0;
     end else begin
       row_valid        <= row_arrives;
       resistance_phase <= row_valid;
+      string_phase     <= {4{row_valid}};
       tree_valid       <= tree_load;
       tree_resistance  <= resistance_phase;
     end
@@ -96,7 +101,7 @@ module bse_exchange #(
       for (l = 0; l < LANES; l = l + 1) begin : lane_term
         wire [15:0] word;
 
-        assign word    = resistance_phase ? row_resistance[16*l +: 16] : row_voltage[16*l +: 16];
+        assign word    = string_phase[s] ? row_resistance[16*l +: 16] : row_voltage[16*l +: 16];
         assign term[l] = (row_string[2*l +: 2] == s) ? word : 16'd0;
       end
 

@@ -32,6 +32,7 @@ module bse_lane (
   input  wire [15:0] couple_coef,
   input  wire [4:0]  couple_shift,
   input  wire [11:0] ambient,
+  input  wire        ambient_load,
 
   output wire [15:0] t_out,
   output reg         t_out_valid,
@@ -155,6 +156,27 @@ module bse_lane (
     cell_slot2 <= cell_slot1;
     cell_slot3 <= cell_slot2;
     cell_slot4 <= cell_slot3;
+  end
+
+  // ------------------------------------------------------------ ambient copy
+
+  // The lane's own copy of AMBIENT, taken in the cycle after a write, keeps
+  // the spine's long wire out of the temperature arithmetic.
+  wire       ambient_clock;
+  reg [11:0] ambient_copy;
+
+  bse_clock_gate ambient_gate (
+    .clk         (clk),
+    .enable      (ambient_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ambient_clock)
+  );
+
+  always @(posedge ambient_clock) begin
+    if (!rst_n)
+      ambient_copy <= 12'd0;
+    else
+      ambient_copy <= ambient;
   end
 
   // --------------------------------------------------------------- step inputs
@@ -348,7 +370,7 @@ module bse_lane (
   wire signed [16:0] curve_difference = $signed({1'b0, high_field}) - $signed({1'b0, low_field});
 
   // cooling and coupling operands
-  wire signed [15:0] ambient_scaled  = {ambient, 4'd0};
+  wire signed [15:0] ambient_scaled  = {ambient_copy, 4'd0};
   wire signed [16:0] cooling_operand = temperature_early - ambient_scaled;
 
   // neighbour temperatures arrive in window cycle 3

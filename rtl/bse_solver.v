@@ -116,6 +116,7 @@ module bse_solver (
   reg         bus_negative;
   reg  [33:0] conductance_sum;
   wire [63:0] accumulator_value;
+  wire        accumulator_sign_value;
 
   // two restoring steps a cycle
   wire [35:0] upper_partial;
@@ -144,8 +145,8 @@ module bse_solver (
 
   assign twice_numerator = {accumulator_value[62:0], 1'b0};
   assign bus_dividend    = {30'd0, conductance_sum}
-                         + (accumulator_value[63] ? ~twice_numerator : twice_numerator)
-                         + {63'd0, accumulator_value[63]};
+                         + (accumulator_sign_value ? ~twice_numerator : twice_numerator)
+                         + {63'd0, accumulator_sign_value};
 
   wire divider_clock;
   wire divisor_clock;
@@ -185,7 +186,7 @@ module bse_solver (
       divide_zero     <= start ? !active_now[0] : !string_active[cycle[5:4]];
     end else begin
       divisor         <= {conductance_sum, 1'b0};
-      bus_negative    <= accumulator_value[63];
+      bus_negative    <= accumulator_sign_value;
     end
   end
 
@@ -384,6 +385,7 @@ module bse_solver (
   // ------------------------------------------------------------- accumulator
 
   reg  [63:0] accumulator;
+  reg         accumulator_sign;
   reg  [63:0] initial_value;
   reg  [24:0] load_negated;
   wire [31:0] voltage_word;
@@ -391,6 +393,7 @@ module bse_solver (
   wire [19:0] rounding;
   wire [63:0] accumulate_base;
   wire [63:0] accumulate_addend;
+  wire [63:0] accumulate_next;
   wire        accumulator_clock;
 
   assign voltage_word = vsum[32*product_string +: 32];
@@ -413,7 +416,9 @@ module bse_solver (
   assign accumulate_base   = product_first ? initial_value : accumulator;
   assign accumulate_addend = product_high ? {{2{product[45]}}, product, 16'd0}
                                           : {{18{product[45]}}, product};
+  assign accumulate_next   = accumulate_base + accumulate_addend;
   assign accumulator_value = accumulator;
+  assign accumulator_sign_value = accumulator_sign;
 
   bse_clock_gate accumulator_gate (
     .clk         (clk),
@@ -422,8 +427,12 @@ module bse_solver (
     .gated_clk   (accumulator_clock)
   );
 
+  // The sign is kept twice: its copy selects the negation of the whole bus
+  // dividend, so that accumulator[63] keeps only its loads in this loop and
+  // in the current extraction.
   always @(posedge accumulator_clock) begin
-    accumulator <= accumulate_base + accumulate_addend;
+    accumulator      <= accumulate_next;
+    accumulator_sign <= accumulate_next[63];
   end
 
   wire load_clock;

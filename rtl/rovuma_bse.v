@@ -97,6 +97,7 @@ module rovuma_bse #(
 
   wire                run;
   wire [11:0]         ambient;
+  wire                ambient_load;
   wire [15:0]         rc_factor;
   wire [4:0]          rc_shift;
   wire [15:0]         hyst_rate;
@@ -154,6 +155,7 @@ module rovuma_bse #(
     .tx_ready       (tx_ready),
     .run            (run),
     .ambient        (ambient),
+    .ambient_load   (ambient_load),
     .rc_factor      (rc_factor),
     .rc_shift       (rc_shift),
     .hyst_rate      (hyst_rate),
@@ -302,6 +304,7 @@ module rovuma_bse #(
         .couple_coef    (couple_coef),
         .couple_shift   (couple_shift),
         .ambient        (ambient),
+        .ambient_load   (ambient_load),
         .t_out          (t_out[16*l +: 16]),
         .t_out_valid    (t_out_valid[l]),
         .t_left         (t_left[16*l +: 16]),
