@@ -442,6 +442,7 @@ ci_step = ( begin=$$(date +%s); \
 ci:
 	@mkdir -p $(B); begin=$$(date +%s); status=0; \
 	( $(call ci_step,ci-signoff) ) > $(CI_DIR).signoff.out 2>&1 & signoff_job=$$!; \
+	$(call ci_step,check-sequencer) || status=1; \
 	if $(call ci_step,ci-flow); then \
 	    $(call ci_step,ci-equivalence) || status=1; \
 	    $(call ci_step,signoff-early) || status=1; \

@@ -89,9 +89,19 @@ foreach item $sram_clocks {
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-    set arrivals {}
+    # The lane's free registers follow their logic, so where none lies
+    # within the radius the nearest few stand for the registers around it
+    set near {}
     foreach peer $peers {
-        if {[distance_to $peer $x $y] > $sram_clock_radius} continue
+        lappend near [list [distance_to $peer $x $y] $peer]
+    }
+    set near [lsort -real -index 0 $near]
+    set around [lmap item $near { expr {[lindex $item 0] <= $sram_clock_radius ? [lindex $item 1] : [continue]} }]
+    if {![llength $around]} {
+        set around [lmap item [lrange $near 0 [expr {$sram_clock_peers - 1}]] { lindex $item 1 }]
+    }
+    set arrivals {}
+    foreach peer $around {
         foreach iterm [[[$peer findITerm CLK] getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 lappend arrivals [clock_arrival [$iterm getInst]]
@@ -99,7 +109,7 @@ foreach item $sram_clocks {
         }
     }
     if {![llength $arrivals]} {
-        error "SRAM [$inst getName] has no register within $sram_clock_radius um"
+        error "SRAM [$inst getName] has no free register on its clock"
     }
     set arrivals [lsort -real $arrivals]
     set reference [lindex $arrivals [expr {[llength $arrivals] / 2}]]

@@ -59,8 +59,12 @@ set pad_step          0.18
 set pad_percentile    0.9
 
 # SRAM clock pins on the register tree
-# At 6.25 ns placement draws lane 2's free registers more than 150 um from
-# its SRAM's clock pin (no peer left there in the first 2.0 placement)
-set sram_clock_radius 300.0
-set sram_branch_radius 300.0
+# Free registers within the radius of an SRAM's clock pin set its reference
+# arrival, or the nearest few where none is near: at 6.25 ns placement drew
+# every free register of a lane more than 300 um from its SRAM's clock pin
+set sram_clock_radius 150.0
+set sram_clock_peers  8
+# A lane's free registers, and so its free leaf buffers, may all sit more
+# than 300 um from the SRAM's clock pin (lane 0 of the first 2.0 RTL)
+set sram_branch_radius 450.0
 set sram_clock_lead   0.8

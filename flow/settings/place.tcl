@@ -18,5 +18,5 @@ set cap_margin        20
 # two timers differed on setup (run C1)
 set eco_slew_margin   10
 set eco_cap_margin    10
-set eco_setup_margin  0.05
+set eco_setup_margin  0.15
 set eco_hold_margin   0.05
