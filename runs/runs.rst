@@ -16,7 +16,11 @@ its routed layouts. Q and W runs are the sign-off command's power check
 alone, from run Q3 with its slack, clocks and electrical checks, and from
 run Q6 the sign-off command on a build of the fix. F runs are builds of
 release 1.4's metal-only fix of layout L4, whose figures are those of the
-sign-off run named.
+sign-off run named. M runs are the layouts of release 2.0, built and
+repaired at 6.25 ns, with the flow's figures and the design area of its
+report after the routed repair, and V runs the sign-off
+command's checks alone on one of them in the rovuma_bse_160
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -616,3 +620,51 @@ sign-off run named.
      - 0
      - 2,363,680
      - release_141.rst
+   * - M1
+     - GDS, revision 2 RTL (3c3832f) laid out at 6.25 ns as it is, release
+       1.3's flow and settings
+     - +0.054
+     - 0
+     - +0.250 / +0.093
+     - 0
+     - 0
+     - 2,374,844
+     - trial_160.rst
+   * - V1
+     - M1, sign-off parasitics, corners, slack, clocks and electrical at
+       6.25 ns, all passed
+     - +0.054
+     - 0
+     - +0.250 / +0.092
+     - not judged
+     - not judged
+     - 2,374,844
+     - trial_160.rst
+   * - V2
+     - M1, sign-off power with the bench at 6.944 ns: 77.21 mW; the period
+       item failed, since the part signs off 6.25 ns
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 2,374,844
+     - trial_160.rst
+   * - M2
+     - ECO, M1 with every signal pin in its place of release 1.4.1
+     - +0.051
+     - 0
+     - +0.235 / +0.091
+     - 0
+     - not judged
+     - 2,379,175
+     - trial_160.rst
+   * - M3
+     - ECO, M2 with the routed repair's setup margin at 0.15 ns
+     - +0.122
+     - 0
+     - +0.235 / +0.091
+     - 0
+     - not judged
+     - 2,391,054
+     - trial_160.rst

@@ -102,3 +102,38 @@ endpoints in five groups, and meets every other timing target at 6.25 ns.
 The specification, section 20, plans a register copy for each of the three
 groups where one register drives the path across the spine or to many
 loads, and leaves the lane and solver arithmetic to sizing.
+
+5 Layouts M2 and M3
+===================
+
+M1's pins were placed by the placer's pull from the new netlist, and the
+comparison of its LEF with release 1.4.1's found 150 of the 160 signal pins
+moved (300 differences). Layout M2 places every signal pin from a list
+generated from layout L4's DEF, so that the LEF pins compare equal; its
+timing stayed as M1's, +0.051 ns after the routed repair.
+
+M2's repair on the routed database aimed at +0.05 ns, which left 10
+endpoints between +0.05 and +0.10 ns. Layout M3 raised that repair's
+setup margin to 0.15 ns and reached +0.122 ns by the flow's extraction, for
+11,879 um2 more cell area (0.5%), spent by sizing on the paths of section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (flow, 5_4_eco)
+     - M1
+     - M2
+     - M3
+   * - Setup at slow (ns)
+     - +0.054
+     - +0.051
+     - +0.122
+   * - Hold at fast (ns)
+     - +0.093
+     - +0.091
+     - +0.091
+   * - Design area (um2)
+     - 2,374,844
+     - 2,379,175
+     - 2,391,054
