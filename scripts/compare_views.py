@@ -200,11 +200,11 @@ def compare_lef(reference_path, fix_path, report):
 
     report.append("LEF")
     report.append(f"  reference  {reference_path}")
-    report.append(f"  fix        {fix_path}")
+    report.append(f"  views      {fix_path}")
     report.append("")
 
     for name in sorted(set(reference) ^ set(fix)):
-        faults.append(f"macro {name} only in the {'reference' if name in reference else 'fix'}")
+        faults.append(f"macro {name} only in the {'reference' if name in reference else 'views'}")
 
     pin_count = shape_count = obs_count = 0
     antenna_changes = []
@@ -212,17 +212,17 @@ def compare_lef(reference_path, fix_path, report):
         old, new = reference[name], fix[name]
         for key in sorted(set(old["keys"]) | set(new["keys"])):
             if old["keys"].get(key) != new["keys"].get(key):
-                faults.append(f"{name} {key}: {old['keys'].get(key)} in the reference, {new['keys'].get(key)} in the fix")
+                faults.append(f"{name} {key}: {old['keys'].get(key)} in the reference, {new['keys'].get(key)} in the views")
 
         for pin_name in sorted(set(old["pins"]) ^ set(new["pins"])):
-            faults.append(f"pin {pin_name} only in the {'reference' if pin_name in old['pins'] else 'fix'}")
+            faults.append(f"pin {pin_name} only in the {'reference' if pin_name in old['pins'] else 'views'}")
         for pin_name in sorted(set(old["pins"]) & set(new["pins"])):
             old_pin, new_pin = old["pins"][pin_name], new["pins"][pin_name]
             pin_count += 1
             for key in sorted(set(old_pin["keys"]) | set(new_pin["keys"])):
                 if old_pin["keys"].get(key) != new_pin["keys"].get(key):
                     faults.append(f"pin {pin_name} {key}: {old_pin['keys'].get(key)} in the reference, "
-                                  f"{new_pin['keys'].get(key)} in the fix")
+                                  f"{new_pin['keys'].get(key)} in the views")
             old_shapes = Counter()
             new_shapes = Counter()
             for port in old_pin["ports"]:
@@ -232,11 +232,11 @@ def compare_lef(reference_path, fix_path, report):
             shape_count += sum(old_shapes.values())
             if len(old_pin["ports"]) != len(new_pin["ports"]):
                 faults.append(f"pin {pin_name}: {len(old_pin['ports'])} ports in the reference, "
-                              f"{len(new_pin['ports'])} in the fix")
+                              f"{len(new_pin['ports'])} in the views")
             for shape in sorted((old_shapes - new_shapes).elements()):
                 faults.append(f"pin {pin_name}: {shape_text(shape)} only in the reference")
             for shape in sorted((new_shapes - old_shapes).elements()):
-                faults.append(f"pin {pin_name}: {shape_text(shape)} only in the fix")
+                faults.append(f"pin {pin_name}: {shape_text(shape)} only in the views")
             if old_pin["antenna"] != new_pin["antenna"]:
                 antenna_changes.append(pin_name)
 
@@ -244,7 +244,7 @@ def compare_lef(reference_path, fix_path, report):
         for shape in sorted((old["obs"] - new["obs"]).elements()):
             faults.append(f"obstruction {shape_text(shape)} only in the reference")
         for shape in sorted((new["obs"] - old["obs"]).elements()):
-            faults.append(f"obstruction {shape_text(shape)} only in the fix")
+            faults.append(f"obstruction {shape_text(shape)} only in the views")
 
     report.append(f"  {pin_count} pins in both, {shape_count} reference pin shapes, {obs_count} reference obstruction shapes")
     for fault in faults:
@@ -518,22 +518,22 @@ def compare_liberty(corner, reference_path, fix_path, report):
     fix = liberty_model(fix_path)
     faults = []
     if reference["corner"] != fix["corner"]:
-        faults.append(f"nominal process, voltage, temperature {reference['corner']} in the reference, {fix['corner']} in the fix")
+        faults.append(f"nominal process, voltage, temperature {reference['corner']} in the reference, {fix['corner']} in the views")
     if reference["time_unit"] != fix["time_unit"]:
-        faults.append(f"time unit {reference['time_unit']} in the reference, {fix['time_unit']} in the fix")
+        faults.append(f"time unit {reference['time_unit']} in the reference, {fix['time_unit']} in the views")
 
     report.append(f"Liberty, {corner} corner")
     report.append(f"  reference  {reference_path}")
-    report.append(f"  fix        {fix_path}")
-    report.append(f"  area {reference['area']} in the reference, {fix['area']} in the fix")
+    report.append(f"  views      {fix_path}")
+    report.append(f"  area {reference['area']} in the reference, {fix['area']} in the views")
 
     for name in sorted(set(reference["pins"]) ^ set(fix["pins"])):
-        faults.append(f"pin {name} only in the {'reference' if name in reference['pins'] else 'fix'}")
+        faults.append(f"pin {name} only in the {'reference' if name in reference['pins'] else 'views'}")
     pin_notes = []
     for name in sorted(set(reference["pins"]) & set(fix["pins"])):
         old, new = reference["pins"][name], fix["pins"][name]
         if old.value("direction") != new.value("direction"):
-            faults.append(f"pin {name} direction {old.value('direction')} in the reference, {new.value('direction')} in the fix")
+            faults.append(f"pin {name} direction {old.value('direction')} in the reference, {new.value('direction')} in the views")
         for key in sorted(set(old.attributes) | set(new.attributes)):
             if key == "direction":
                 continue
@@ -548,7 +548,7 @@ def compare_liberty(corner, reference_path, fix_path, report):
     old_arcs, new_arcs = reference["arcs"], fix["arcs"]
     removed = sorted(set(old_arcs) - set(new_arcs), key=str)
     added = sorted(set(new_arcs) - set(old_arcs), key=str)
-    report.append(f"  arcs: {len(old_arcs)} in the reference, {len(new_arcs)} in the fix, "
+    report.append(f"  arcs: {len(old_arcs)} in the reference, {len(new_arcs)} in the views, "
                   f"{len(removed)} removed, {len(added)} added")
     for key in removed:
         report.append(f"    removed  {arc_text(key)}")
@@ -563,7 +563,7 @@ def compare_liberty(corner, reference_path, fix_path, report):
             old_table = old_arcs[key].get(kind)
             new_table = new_arcs[key].get(kind)
             if old_table is None or new_table is None:
-                rows.append((key, kind, None, f"table only in the {'reference' if new_table is None else 'fix'}"))
+                rows.append((key, kind, None, f"table only in the {'reference' if new_table is None else 'views'}"))
                 continue
             change = table_change(old_table, new_table)
             if change is None:
@@ -588,7 +588,7 @@ def compare_liberty(corner, reference_path, fix_path, report):
         relative = "-" if change[1] is None else f"{100 * change[1]:.3f} %"
         report.append(f"    {change[0]:+.5f} ns ({relative})  {arc_text(key)} {kind}")
     report.append("")
-    report.append("  Each table's largest change (fix less reference, ns) at the reference's index points, and its")
+    report.append("  Each table's largest change (views less reference, ns) at the reference's index points, and its")
     report.append(f"  largest relative change over the reference entries of {RELATIVE_FLOOR} ns or more.")
     report.append(f"  {'pin':<22} {'related':<10} {'type':<20} {'cond':<6} {'table':<16} "
                   f"{'max abs ns':>11} {'max rel %':>9}  at index point")
@@ -602,7 +602,7 @@ def compare_liberty(corner, reference_path, fix_path, report):
         relative_text = "-" if relative is None else f"{100 * relative:.3f}"
         point = "(" + ", ".join(f"{value:g}" for value in where) + ")"
         report.append(head + f"{largest:>+11.5f} {relative_text:>9}  {point}" +
-                      ("  indices differ, fix read between its own" if moved else ""))
+                      ("  indices differ, views read between their own" if moved else ""))
     report.append("")
 
     summary = (f"{len(rows)} tables of {len(old_arcs)} arcs, {unchanged} unchanged, "
