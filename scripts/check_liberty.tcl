@@ -370,10 +370,23 @@ file mkdir $report_dir
 
 # The model's tables are indexed by the slew at its pins, so it was
 # written from the SDC without driving cells, and the block is timed so.
-check constraints {
-    set in  [open $sdc_file]
-    set sdc_text [read $in]
+# Text of an SDC with the files that it sources from its own folder read in
+proc sdc_text {sdc} {
+    set in [open $sdc]
+    set lines {}
+    foreach line [split [read $in] \n] {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
+            lappend lines [sdc_text [file join [file dirname $sdc] $name]]
+        } else {
+            lappend lines $line
+        }
+    }
     close $in
+    join $lines \n
+}
+
+check constraints {
+    set sdc_text [sdc_text $sdc_file]
     set boundary_file [file join $report_dir ${corner}_boundary.sdc]
     set out [open $boundary_file w]
     foreach line [split $sdc_text \n] {
