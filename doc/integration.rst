@@ -52,6 +52,60 @@ below.
        every check but the power goal (runs C5 and S7); release 1.1 was signed
        off with SIGNOFF PASS (run S6)
 
+1.1 Release 2.0
+---------------
+
+Release 2.0 is a new layout, M4, of the revision 2 RTL, built at 6.25 ns
+and signed off as two parts: the 160 MHz part and the 144 MHz part of the
+earlier releases. It drops into the place of release 1.4.1. What changes
+for the chip is given below; everything else in these notes holds for both
+parts unless a section names one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 160 MHz part
+     - 144 MHz part
+   * - clk_core period in func
+     - 6.25 ns
+     - 6.944 ns
+   * - Step strobe period, step rate
+     - 720 clk_core cycles, 4.5 us, 222.2 kHz
+     - 720 clk_core cycles, 5 us, 200 kHz
+   * - Functional SDC of the views
+     - rovuma_bse_func_160.sdc
+     - rovuma_bse_func_144.sdc
+   * - Coefficients of a time constant (specification, section 20.5)
+     - 0.9 times the 5 us values, kq / 2^charge_shift = 9,007 / C
+     - As before, 10,008 / C
+   * - Setup, hold at slow / fast (sign-off runs C10 and C11)
+     - +0.153 ns, +0.244 / +0.092 ns
+     - +0.826 ns, +0.244 / +0.092 ns
+   * - Power in the ten-step window, energy per step
+     - 85.58 mW, 385.1 nJ
+     - 77.10 mW, 385.5 nJ
+   * - Static IR drop, worst rail
+     - 0.739 mV
+     - 0.665 mV
+   * - Insertion delay clk_core, clk_fab at slow
+     - 2.448, 1.550 ns
+     - 2.448, 1.550 ns
+
+The outline, pin names, edges, layers, places and shapes are release
+1.4.1's: the LEF pins and obstructions of release 2.0 compare equal with
+release 1.4.1's (make compare-views). The fabric clock, the port budgets, the
+insertion cap, the routing layers, the supplies, the scan plan of eight
+chains and the throughput of 384 slots a step stay as they were. The
+Liberty models keep every arc of release 1.4.1 and add none, and every
+table changes with the new layout: the largest change is +1.447 ns at the
+slow corner and +0.467 ns at the fast corner, both on the setup constraint
+of scan_in[6], which shift alone uses. The scan chains are restitched on the
+new placement (8 chains of 1,899 and 1,900 flops), and the scan DEF among
+the views lists every element of each chain, the lockup latch included. The
+spare cell clusters, spare flops and spare clock gates of release 1.3 stay.
+
 2 Hand-off views
 ================
 
@@ -230,7 +284,7 @@ scan chains.
      - Ports timed on it
    * - clk_core
      - South
-     - 6.944 ns (144 MHz)
+     - 6.25 ns (160 MHz part) or 6.944 ns (144 MHz part)
      - 40 ns
      - step_strobe, dac\_*, scan_in, scan_out
    * - clk_fab
@@ -434,7 +488,8 @@ power-up is given below.
    lane. SRAM contents are undefined at power-up.
 4. Write the configuration registers, send a LOAD and a BITMAP packet, and
    set CONTROL.run.
-5. Start the step strobe, one rising edge every 720 clk_core cycles.
+5. Start the step strobe, one rising edge every 720 clk_core cycles: every
+   4.5 us on the 160 MHz part and every 5 us on the 144 MHz part.
 
 A core reset alone clears the configuration but keeps the SRAMs, so the host
 repeats steps 4 and 5 after it. It can cut a DAC frame without dac_tlast, so

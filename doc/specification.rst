@@ -1670,6 +1670,11 @@ example). The tie nets carry the name of their tie cell.
 15.5 Metal-only fix of release 1.4
 ----------------------------------
 
+Sections 15.5 and 15.6 describe the metal-only fixes of releases 1.4 and
+1.4.1. Their patches, scripts and sign-off configuration stay in those
+releases' commits (922cfb1 and 068de9f), from which they build; from
+release 2.0 the function is in the RTL (section 20).
+
 Release 1.4 is revision 2 of the interface (Rovuma-BSE interface, section
 5.1): STATUS gains the sticky overrun flag in bit 3, and INFO reads version
 8'h02. It is made on layout L4, release 1.3's routed layout, with spare cells
@@ -2831,6 +2836,13 @@ are those of the sign-off command's power check on the final layout; if the
 savings cannot pay for the changes and the sizing, the miss stands in the
 pending list with its figure, and the goal is not moved.
 
+On layout M4 (runs C10 and C11) the five gated registers and their gates
+take 0.020 mW at 6.944 ns where the same registers took 0.273 mW free in
+M1 (run V2), a saving of 0.252 mW, and the copies of 20.2 take 0.055 mW at
+6.944 ns and 0.061 mW at 6.25 ns, by the sign-off command's instance
+tables. The block takes 77.10 mW at 6.944 ns (M1 77.21 mW, L4 77.53 mW) and
+85.58 mW at 6.25 ns, 385.5 and 385.1 nJ a step.
+
 IR drop is judged at each part's period and activity, since the current of
 a step rises by 6.944 / 6.25 = 1.11 at 160 MHz: the 160 MHz configuration's
 IR check reads its own power.
@@ -2844,3 +2856,11 @@ kq / 2^charge_shift = 9,007 / C for a cell of capacity C in Ah (10,008 / C at
 5 us), and the RC-branch, hysteresis and thermal time constants of the same
 register values are 10% shorter; a time constant is kept by scaling its
 factor by 0.9. The engine's arithmetic does not depend on the step time.
+
+20.6 RTL freeze
+---------------
+
+The RTL of release 2.0 is frozen at commit dff2677, the three copies and
+five gated registers of this section on the revision 2 RTL. A later RTL
+change needs a reason from a report, a review or a failing test, and is
+recorded with it.
