@@ -668,3 +668,53 @@ configuration.
      - not judged
      - 2,391,054
      - trial_160.rst
+   * - V3
+     - G5 of release 1.4.1 in the rovuma_bse_160 configuration, sign-off
+       parasitics, corners and slack at 6.25 ns: slack failed, 45
+       endpoints, bleed_reg[6] into lane 2's current[21]
+     - -0.198
+     - -3.014
+     - +0.237 / +0.090
+     - not judged
+     - not judged
+     - 2,363,680
+     - release_20.rst
+   * - M4
+     - GDS, RTL of dff2677 with three copies and eight gates, pins of
+       release 1.4.1, routed repair at +0.15 ns; release 2.0's layout
+     - +0.152
+     - 0
+     - +0.244 / +0.093
+     - 0
+     - 0
+     - 2,379,168
+     - release_20.rst
+   * - C10
+     - M4, rovuma_bse_160 recorded at aef17eb: every check passed but
+       faults (a clean copy of liberty_setup_raised failed)
+     - +0.153
+     - 0
+     - +0.244 / +0.092
+     - not judged
+     - 0
+     - 2,379,168
+     - release_20.rst
+   * - C11
+     - M4, rovuma_bse recorded at aef17eb at 6.944 ns: every check passed
+       but faults, as C10
+     - +0.826
+     - 0
+     - +0.244 / +0.092
+     - not judged
+     - 0
+     - 2,379,168
+     - release_20.rst
+   * - C10f, C11f
+     - M4, faults check alone of each part after commit 3380188: 13 of 13
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 2,379,168
+     - release_20.rst
