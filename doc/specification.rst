@@ -2857,7 +2857,22 @@ kq / 2^charge_shift = 9,007 / C for a cell of capacity C in Ah (10,008 / C at
 register values are 10% shorter; a time constant is kept by scaling its
 factor by 0.9. The engine's arithmetic does not depend on the step time.
 
-20.6 RTL freeze
+20.6 Layout
+-----------
+
+The 2.0 layout keeps the floorplan, macro places, lane bands, power grid,
+clock structure and spare cells of release 1.3. Three settings change, each
+for a cause that a build showed. Every signal pin is placed from a list
+generated from layout L4's DEF, since the placer's own pin places followed
+the new netlist and moved 150 of the 160 pins. An SRAM's reference arrival
+comes from the free registers within 150 um of its clock pin or, where none
+is there, from the eight nearest, and its branch may lie up to 450 um away,
+since at 6.25 ns the placer drew all of a lane's free registers away from
+its SRAM's clock pin; the SRAM clocks still lead the registers around them
+by 0.67 to 0.82 ns when the tree is built. The routed repair's setup margin is 0.15 ns, so that the
+sign-off command reads at least +0.10 ns at the slow corner.
+
+20.7 RTL freeze
 ---------------
 
 The RTL of release 2.0 is frozen at commit dff2677, the three copies and
