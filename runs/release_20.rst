@@ -159,6 +159,14 @@ comparison was seen to fail on layout M1, whose pins had moved
 chains, reset X check, insertion delay (clk_core 2.448 / 1.013 ns, clk_fab
 1.550 / 0.737 ns at slow / fast) and the floorplan check.
 
+CI, ``.ci/run`` on a clean clone of commit 593f1b5 with an empty HOME,
+passed in 1,348 s (22.5 minutes) beside the release run and run E9: the
+sequencer's unit test, the flow to global placement (60 s), the
+equivalence proof of the placed netlist (6 s), the early sign-off run of
+the 160 MHz part on the placed database (73 s), the floorplan check, and
+the sign-off command's lock, design, bench, coverage and mutant checks of
+the 160 MHz part (1,348 s, the longest step).
+
 5 Release run S12
 =================
 
