@@ -53,6 +53,12 @@ routed repair, the power the sign-off command's instance tables.
      - 8 gates; the registers took 0.273 mW free at 6.944 ns (V2) and take
        0.020 mW gated (C11)
 
+No change moves a result at the ports by a cycle: AMBIENT reaches the lanes
+one cycle later inside a step, where the interface leaves the order free
+(section 8.4), and the gated registers load in the same cycles as before.
+The reference model is therefore unchanged, and the bench, which compares
+with it, passes 16 of 16 at both periods.
+
 The lane arithmetic (+0.075 ns in M1) and the solver multiply (+0.068 ns)
 were left to sizing, with the routed repair's setup margin raised from 0.05
 to 0.15 ns (layout M3). Synthesis keeps the copies: the synthesized netlist
