@@ -125,3 +125,19 @@ It ran 862 rules with no marker, in 65 minutes:
 
 Run S11 rebuilt G5's DEF byte for byte from the release commit, so the
 result holds for the layout of release 1.4.1.
+
+Run E9 took the same configuration, now with the 160 MHz part's limits and
+modes, to release 2.0's layout M4 in the main build folder, at commit
+aef17eb, beside the recorded runs C10 and C11:
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_extra.toml -j 4 --only drc --out build/signoff_runs/e9
+
+It ran 862 rules with no marker, in 55 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3291 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked

@@ -718,3 +718,12 @@ configuration.
      - not judged
      - 2,379,168
      - release_20.rst
+   * - E9
+     - M4, the kit's extra DRC rules at aef17eb: 862 rules, 0 markers
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2,379,168
+     - extra_rules.rst
