@@ -12,7 +12,8 @@ the 160 MHz part (configuration rovuma_bse_160) and the 144 MHz part
 configurations on M4 at commit aef17eb; each failed only its faults check,
 on one fault whose clean copy did not run (section 4), and runs C10f and
 C11f repeated the faults check after the fix. Run E9 is the kit's extra DRC
-rules on M4. The release run S12 is section 5.
+rules on M4. The release run S12 (section 5) signed off commit 593f1b5 on
+both configurations with SIGNOFF PASS.
 
 2 RTL changes
 =============
@@ -176,5 +177,26 @@ the 160 MHz part (1,348 s, the longest step).
 5 Release run S12
 =================
 
-The release run had not been made when this record was first committed with
-the release commit; its outcome is added here by a later commit.
+Release 2.0 is commit 593f1b5. Run S12 cloned it into a new folder with an
+empty build folder and ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CORES=6 RUN=S12`` beside CI and run E9, in 118 minutes. It rebuilt
+every stage to GDS, and the final DEF equals M4's byte for byte (the GDS
+differs in its date records only, as at earlier releases). Both
+configurations gave SIGNOFF PASS with the lock compared and the release
+bars applied:
+
+.. code-block:: text
+
+   SIGNOFF PASS rovuma_bse_160: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rovuma_bse: 31 passed; not applicable: frozen, rebuilt, levels
+   checks: passed
+   view-checks: passed
+   signoff: passed
+
+The record check passed on both parts against the figures of runs C10 and
+C11, so those figures hold for the release. The own checks (scan shift
+through all eight chains, reset X check, insertion delay at both corners,
+floorplan and scan targets) and the view checks passed on the rebuilt
+layout, and the views' manifest names commit 593f1b5 and run S12. The scan
+DEF lists 15,196 flops and the lockup latch in eight chains. Later commits
+change documents and records only.

@@ -727,3 +727,14 @@ configuration.
      - 0
      - 2,379,168
      - extra_rules.rst
+   * - S12
+     - release 2.0, clean clone of 593f1b5, make signoff --release, both
+       configurations SIGNOFF PASS with the lock compared; own checks and
+       view checks passed; DEF equal to M4's
+     - +0.153
+     - 0
+     - +0.244 / +0.092
+     - not judged
+     - 0
+     - 2,379,168
+     - release_20.rst
