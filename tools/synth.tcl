@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# synth.tcl  scan-ready gate netlist of rovuma_bse
+# synth.tcl  scan-ready gate netlist of rovuma_bse or rovuma_bse_448
 # ------------------------------------------------------------------
 
 # Inputs from tools.mk
@@ -8,6 +8,7 @@ set out_dir    $::env(SYNTH_DIR)
 set rtl_files  $::env(RTL_FILES)
 set sdc_file   $::env(SYNTH_SDC)
 set parameters $::env(SYNTH_PARAMETERS)
+set defines    [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}]
 set dont_use   $::env(DONT_USE_CELLS)
 
 set_thread_count $::env(THREADS)
@@ -34,6 +35,9 @@ set_keep_hierarchy -all -across
 set rtl_options {}
 foreach parameter $parameters {
     lappend rtl_options -parameter $parameter
+}
+foreach define $defines {
+    lappend rtl_options -define $define
 }
 read_rtl -top $top {*}$rtl_options {*}$rtl_files
 link_design $top
