@@ -4,17 +4,29 @@
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -ec
-TOP          := rovuma_bse
 # Pinned, so that a layout run repeats exactly
 override THREADS := 8
+# Six lanes build the engine rovuma_bse, signed off as the 160 MHz and the
+# 144 MHz part; seven lanes build the derivative rovuma_bse_448, the same
+# RTL under its own cell name (the define ROVUMA_BSE_448), in a build
+# folder of its own
 LANES        ?= 6
 
 # The outline is fixed at RTL freeze; trial lane counts build beside the
 # main flow on an outline of their own measured area
 ifeq ($(LANES),6)
+TOP           := rovuma_bse
+RTL_DEFINES   :=
 OUTLINE_BASIS ?= frozen
 B             ?= build/flow
+else ifeq ($(LANES),7)
+TOP           := rovuma_bse_448
+RTL_DEFINES   := ROVUMA_BSE_448
+OUTLINE_BASIS ?= measured
+B             ?= build/flow448
 else
+TOP           := rovuma_bse
+RTL_DEFINES   :=
 OUTLINE_BASIS ?= measured
 B             ?= build/flow/lanes_$(LANES)
 endif
@@ -72,6 +84,7 @@ export SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 export FLOW_BUILD       := $(abspath $(B))
 export SYNTH_DIR        := $(abspath $(B))/synth
 export SYNTH_PARAMETERS := LANES=$(LANES)
+export SYNTH_DEFINES    := $(RTL_DEFINES)
 export DONT_USE_CELLS
 export RTL_FILES SYNTH_SDC
 
@@ -103,7 +116,7 @@ S           := flow/settings
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
-$(eval $(call stamp_rule,1_synth,$(RTL_FILES) $(SYNTH_SDC) $(SDC_BODY) tools/synth.tcl $(SIGNOFF_SDC_HELPER) $(KIT_FILES),$(LANES) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
+$(eval $(call stamp_rule,1_synth,$(RTL_FILES) $(SYNTH_SDC) $(SDC_BODY) tools/synth.tcl $(SIGNOFF_SDC_HELPER) $(KIT_FILES),$(LANES) $(TOP) $(DONT_USE_CELLS) $(TOOL_VERSIONS)))
 
 $(NETLIST): $(B)/stamps/1_synth.sum
 	@mkdir -p $(@D) $(B)/logs

@@ -1,8 +1,18 @@
 // ==== rovuma_bse.v  Battery-cell string emulation engine ======================
 
+// The derivative of seven lanes, Rovuma-BSE 448, is the same module under
+// its own cell name: its design description defines ROVUMA_BSE_448, so that
+// its netlist and views carry the name rovuma_bse_448 with the same instance
+// paths below the top (specification, section on the derivative)
+`ifdef ROVUMA_BSE_448
+module rovuma_bse_448 #(
+  parameter LANES = 7
+) (
+`else
 module rovuma_bse #(
   parameter LANES = 6
 ) (
+`endif
   input  wire        clk_core,
   input  wire        rst_core_n,
   input  wire        clk_fab,

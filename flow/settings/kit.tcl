@@ -2,7 +2,8 @@
 # kit.tcl  kit, libraries and cells of the flow
 # ------------------------------------------------------------------
 
-set design_top        rovuma_bse
+# rovuma_bse, or the derivative rovuma_bse_448 of the same RTL
+set design_top        [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "rovuma_bse"}]
 set platform_dir      $::env(PLATFORM_DIR)
 set build_dir         $::env(FLOW_BUILD)
 set sram_master       RM_IHPSG13_1P_256x64_c2_bm_bist
