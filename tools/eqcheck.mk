@@ -42,7 +42,8 @@ started=$$(date +%s); \
 folder=$$(mkdir -p $(2)/in && realpath $(2)); \
 rm -f $$folder/*.json $$folder/in/* $$folder/register_map.txt; \
 $(SYNTHESIS) ref --top $(TOP) --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-    $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) --remove-port scan_out \
+    $(foreach parameter,$(SYNTH_PARAMETERS),-G $(parameter)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+    --remove-port scan_out \
     --findings $$folder/in/reference.findings -o $$folder/in/reference.v $(RTL_FILES) \
     > $$folder/reference.log 2>&1 || { tail -20 $$folder/reference.log; exit 1; }; \
 $(call equivalence_netlists,$(1)) EQUIVALENCE_NETLIST=$$folder/$(TOP).v \
