@@ -11,6 +11,7 @@ override THREADS := 8
 # RTL under its own cell name (the define ROVUMA_BSE_448), in a build
 # folder of its own
 LANES        ?= 6
+DERIVATIVE_BUILD := build/flow448
 
 # The outline is fixed at RTL freeze; trial lane counts build beside the
 # main flow on an outline of their own measured area
@@ -23,7 +24,7 @@ else ifeq ($(LANES),7)
 TOP           := rovuma_bse_448
 RTL_DEFINES   := ROVUMA_BSE_448
 OUTLINE_BASIS ?= measured
-B             ?= build/flow448
+B             ?= $(DERIVATIVE_BUILD)
 else
 TOP           := rovuma_bse
 RTL_DEFINES   :=
@@ -135,7 +136,9 @@ $(B)/$(1).odb: $(B)/stamps/$(1).sum $(3)
 	STAGE_INPUT=$(abspath $(3)) $(6) $$(call run_layout,$(2),$(B)/logs/$(1).log)
 endef
 
-$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(NETLIST),flow/pins.tcl $(S)/pin_places.tcl $(S)/floorplan.tcl $(S)/scan.tcl,OUTLINE_BASIS=$(OUTLINE_BASIS)))
+# Signal pins: release 1.4.1's places, or the derivative's own list
+PIN_PLACES := $(S)/pin_places$(if $(filter rovuma_bse_448,$(TOP)),_448).tcl
+$(eval $(call layout_stage,2_1_floorplan,flow/floorplan.tcl,$(NETLIST),$(NETLIST),flow/pins.tcl $(PIN_PLACES) $(S)/floorplan.tcl $(S)/scan.tcl,OUTLINE_BASIS=$(OUTLINE_BASIS)))
 $(eval $(call layout_stage,2_2_scan,flow/scan_replace.tcl,$(B)/2_1_floorplan.odb,$(B)/stamps/2_1_floorplan.sum,$(S)/scan.tcl))
 $(eval $(call layout_stage,2_3_pdn,flow/pdn.tcl,$(B)/2_2_scan.odb,$(B)/stamps/2_2_scan.sum,$(S)/pdn.tcl))
 $(eval $(call layout_stage,3_1_place_scan,flow/place.tcl,$(B)/2_3_pdn.odb,$(B)/stamps/2_3_pdn.sum,$(S)/place.tcl,PLACE_STEP=initial))
@@ -188,7 +191,8 @@ $(B)/final/$(TOP).gds: $(B)/stamps/6_2_gds.sum $(B)/6_1_fill.odb
 # ------------------------------------------------------------------
 V         := $(B)/views
 FINAL_ODB := $(B)/6_1_fill.odb
-VIEWS     := lef lib_slow lib_fast netlist sdc_func_160 sdc_func_144 sdc_shift
+# The derivative is one part, at 160 MHz
+VIEWS     := lef lib_slow lib_fast netlist sdc_func_160 $(if $(RTL_DEFINES),,sdc_func_144) sdc_shift
 
 # $(call view_rule,VIEW)
 define view_rule
@@ -324,7 +328,7 @@ $(B)/reports/clock_tree_$(TREE_STAGE).png: $(B)/reports/clock_tree_$(TREE_STAGE)
 # wants a folder of its own (P).
 POWER_STAGE   ?= 4_cts
 POWER_PART    ?= $(PART)
-POWER_CONFIG  ?= signoff/$(TOP)$(if $(filter 160,$(POWER_PART)),_160).toml
+POWER_CONFIG  ?= signoff/$(TOP)$(if $(RTL_DEFINES),,$(if $(filter 160,$(POWER_PART)),_160)).toml
 # The bench runs at the part's clk_core period, as its SDC sets it
 POWER_PERIOD   = $(shell sed -n 's/^set core_period_ns *//p' constraints/func_$(POWER_PART).sdc)
 POWER_FROM_NS ?=
@@ -358,8 +362,8 @@ $(P)/activity.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(P)/%.saif: $(P)/%.v $(CELL_MODELS) $(ACTIVITY_FILES) $(P)/activity.sum
-	@printf '%s\n' $(abspath tests/clock_gate_cell.v) $(CELL_MODELS) $(SRAM_MODEL) $(abspath $<) \
-	    $(abspath tb/bse_ref.sv) $(abspath tb/rovuma_bse_tb.sv) > $(P)/$*.files
+	@printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(abspath tests/clock_gate_cell.v) $(CELL_MODELS) $(SRAM_MODEL) \
+	    $(abspath $<) $(abspath tb/bse_ref.sv) $(abspath tb/rovuma_bse_tb.sv) > $(P)/$*.files
 	scripts/workload_activity --config "$(POWER_CONFIG)" --from-ns "$(POWER_FROM_NS)" --to-ns "$(POWER_TO_NS)" \
 	    --seed $(POWER_SEED) --scope $(POWER_SCOPE) --work $(P)/$*_bench $(P)/$*.files rovuma_bse_tb $@ \
 	    $(P)/$*_workload.log +test=workload +period_ns=$(POWER_PERIOD)
@@ -422,10 +426,15 @@ clean-flow:
 # ------------------------------------------------------------------
 # CI and sign-off
 # ------------------------------------------------------------------
-# Both parts are signed off on the one layout, which is built for the
-# 160 MHz part; CI judges that part
+# Both six-lane parts are signed off on the one layout, which is built for
+# the 160 MHz part; CI judges that part. The derivative is its own level.
+ifeq ($(TOP),rovuma_bse_448)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_PARTS  := signoff/$(TOP).toml
+else
 SIGNOFF_CONFIG := signoff/$(TOP)_160.toml
 SIGNOFF_PARTS  := signoff/$(TOP)_160.toml signoff/$(TOP).toml
+endif
 SIGNOFF_CORES  ?= 4
 # --record after a change that moves the recorded figures
 SIGNOFF_FLAGS  ?=
@@ -451,22 +460,33 @@ ci_step = ( begin=$$(date +%s); \
             fi )
 
 # Every step runs that can, and any failure fails the target. The sign-off
-# command's checks run beside the flow, which the last three steps need.
+# command's checks of both levels run beside the flows, which the last
+# three steps of each level need.
 ci:
-	@mkdir -p $(B); begin=$$(date +%s); status=0; \
+	@mkdir -p $(B) $(DERIVATIVE_BUILD); begin=$$(date +%s); status=0; \
 	( $(call ci_step,ci-signoff) ) > $(CI_DIR).signoff.out 2>&1 & signoff_job=$$!; \
+	( $(call ci_step,LANES=7 ci-signoff) ) > $(DERIVATIVE_BUILD)/ci.signoff.out 2>&1 & derivative_job=$$!; \
 	$(call ci_step,check-sequencer) || status=1; \
+	$(call ci_step,ci-level) || status=1; \
+	$(call ci_step,LANES=7 ci-level) || status=1; \
+	wait $$signoff_job || status=1; \
+	wait $$derivative_job || status=1; \
+	cat $(CI_DIR).signoff.out $(DERIVATIVE_BUILD)/ci.signoff.out; \
+	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - begin )) s"; \
+	exit $$status
+
+# The flow of one level through placement, and the checks on it
+.PHONY: ci-level
+ci-level:
+	@status=0; \
 	if $(call ci_step,ci-flow); then \
 	    $(call ci_step,ci-equivalence) || status=1; \
 	    $(call ci_step,signoff-early) || status=1; \
 	    $(call ci_step,ci-floorplan) || status=1; \
 	else \
 	    status=1; \
-	    echo "ci: ci-equivalence, signoff-early and ci-floorplan not run, since ci-flow failed"; \
+	    echo "ci: ci-equivalence, signoff-early and ci-floorplan of $(TOP) not run, since ci-flow failed"; \
 	fi; \
-	wait $$signoff_job || status=1; \
-	cat $(CI_DIR).signoff.out; \
-	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - begin )) s"; \
 	exit $$status
 
 ci-signoff:
@@ -483,9 +503,18 @@ ci-floorplan: $(PLACED).odb
 	@mkdir -p $(CI_DIR)
 	@$(call run_check,scripts/check_floorplan.tcl,$(CI_DIR)/check_floorplan.log,PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOORPLAN_DEF))
 
+# Both layouts, the engine's and the derivative's, and every part of each
+.PHONY: signoff-level
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory LANES=6 signoff-level || status=1; \
+	$(MAKE) --no-print-directory LANES=7 signoff-level || status=1; \
+	echo "signoff, both layouts: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
+
 # Past the GDS every part runs, so that one run lists all that fails. Each
 # part's configuration reads the same layout at its own period.
-signoff:
+signoff-level:
 	$(MAKE) --no-print-directory finish
 	@status=0; \
 	$(MAKE) --no-print-directory -k views || status=1; \
@@ -504,7 +533,7 @@ signoff:
 # damaged copy reads that copy and never rebuilds the flow
 OWN_CHECKS := check-scan-shift check-reset check-insertion-slow check-insertion-fast check-floorplan-final
 
-SIMULATION_INPUTS = SIMULATE=$(SIMULATE) CELL_MODELS=$(CELL_MODELS) SRAM_MODEL="$(SRAM_MODEL)"
+SIMULATION_INPUTS = SIMULATE=$(SIMULATE) CELL_MODELS=$(CELL_MODELS) SRAM_MODEL="$(SRAM_MODEL)" DEFINES="$(RTL_DEFINES)"
 
 .PHONY: $(OWN_CHECKS)
 
@@ -539,6 +568,23 @@ check-sequencer:
 	else \
 	    grep 'SEQUENCER FAIL' $$work/sequencer.log || tail -20 $$work/sequencer.log || true; \
 	    echo "FAIL  check-sequencer  no SEQUENCER PASS line, simulation exited $$status; see $$work/sequencer.log"; exit 1; \
+	fi
+
+# AMBIENT write with a fabric reset whose link reset falls on the write's
+# cycle: readback and the lane copies must agree. The copies have no port,
+# so it reads the RTL from a checkout; LANES=7 runs the derivative.
+.PHONY: check-ambient-reset
+check-ambient-reset:
+	@work=$(abspath $(CHECK_DIR))/ambient_reset; mkdir -p $$work; rm -f $$work/ambient_reset.log; \
+	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(addprefix $(CURDIR)/,tests/ambient_reset_tb.sv \
+	    tests/clock_gate_cell.v $(RTL_FILES)) $(SRAM_MODEL) > $$work/files.f; \
+	status=0; $(SIMULATE) $$work/files.f ambient_reset_tb > $$work/ambient_reset.log 2>&1 || status=$$?; \
+	result=$$(grep -oE 'AMBIENT RESET (PASS|FAIL).*' $$work/ambient_reset.log | tail -1 || true); \
+	if [ $$status -eq 0 ] && [ "$$result" = 'AMBIENT RESET PASS' ]; then \
+	    echo "PASS  check-ambient-reset  $$(grep -E '^[0-9]+ checks' $$work/ambient_reset.log)"; \
+	else \
+	    grep 'AMBIENT RESET FAIL' $$work/ambient_reset.log || tail -20 $$work/ambient_reset.log || true; \
+	    echo "FAIL  check-ambient-reset  no AMBIENT RESET PASS line, simulation exited $$status; see $$work/ambient_reset.log"; exit 1; \
 	fi
 
 check-insertion-slow check-insertion-fast: check-insertion-%:

@@ -37,28 +37,49 @@ set spine_high [tcl::mathfunc::min {*}[lmap tile $tiles {expr {[[lindex $tile 1]
 set spine_x    [expr {($spine_low + $spine_high) / 2}]
 
 # Rows of tiles: each reaches from its SRAMs' top edge down to the SRAMs of
-# the row below. A row holds a west lane, an east lane and its part of the
-# spine, and takes one tap.
-set rows {}
-foreach tile $tiles {
-    lassign $tile lane box
-    if {[$box xMax] > $middle_x} continue
-    set bottom [$core yMin]
-    foreach other $tiles {
-        set other_box [lindex $other 1]
-        if {[$other_box xMax] < $middle_x && [$other_box yMax] < [$box yMin]} {
-            set bottom [expr {max($bottom, [$other_box yMax])}]
+# the row below. With clock_taps at rows, a row holds a west lane, the east
+# lane beside it and its part of the spine, and takes one tap. With
+# clock_taps at tiles (columns of unequal tile counts, whose tiles do not
+# line up), each tile takes its own tap: a west row holds its lane and its
+# part of the spine, an east row its lane alone.
+proc column_rows {tiles west_side} {
+    set column_rows {}
+    foreach tile $tiles {
+        lassign $tile lane box
+        if {([$box xMax] < $::middle_x) != $west_side} continue
+        set bottom [$::core yMin]
+        foreach other $tiles {
+            set other_box [lindex $other 1]
+            if {([$other_box xMax] < $::middle_x) == $west_side && [$other_box yMax] < [$box yMin]} {
+                set bottom [expr {max($bottom, [$other_box yMax])}]
+            }
         }
+        lappend column_rows [list $lane $bottom [$box yMax] $box]
     }
-    foreach other $tiles {
-        set other_box [lindex $other 1]
-        if {[$other_box xMin] > $middle_x && abs([$other_box yMin] - [$box yMin]) < [$box dy]} {
-            set east_lane [lindex $other 0]
-        }
-    }
-    lappend rows [list "row $lane" $bottom [$box yMax] "lane $lane" "lane $east_lane" "spine $lane"]
+    lsort -integer -decreasing -index 2 $column_rows
 }
-set rows [lsort -integer -decreasing -index 2 $rows]
+
+set rows {}
+set east_rows {}
+foreach west_row [column_rows $tiles 1] {
+    lassign $west_row lane bottom top box
+    set east_field ""
+    if {$clock_taps eq "rows"} {
+        foreach other $tiles {
+            set other_box [lindex $other 1]
+            if {[$other_box xMin] > $middle_x && abs([$other_box yMin] - [$box yMin]) < [$box dy]} {
+                set east_field "lane [lindex $other 0]"
+            }
+        }
+    }
+    lappend rows [list "row $lane" $bottom $top "lane $lane" $east_field "spine $lane"]
+}
+if {$clock_taps eq "tiles"} {
+    foreach east_row [column_rows $tiles 0] {
+        lassign $east_row lane bottom top
+        lappend east_rows [list "row $lane" $bottom $top "lane $lane" "" ""]
+    }
+}
 
 # Each lane band and each row's part of the spine is cut across into
 # region_parts regions of equal width
@@ -67,16 +88,20 @@ proc part_of {x low high} {
     expr {min($::region_parts - 1, max(0, $part))}
 }
 
-proc region_of {x y} {
-    set chosen [lindex $::rows 0]
-    foreach row $::rows {
-        if {$y > [lindex $row 1]} {
-            set chosen $row
-            break
-        }
+proc row_at {rows y} {
+    set chosen [lindex $rows 0]
+    foreach row $rows {
         set chosen $row
+        if {$y > [lindex $row 1]} break
     }
-    lassign $chosen name bottom top west east spine
+    return $chosen
+}
+
+proc region_of {x y} {
+    lassign [row_at $::rows $y] name bottom top west east spine
+    if {$x > $::spine_high && [llength $::east_rows]} {
+        set east [lindex [row_at $::east_rows $y] 3]
+    }
     if {$x < $::spine_low} {
         return "$west [part_of $x [$::core xMin] $::spine_low]"
     } elseif {$x > $::spine_high} {
@@ -503,7 +528,7 @@ dict for {region items} $region_tops {
 }
 
 set taps {}
-foreach row $rows {
+foreach row [concat $rows $east_rows] {
     lassign $row name bottom top west east spine
     set heights [lmap {region point} $branch_points {
         expr {[lrange $region 0 1] in [list $west $east] ? [lindex $point 1] : [continue]}

@@ -136,18 +136,35 @@ def classify(name, master):
     raise CountError(f"'{name}' ({master}) matches no unit and no kind of flow cell")
 
 
-def count(path):
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;",
+                                              text, flags=re.S | re.M):
+            sizes[name] = float(width) * float(height)
+    if not sizes:
+        raise CountError(f"no MACRO with a SIZE in {' '.join(paths)}")
+    return sizes
+
+
+def count(path, sizes=None):
     cells = read_def(path) if path.endswith(".def") else read_verilog(path)
     if not cells:
         raise CountError(f"{path}: no cells")
     totals = Counter()
     flops = Counter()
+    areas = Counter()
     for name, master in cells:
         group = classify(name, master)
         totals[group] += 1
         if FLOP_MASTER.match(master):
             flops[group] += 1
-    return totals, flops
+        if sizes is not None:
+            if master not in sizes:
+                raise CountError(f"{path}: no size for {master} in the LEF files")
+            areas[group] += sizes[master]
+    return totals, flops, areas
 
 
 # ------------------------------------------------------------------ report
@@ -165,29 +182,38 @@ def rows():
 
 def main():
     parser = argparse.ArgumentParser(description="Cells per unit of flat netlists (.v) or DEFs (.def)")
+    parser.add_argument("--lanes", type=int, default=6, help="lane count of the level (7 for rovuma_bse_448)")
+    parser.add_argument("--lef", action="append", help="a LEF file whose sizes give each unit's cell area in um2 (repeat for more)")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
+    global LANES
+    LANES = arguments.lanes
 
     counts = []
     try:
+        sizes = read_sizes(arguments.lef) if arguments.lef else None
         for path in arguments.files:
-            counts.append(count(path))
+            counts.append(count(path, sizes))
     except (CountError, OSError) as error:
         print(f"cell_count: {error}", file=sys.stderr)
         return 1
 
     logic_groups = {group for _, groups in rows() for group in groups}
     labels = ["/".join(path.split("/")[-2:]) for path in arguments.files]
-    width = max(len(label) for label in labels + ["cells (flip-flops)"])
+    heading = "cells (flip-flops) area um2" if sizes is not None else "cells (flip-flops)"
+    width = max(len(label) for label in labels + [heading])
     print(f"{'':40s}" + "".join(f"{label:>{width + 2}s}" for label in labels))
-    print(f"{'':40s}" + "".join(f"{'cells (flip-flops)':>{width + 2}s}" for _ in arguments.files))
+    print(f"{'':40s}" + "".join(f"{heading:>{width + 2}s}" for _ in arguments.files))
 
     def line(label, groups):
         fields = []
-        for totals, flops in counts:
+        for totals, flops, areas in counts:
             cells = sum(totals[group] for group in groups)
             registers = sum(flops[group] for group in groups)
-            fields.append(f"{cells:,} ({registers:,})")
+            field = f"{cells:,} ({registers:,})"
+            if sizes is not None:
+                field += f" {sum(areas[group] for group in groups):,.0f}"
+            fields.append(field)
         print(f"{label:40s}" + "".join(f"{field:>{width + 2}s}" for field in fields))
 
     for label, groups in rows():

@@ -91,6 +91,41 @@ proc def_sections {file names} {
     return $found
 }
 
+# Lane band regions of a floorplan DEF in microns: {name lx ly ux uy}, one
+# for each box. A region of many boxes runs over several lines.
+proc lane_bands {file} {
+    set found [def_sections $file REGIONS]
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} [dict get $found UNITS] -> units]} {
+        error "unparsed UNITS line in $file"
+    }
+    set bands {}
+    set statement ""
+    foreach line [dict get $found REGIONS] {
+        set statement [string trim "$statement [string trim $line]"]
+        if {$statement eq "" || [string index $statement end] ne ";"} continue
+        if {![regexp {^-\s+(\S+)\s+(.*);$} $statement -> name rest]} {
+            error "unparsed region in $file: $statement"
+        }
+        set statement ""
+        if {![regexp {^lane_\d+$} $name]} continue
+        set rects [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $rest]
+        if {![llength $rects]} {
+            error "region $name in $file has no box"
+        }
+        foreach {all x0 y0 x1 y1} $rects {
+            lappend bands [list $name [expr {double($x0) / $units}] [expr {double($y0) / $units}] \
+                [expr {double($x1) / $units}] [expr {double($y1) / $units}]]
+        }
+    }
+    if {$statement ne ""} {
+        error "$file ends a region without its semicolon"
+    }
+    if {![llength $bands]} {
+        error "no lane region in $file"
+    }
+    return $bands
+}
+
 # ------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------
@@ -366,6 +401,39 @@ check spine {
         [format "%.1f um between the columns' keep-outs (x %.1f to %.1f), target at least %.0f" $width $spine_lx $spine_ux $spine_least]
 }
 
+# A lane band may run on into the spine, which must then keep its least
+# width beside the band's end, up to the other column or to a band from it
+set bands {}
+check bands {
+    if {$spine_lx eq "" || $spine_ux eq ""} {
+        error "no spine to measure"
+    }
+    set bands [lane_bands $floorplan_def]
+    set least ""
+    foreach band $bands {
+        lassign $band name lx ly ux uy
+        set west [expr {$lx + $ux < $die_lx + $die_ux}]
+        set low  [expr {$west ? $ux : $spine_lx}]
+        set high [expr {$west ? $spine_ux : $lx}]
+        foreach other $bands {
+            lassign $other other_name olx oly oux ouy
+            if {$oly >= $uy || $ouy <= $ly} continue
+            if {$west && $olx + $oux > $die_lx + $die_ux} {
+                set high [expr {min($high, $olx)}]
+            } elseif {!$west && $olx + $oux < $die_lx + $die_ux} {
+                set low [expr {max($low, $oux)}]
+            }
+        }
+        if {$least eq "" || $high - $low < [lindex $least 0]} {
+            set least [list [expr {$high - $low}] $name]
+        }
+    }
+    lassign $least width name
+    result [expr {$width >= $spine_least ? "PASS" : "FAIL"}] bands \
+        [format "spine at least %.1f um beside every lane band (%d bands, least beside %s), target at least %.0f" \
+            $width [llength $bands] $name $spine_least]
+}
+
 # ------------------------------------------------------------------
 # Pin sides
 # ------------------------------------------------------------------
@@ -414,13 +482,39 @@ check pins {
             lappend outside_spine $name
         }
     }
+    # At the south edge the spine ends where the lowest bands end
+    if {[llength $bands]} {
+        set bottom [tcl::mathfunc::min {*}[lmap band $bands {lindex $band 2}]]
+        set south_lx $spine_lx
+        set south_ux $spine_ux
+        foreach band $bands {
+            lassign $band name lx ly ux uy
+            if {$ly > $bottom + 1e-3} continue
+            if {$lx + $ux < $die_lx + $die_ux} {
+                set south_lx [expr {max($south_lx, $ux)}]
+            } else {
+                set south_ux [expr {min($south_ux, $lx)}]
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            set box [$bterm getBBox]
+            if {[$bterm getSigType] in {POWER GROUND} || abs([um [$box yMin]] - $die_ly) >= 1e-3} continue
+            if {[um [$box xMin]] < $south_lx || [um [$box xMax]] > $south_ux} {
+                lappend outside_spine [$bterm getName]
+            }
+        }
+    } else {
+        lappend wrong "no lane bands to bound the spine's south end"
+    }
+    set outside_spine [lsort -unique $outside_spine]
     if {[llength $outside_spine]} {
         lappend wrong "[llength $outside_spine] south pins outside the spine, such as [lrange $outside_spine 0 2]"
     }
     if {[llength $wrong]} {
         result FAIL pins "[llength $wrong] faults: [join [lrange $wrong 0 4] {; }]"
     } else {
-        result PASS pins "[dict get $counts west] west, [dict get $counts east] east, [dict get $counts south] south at the spine"
+        result PASS pins [format "%d west, %d east, %d south within the spine's south end (x %.1f to %.1f)" \
+            [dict get $counts west] [dict get $counts east] [dict get $counts south] $south_lx $south_ux]
     }
 }
 

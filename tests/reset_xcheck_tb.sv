@@ -24,7 +24,11 @@ module reset_xcheck_tb;
   wire        dac_tlast;
   wire [7:0]  scan_out;
 
+`ifdef ROVUMA_BSE_448
+  rovuma_bse_448 dut (
+`else
   rovuma_bse dut (
+`endif
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .clk_fab         (clk_fab),

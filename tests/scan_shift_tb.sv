@@ -24,7 +24,11 @@ module scan_shift_tb;
   wire        dac_tlast;
 
   // Both clock pins come from the tester's shift clock, in phase
+`ifdef ROVUMA_BSE_448
+  rovuma_bse_448 dut (
+`else
   rovuma_bse dut (
+`endif
     .clk_core        (clk),
     .rst_core_n      (1'b1),
     .clk_fab         (clk),

@@ -9,6 +9,9 @@ set clock_gate_cell   sg13g2_slgcp_1
 set trunk_buffer      sg13g2_buf_16
 set trunk_step        700
 set region_parts      1
+# A tap for each row of paired west and east tiles, or for each tile where
+# the derivative's columns hold four and three tiles that do not line up
+set clock_taps        [expr {$design_top eq "rovuma_bse_448" ? "tiles" : "rows"}]
 
 # A gate is copied for each further region that holds at least this many of
 # its registers (run K5)

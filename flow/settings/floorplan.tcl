@@ -18,7 +18,6 @@ set halo_other        10.0
 set spine_min_width   250.0
 
 # Lane tiles, west column R0 and east column MY
-set lanes_per_column_west  3
 set west_orientation       R0
 set east_orientation       MY
 
@@ -34,6 +33,18 @@ set pin_region_density 0.50
 set sram_strip_density 0.50
 set free_end_min      60.0
 set spine_channel     40.0
+
+# The derivative's four west tiles leave bands that a lane would fill to
+# about 0.8, so its lane regions are sized for the fill of the engine's
+# lanes instead, and the west ones run on into the spine
+set lane_fill         [expr {$design_top eq "rovuma_bse_448" ? 0.54 : ""}]
+
+# The derivative's port regions hold the paths from its signal pins to
+# their first registers, the top level's included, in slices of rows beside
+# the pins, so that every port register stays within the distance of its
+# timing budget. A slice stays lower than a spare cluster's window, which
+# may then reach into the next one.
+set port_slice        [expr {$design_top eq "rovuma_bse_448" ? 38.0 : ""}]
 
 # Free rows under the strip for the SRAM input hold buffers
 set hold_channel      15.12
