@@ -232,7 +232,8 @@ $(V)/$(TOP)_scan.def: $(B)/final/$(TOP).def $(B)/scan_chains.txt scripts/scan_de
 # Manifest of the views, with the commit and the run that built them
 RUN ?= unnamed
 $(V)/manifest.rst: $(VIEW_FILES) scripts/manifest.py
-	python3 scripts/manifest.py --views $(V) --run "$(RUN)" --output $@
+	python3 scripts/manifest.py --views $(V) --run "$(RUN)" --top $(TOP) --parts $(if $(RTL_DEFINES),160,160 144) \
+	    --output $@
 
 # Consistency of the views: pin names, edges and layers of the LEF, the
 # netlist and the GDS, and each Liberty model against the block's timing

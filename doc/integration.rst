@@ -106,6 +106,135 @@ new placement (8 chains of 1,899 and 1,900 flops), and the scan DEF among
 the views lists every element of each chain, the lockup latch included. The
 spare cell clusters, spare flops and spare clock gates of release 1.3 stay.
 
+1.2 Rovuma-BSE 448
+------------------
+
+Release 3.0 adds Rovuma-BSE 448, the macro rovuma_bse_448, a derivative of
+the engine with seven lanes at 160 MHz for testers of 1,000 V class packs.
+It is built from the same RTL under its own cell name, with every instance
+path below the top as in rovuma_bse, and has an outline and pin places of
+its own (Rovuma-BSE specification, section 21). make LANES=7 builds it in
+build/flow448. The items that differ from the 160 MHz part of rovuma_bse
+are given below. Figures that come from the routed layout are marked
+FIGURE PENDING.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - rovuma_bse, 160 MHz part
+     - rovuma_bse_448
+   * - Die
+     - 2,535.36 x 1,950.48 um
+     - 2,707.20 x 2,082.78 um
+   * - Core
+     - 2,476.80 x 1,905.12 um
+     - 2,648.64 x 2,037.42 um
+   * - Lanes, SRAMs, cell slots
+     - 6, 6, 384
+     - 7, 7, 448
+   * - INFO
+     - 32'h00000206
+     - 32'h00000207
+   * - BITMAP packet
+     - 13 beats
+     - 15 beats
+   * - DAC frame
+     - 98 beats (96 voltage beats and 2 total beats)
+     - 114 beats (112 voltage beats and 2 total beats)
+   * - Power goal in the ten-step window
+     - 86.2 mW, 388 nJ a step
+     - 100.6 mW, 452.7 nJ a step
+   * - Power measured in the window
+     - 85.58 mW (section 1.1)
+     - FIGURE PENDING
+   * - Static IR drop, worst rail
+     - 0.739 mV (section 1.1)
+     - FIGURE PENDING
+   * - Setup, hold at slow / fast
+     - +0.153 ns, +0.244 / +0.092 ns (section 1.1)
+     - FIGURE PENDING
+   * - Insertion delay clk_core, clk_fab at slow
+     - 2.448, 1.550 ns (section 1.1)
+     - FIGURE PENDING, about 2.55 to 2.6 ns expected on clk_core
+   * - Cells without SRAMs and fill
+     - 99,972 (layout M4)
+     - FIGURE PENDING
+   * - Scan chains
+     - 8 chains of 1,899 and 1,900 flops
+     - 8 chains over 17,004 flops, lengths FIGURE PENDING
+
+Every signal pin keeps its edge, layer, shape and order along the edge.
+The places come from the derivative's own pin list, which follows its
+tiles. The spans of the pin centres along each edge, from the south-west
+corner, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 56 24
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - West
+     - Metal3
+     - Host ports, step_strobe, clk_fab, rst_fab_n (73 pins), beside
+       lane 1's band
+     - y 1,052.52 to 1,328.46
+   * - East
+     - Metal3
+     - dac\_* (67 pins), beside lane 5's band
+     - y 771.96 to 1,018.92
+   * - South
+     - Metal2
+     - clk_core, rst_core_n and the scan ports (20 pins), at the spine
+     - x 1,255.20 to 1,773.60
+
+The supply pins are TopMetal1 straps and ring sides as in section 3.2, at
+places of the derivative's own grid, FIGURE PENDING. The clocks, modes,
+port budgets (section 6), insertion cap of 2.7 ns and the balancing of
+section 5.3, the supplies and their shares of the IR-drop limit, the
+routing layers (Metal1 to TopMetal1, TopMetal2 free), the resets and the
+power-up sequence (section 7), and the scan plan are those of the 160 MHz
+part. The host writes 448 slots at power-up, and the step strobe has the
+160 MHz part's period of 720 clk_core cycles (4.5 us). The coefficient rules
+of a 4.5 us step apply (Rovuma-BSE specification, section 20.5).
+
+make LANES=7 views builds the views below into build/flow448/views/, with
+the contents of section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - File
+     - Content
+   * - rovuma_bse_448.gds
+     - Layout merged with the kit's cell and SRAM layouts, without metal
+       fill
+   * - rovuma_bse_448.lef
+     - Outline, pins and obstructions
+   * - rovuma_bse_448_slow.lib, rovuma_bse_448_fast.lib
+     - Timing models at the slow and fast corners
+   * - rovuma_bse_448.v, rovuma_bse_448_physical.v
+     - Netlist with the scan chains, without and with the physical-only
+       cells
+   * - rovuma_bse_448_rcmax.spef, rovuma_bse_448_rcmin.spef
+     - Parasitics at maximum and minimum RC
+   * - rovuma_bse_448_func_160.sdc, rovuma_bse_448_shift.sdc
+     - Constraints of func at 160 MHz and of shift, as read on the routed
+       block
+   * - rovuma_bse_448_insertion_slow.rpt, rovuma_bse_448_insertion_fast.rpt
+     - Clock insertion delay to every flop and SRAM clock pin, one file a
+       corner
+   * - rovuma_bse_448_scan.def
+     - Every element of each scan chain
+   * - manifest.rst
+     - Each view's file, size and SHA-256, the commit and the run that
+       built the set
+
 2 Hand-off views
 ================
 

@@ -5,11 +5,14 @@ Rovuma-BSE interface
 1 Ports
 =======
 
-Rovuma-BSE is made as two parts on one layout, which differ only in the
+Rovuma-BSE is made as two macros from one RTL. The engine, rovuma_bse, has
+six lanes and is made as two parts on one layout, which differ only in the
 period of clk_core: the 144 MHz part of the requirements, with 720 cycles in
 a 5 us step, and the 160 MHz part, with 720 cycles in a 4.5 us step (a
-222.2 kHz step rate). Every rule of this document holds for both, in cycles
-of clk_core where it counts cycles.
+222.2 kHz step rate). Rovuma-BSE 448, the macro rovuma_bse_448, has seven
+lanes and the clocks of the 160 MHz part. Every rule of this document holds
+for all three, in cycles of clk_core where it counts cycles. The values that
+depend on the lane count LANES are given in section 1.1.
 
 Rovuma-BSE has the ports below. Every input and output is registered next to its
 pin, with no logic before an input's register or after an output's register, and
@@ -34,8 +37,8 @@ registers.
      -
      - South
      -
-     - Core clock, 6.25 ns (160 MHz part) or 6.944 ns (144 MHz part) in
-       func, 40 ns in shift
+     - Core clock, 6.25 ns (160 MHz part and Rovuma-BSE 448) or 6.944 ns
+       (144 MHz part) in func, 40 ns in shift
    * - rst_core_n
      - in
      - 1
@@ -177,6 +180,59 @@ registers.
      - shift only
      - Scan chain outputs
 
+1.1 Lane count
+--------------
+
+The two macros have the same ports, registers, packets and rules. The values
+below depend on LANES, which INFO reports. A DAC frame holds the cell
+voltages, four to a beat in cell order, and then total beats A and B
+(Rovuma-BSE specification, section 11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 24 24
+
+   * - Item
+     - Rule
+     - rovuma_bse (6 lanes)
+     - rovuma_bse_448 (7 lanes)
+   * - Cell slots
+     - 64 x LANES
+     - 384
+     - 448
+   * - Place of cell n
+     - Lane n mod LANES, slot n div LANES
+     - Cell 383 in lane 5, slot 63
+     - Cell 447 in lane 6, slot 63
+   * - Lane of MEM_WRITE and MEM_READ
+     - 0 to LANES - 1, others malformed
+     - 0 to 5
+     - 0 to 6
+   * - INFO[3:0]
+     - LANES
+     - 6 (INFO reads 32'h00000206 in revision 2)
+     - 7 (INFO reads 32'h00000207)
+   * - BITMAP packet
+     - 1 + 2 x LANES beats, cells 0 to 64 x LANES - 1
+     - 13 beats, cells 0 to 383
+     - 15 beats, cells 0 to 447
+   * - ADJ_l registers
+     - 0x20 to 0x20 + LANES - 1
+     - 0x20 to 0x25
+     - 0x20 to 0x26
+   * - ADJ values that act as l
+     - LANES or more
+     - 6 and 7
+     - 7
+   * - DAC frame
+     - 16 x LANES voltage beats and 2 total beats
+     - 96 + 2 = 98 beats
+     - 112 + 2 = 114 beats
+   * - Step
+     - 720 cycles of clk_core
+     - 5 us at 6.944 ns, 4.5 us at 6.25 ns
+     - 4.5 us at 6.25 ns
+
 2 AXI4-Stream rules
 ===================
 
@@ -259,7 +315,7 @@ The operations are listed below.
      - none
    * - 0x6
      - BITMAP
-     - 1 + 2 x LANES
+     - 1 + 2 x LANES (13 or 15)
      - words j = 0 to 2 x LANES - 1, bit i of word j is the balancing bit of
        cell 32j + i
      - none
@@ -374,8 +430,8 @@ specification, section 3.
    * - 0x06
      - INFO
      - RO
-     - [3:0] LANES, [15:8] version: 8'h01 in revision 1, 8'h02 in
-       revision 2 (section 5.1)
+     - [3:0] LANES (6 or 7, section 1.1), [15:8] version: 8'h01 in
+       revision 1, 8'h02 in revision 2 (section 5.1)
    * - 0x10
      - AMBIENT
      - RW
@@ -457,8 +513,8 @@ Two revisions of the block answer on this interface. Revision 1 is releases
 1.0 to 1.3; revision 2 is releases 1.4 and 1.4.1, both made from release
 1.3's layout by a change of the metal layers alone, which differ in their
 layers and scan but not at the ports or registers, and release 2.0, whose
-RTL holds revision 2 and whose layout is new. Software tells the revisions
-apart by INFO.version.
+RTL holds revision 2 and whose layout is new. Release 3.0 keeps revision 2
+in both macros. Software tells the revisions apart by INFO.version.
 Every register, field and rule of this document applies to both revisions,
 except for the fields below.
 

@@ -14,16 +14,20 @@ between the parallel strings, and streams the cell voltages and string totals to
 the DAC channel sequencer. The 384 slots cover an 800 V pack of two parallel
 192-cell strings (Rovuma-BSE requirements, Function).
 
-The lane count LANES is a parameter of rovuma_bse, planned at 6 and accepted
-from 4 to 7. Every lane holds 64 slots and owns one SRAM, so the block emulates
-64 x LANES cells. LANES is set at trial synthesis to the value whose placed cell
-count comes nearest 31,000, judged on trial placements at the candidate values.
+The lane count LANES is a parameter of the RTL, accepted from 4 to 7. Every
+lane holds 64 slots and owns one SRAM, so the block emulates 64 x LANES cells.
 A lane never holds more than 64 slots, so a smaller LANES emulates a smaller pack
-and never reaches into the curve table. Figures below are given at six lanes.
+and never reaches into the curve table. Two macros are built from the one RTL.
+The engine, rovuma_bse, has six lanes, the fewest that give the 384 slots
+(section 2.1). Rovuma-BSE 448, the macro rovuma_bse_448 of release 3.0, has
+seven lanes and 448 slots for testers of 1,000 V class packs, and runs at
+160 MHz (section 21). Figures in sections 2 to 20 are given at six lanes.
 
-The signoff level, the top module and the limits file share the name
-rovuma_bse. There are no partitions. Ports, registers, packets and the ordering
-rules seen at the ports are specified in the Rovuma-BSE interface.
+The engine is signed off at the levels rovuma_bse_160 and rovuma_bse, its
+two parts (section 20), and the derivative at the level rovuma_bse_448. Each
+level has a limits file of its name. There are no partitions. Ports,
+registers, packets and the ordering rules seen at the ports are specified in
+the Rovuma-BSE interface.
 
 2 Units
 =======
@@ -997,7 +1001,7 @@ cycles from the edge at which the step_strobe pin register captures the rising
 strobe to the edge at which the step's last DAC beat is accepted with dac_tready
 held high. It must not exceed 720. The throughput figure slots_per_step is the
 number of cell voltages delivered in one step, the smallest over a run, and must
-be 64 x LANES (384 at six lanes). The testbench's sustained workload run prints
+be 64 x LANES (384 at six lanes, 448 at seven). The testbench's sustained workload run prints
 both figures.
 
 11 DAC frame
@@ -1020,8 +1024,9 @@ The beats of a frame are listed below, in order.
    * - Total beat B
      - total_2 in bits 31:0, total_3 in bits 63:32, with dac_tlast
 
-A frame has 16 x LANES + 2 beats (98 at six lanes), and dac_tlast is set on
-total beat B only. Each 32-bit total has the fields below.
+A frame has 16 x LANES + 2 beats (98 at six lanes, 114 at seven), and
+dac_tlast is set on total beat B only. Each 32-bit total has the fields
+below.
 
 .. list-table::
    :header-rows: 1
@@ -2879,3 +2884,471 @@ The RTL of release 2.0 is frozen at commit dff2677, the three copies and
 five gated registers of this section on the revision 2 RTL. A later RTL
 change needs a reason from a report, a review or a failing test, and is
 recorded with it.
+
+21 Derivative of seven lanes
+============================
+
+Release 3.0 adds Rovuma-BSE 448, a derivative of the engine with seven
+lanes, hardened as a macro of its own, rovuma_bse_448, on an outline of its
+own. Its 448 cell slots serve testers of 1,000 V class packs, as two
+parallel strings of up to 224 cells or as up to four strings. clk_core runs
+at 6.25 ns with a setup uncertainty of 0.1875 ns, and a step of 720 cycles
+lasts 4.5 us, as in the 160 MHz part (section 20).
+
+The derivative is built from the same RTL. The define ROVUMA_BSE_448 gives
+the top module the name rovuma_bse_448 and sets LANES to 7. There is no
+wrapper level, so every instance path below the top (u_lane[N],
+u_exchange, u_host_link and the SRAMs among them) is the same in both
+macros. make LANES=7 with any target of the Makefile builds the derivative
+in build/flow448. Its sign-off level rovuma_bse_448 has its own limits file
+and its own design description, design_448.json. The define leaves the
+six-lane netlist unchanged (equal checksums), and layout M4 still rebuilds
+byte for byte.
+
+The clocks, modes, port names, port budgets, insertion cap of 2.7 ns,
+routing layers, IR-drop limit of 2%, scan plan (eight chains, full scan and
+clock gating) and spare cell rules are those of release 2.0. The sections
+below give what differs. The trial figures come from the trial synthesis
+and the trial placement of the derivative, run T7.
+
+21.1 Size
+---------
+
+The trial synthesis at 6.25 ns gave 93,083 cells, the seven SRAMs included,
+with 17,004 registers and 2,237,339 um2. The SRAMs take 652,264 um2,
+93,180.5 um2 each. The table below counts each unit with
+scripts/cell_count.py (--lanes 7 and the kit's LEF for the areas), beside
+the same count of the engine's synthesized netlist at 6.25 ns. Areas are
+those of the synthesized cells before the scan flops replace the
+flip-flops, rounded in each unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Unit
+     - Six lanes, cells (flip-flops)
+     - Seven lanes, cells (flip-flops)
+     - Seven lanes, area (um2)
+   * - Lane, each of u_lane[0] to u_lane[6]
+     - 10,025 (1,591)
+     - 10,050 (1,591)
+     - 162,224
+   * - Lane multiplier, in each lane
+     - 2,798 (178)
+     - 2,796 (178)
+     - 35,568
+   * - Interpolation multiplier, in each lane
+     - 2,155 (146)
+     - 2,153 (146)
+     - 27,608
+   * - Rest of each lane
+     - 5,072 (1,267)
+     - 5,101 (1,267)
+     - 99,048
+   * - All lanes
+     - 60,150 (9,546)
+     - 70,350 (11,137)
+     - 1,135,568
+   * - Exchange network (u_exchange)
+     - 5,548 (1,089)
+     - 6,611 (1,171)
+     - 110,357
+   * - String solver (u_solver)
+     - 6,025 (694)
+     - 5,936 (694)
+     - 83,998
+   * - Packet decoder (u_decoder)
+     - 3,489 (1,203)
+     - 3,811 (1,338)
+     - 89,962
+   * - DAC stream (u_dac_stream)
+     - 3,109 (1,256)
+     - 3,057 (1,256)
+     - 79,478
+   * - Host link (u_host_link)
+     - 2,515 (1,323)
+     - 2,513 (1,323)
+     - 76,352
+   * - Sequencer (u_sequencer)
+     - 307 (81)
+     - 308 (81)
+     - 6,022
+   * - Core reset (u_core_reset)
+     - 3 (3)
+     - 3 (3)
+     - 147
+   * - Top-level glue
+     - 308 (1)
+     - 487 (1)
+     - 3,547
+   * - Design logic
+     - 81,454 (15,196)
+     - 93,076 (17,004)
+     - 1,585,428
+
+The derivative has 11,622 cells and 1,808 flip-flops more than the engine,
+and the seventh lane takes 10,050 and 1,591 of them. The exchange network
+holds the seventh lane's row of results and temperatures and its two
+neighbour values in the spine (82 flip-flops) and adds a seventh term in
+each string tree. The decoder holds 64 more bits in each of its staged and
+committed bitmaps and one more ADJ register (135 flip-flops). The top level
+adds 179 cells, mostly buffers and inverters that synthesis puts on the
+wider buses between the units. The other units differ from the engine by
+less than 90 cells and not in their flip-flops.
+
+The limits of the derivative set a ceiling of 72,300 cells, about twice the
+estimate of the Rovuma-BSE requirements scaled to seven lanes
+(31,000 x 448 / 384 = 36,167). The design logic of 93,076 cells is 1.29
+times that ceiling, as the engine's 81,454 cells are 1.31 times its ceiling
+of 62,000, and for the same causes (section 2.1). The two multipliers take
+4,949 of a lane's 10,050 cells, because the kit has no full-adder cell, and
+each of the 17,004 flip-flops is a cell. A lane holds at most 64 slots, so
+seven lanes are the fewest that give 448 slots, and the design is neither
+cut nor padded to meet the estimate. The miss is kept as an open item of
+sign-off with its figure, as the engine's is.
+
+21.2 Outline
+------------
+
+The outline follows the rule of section 15.1. The core is 1.3 times as wide
+as it is high, at 46% utilization, on whole rows and sites, where
+utilization is the scan netlist's cell area and the SRAMs over the core.
+The floorplan script computes it from the derivative's scan netlist, with
+every flip-flop counted as its scan twin, as follows.
+
+::
+
+  A = 1,832,245 + 652,264                 = 2,484,509 um2
+  H = sqrt(A / (0.46 x 1.3))              = 2,038.3 um, 539 rows of 3.78 um = 2,037.42 um
+  W = 1.3 x 2,037.42                      = 2,648.6 um, 5,518 sites of 0.48 um = 2,648.64 um
+  utilization = 2,484,509 / (2,648.64 x 2,037.42) = 46.0%
+
+The die adds the margins of release 2.0 for the supply ring, 29.28 um on
+each side in x and 22.68 um in y. The estimate made before the trial
+synthesis was a core of about 2,642 x 2,032 um. The outline is compared
+with layout M4 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - M4 (six lanes)
+     - Rovuma-BSE 448
+   * - Scan netlist cells
+     - 1,609,073 um2
+     - 1,832,245 um2
+   * - SRAM macros
+     - 6, 559,083 um2
+     - 7, 652,264 um2
+   * - Core
+     - 2,476.80 x 1,905.12 um
+     - 2,648.64 x 2,037.42 um
+   * - Rows and sites
+     - 504 rows of 5,160 sites
+     - 539 rows of 5,518 sites
+   * - Utilization
+     - 45.9%
+     - 46.0%
+   * - Die
+     - 2,535.36 x 1,950.48 um
+     - 2,707.20 x 2,082.78 um
+   * - Spine between the columns' keep-outs
+     - 867.8 um
+     - 1,039.7 um
+
+21.3 Tiles, bands and regions
+-----------------------------
+
+Seven tiles do not divide into two equal columns. The west column holds
+lanes 0 to 3 in R0, each tile a quarter of the core height (about 509 um),
+and the east column lanes 4 to 6 in MY, each tile a third (about 679 um),
+from north to south. Every tile has its SRAM (784.48 um wide) at the top
+with its pin edge south, and the keep-outs of section 15.2. The host link's
+port registers sit at the west end of lane 1's band and the DAC stream's
+output stage at the east end of lane 5's band, the middle tile of the east
+column. The spine holds the same units as in the engine.
+
+::
+
+   north
+   +------------------------+--------+------------------------+
+   | SRAM 0 (R0)            |        | SRAM 4 (MY)            |
+   | lane 0                 |        | lane 4                 |
+   +------------------------+        |                        |
+   | SRAM 1 (R0)            |        +------------------------+
+   | host link | lane 1     | spine  | SRAM 5 (MY)            |
+   +------------------------+        | lane 5 | DAC stream    |
+   | SRAM 2 (R0)            |        |                        |
+   | lane 2                 |        +------------------------+
+   +------------------------+        | SRAM 6 (MY)            |
+   | SRAM 3 (R0)            |        | lane 6                 |
+   | lane 3                 |        |                        |
+   +------------------------+--------+------------------------+
+   south (clk_core, rst_core_n and scan pins at the spine)
+
+A west band is about 358 um high and an east band about 528 um. A lane
+region over the whole length of its band, as in the engine, would be filled
+to about 0.77 in the west and 0.48 in the east. The derivative's lane
+regions are sized instead for a fill of 0.54, within the 0.53 to 0.58 of
+M4's lane regions at the floorplan. The floorplan script gives each lane
+region the width
+
+::
+
+  w = A_lane / (0.54 x h)
+
+where A_lane is the scan cell area of the lane outside its SRAM strip and h
+is the height of the region, the band less the strip and the hold channel.
+The region keeps the lane's datapath at the spine end of the band, and the
+free rows of section 15.2 stay at the outer end.
+
+- West lanes. h is 278.6 um and w 1,065.6 um, against 744.5 um of band
+  between the free end and the column's keep-out. The regions therefore run
+  321.1 um into the spine. Lane 1's region runs 396.4 um into it, because
+  the host link's port slices take the west end of its band.
+- East lanes. h is 448.7 um and w about 662 um, which fits the band. The
+  regions keep their spine end and leave about 142 um of free rows at the
+  outer end, where lane 5 also holds the DAC stream's port slices.
+
+The spine is 1,039.7 um wide between the columns' keep-outs and keeps
+643.2 um at its narrowest, beside lane 1's region. The floor of 250 um of
+section 15.2 holds, and the floorplan script stops with an error below it.
+
+The port regions of the derivative hold every cell on the path from a
+signal pin to its first register, the top level's buffers included. They
+are cut into slices of rows at most 38 um high beside the pins, seven at
+the west edge from y 1,050.8 to 1,315.4 um and seven at the east edge from
+y 771.1 to 1,020.6 um, so that every port register stays within the
+distance of its budget (section 21.4).
+
+The trial placement gave the densities below, against M4's placed regions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - M4
+     - Rovuma-BSE 448
+   * - Lane regions
+     - 0.55 to 0.61
+     - 0.56, 0.57, 0.56, 0.55, 0.56, 0.57, 0.56 (lanes 0 to 6)
+   * - Spine
+     - 0.35
+     - 0.36
+   * - SRAM strips
+     -
+     - 0.54 to 0.57
+
+The global placement's routing estimate reads 6.50 over its top 1%,
+against 4.55 in M4. The routed layout's overflow and DRC count are
+FIGURE PENDING.
+
+21.4 Pins
+---------
+
+Every signal pin keeps its edge, its layer and its order along the edge.
+The derivative places its pins from a list of its own,
+flow/settings/pin_places_448.tcl, which scripts/pin_places.py generates
+from the engine's list and the tile positions of both floorplans. Each pin
+keeps its offset from the middle of the band or spine that it faces, moved
+by whole tracks. The engine's list is not changed. The pins of both lists
+are compared below, as the span of pin centres along each edge from the
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 16 17 17
+
+   * - Edge
+     - Layer
+     - Faces
+     - Move
+     - Span, engine (um)
+     - Span, Rovuma-BSE 448 (um)
+   * - West
+     - Metal3
+     - Lane 1's band
+     - +321.30 um in y
+     - y 731.22 to 1,007.16
+     - y 1,052.52 to 1,328.46
+   * - East
+     - Metal3
+     - Lane 5's band (lane 4 in the engine)
+     - +65.94 um in y
+     - y 706.02 to 952.98
+     - y 771.96 to 1,018.92
+   * - South
+     - Metal2
+     - Middle of the spine
+     - +246.72 um in x
+     - x 1,008.48 to 1,526.88
+     - x 1,255.20 to 1,773.60
+
+The port paths keep the structure of section 18. The table below gives the
+longest distance from a pin to its first register pin after the trial
+placement (Manhattan) against the distance that the budget allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Trial placement (um)
+     - Budget (um)
+   * - host_in\_*
+     - 113.2
+     - 200
+   * - host_out\_*
+     - 120.7
+     - 200
+   * - step_strobe
+     - 73.3
+     - At the pin (2.19 ns of wire)
+   * - dac_tdata, dac_tlast, dac_tvalid
+     - 89.6
+     - 100
+   * - dac_tready
+     - 80.7
+     - 100
+
+21.5 Clock tree
+---------------
+
+The clock tree keeps the structure of section 17.1 below its taps. The
+engine pairs a west and an east tile in each row and gives each row one tap
+(three taps). The derivative's four west and three east tiles do not line
+up, so each tile takes its own tap, seven in all. A west tap feeds its lane
+and the part of the spine beside it, and an east tap feeds its lane alone.
+The trunk runs up the spine from the clk_core pin to the median tap
+height. The taps stand at the heights below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Column
+     - Lanes, north to south
+     - Tap height (um)
+   * - West
+     - 0, 1, 2, 3
+     - 1,799.3, 1,277.6, 771.1, 272.2
+   * - East
+     - 4, 5, 6
+     - 1,852.2, 1,079.2, 491.4
+
+The insertion delay must stay at most 2.7 ns to every flop and SRAM clock
+pin of both clocks at both corners. The core is 132 um taller and the spine
+172 um wider than M4's, which adds about 270 um of trunk and branch to the
+latest clk_core sink. M4 read 2.448 ns at the slow corner, so the
+derivative is expected at about 2.55 to 2.6 ns, above the engine's plan of
+2.4 ns but within the cap. The measured insertion delay of both clocks at
+both corners is FIGURE PENDING.
+
+21.6 Timing budgets
+-------------------
+
+The budgets are those of section 20.1 at 6.25 ns. A path inside one region
+has about 4.95 ns of logic and wire and a path from the spine to a lane
+about 4.84 ns. The later sinks add about 0.03 ns to the derates between
+the spine and a lane, whose trees divide near the top.
+
+Two groups grow with the die. The string-current broadcast and the
+configuration registers run from the spine to every lane, and the farthest
+lane is farther away. The east column sits 86 um farther from the middle of
+the spine, and the corner tiles up to 66 um farther north and south. The
+exchange network's trees take seven terms instead of six. Seven terms, as
+six, need three levels of two-input adders, so each tree keeps its one
+cycle and the reduction stays within the six cycles of section 8. A tree
+sum is at most 7 x 65,535 = 458,745, within its 19 bits, and a string sum
+after 64 rows at most 29,359,680, so the bounds of section 19.2 hold at
+seven lanes.
+
+The trial placement times the clocks as ideal, at the slow corner in func
+at 6.25 ns, with placement parasitics. Its worst setup slack is +0.232 ns
+with no negative slack, against +0.166 ns for M4 after placement, and
+every group has more than +0.10 ns, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group (from, to)
+     - Worst setup (ns)
+     - Note
+   * - SRAM read to lane
+     - +0.232
+     - 1,778 endpoints. The SRAM clock lead of 0.8 ns comes with the
+       clock tree
+   * - Solver
+     - +0.339
+     -
+   * - Exchange
+     - +0.352
+     -
+   * - Lane
+     - +0.363
+     -
+   * - Exchange to solver
+     - +0.452
+     -
+   * - Decoder to solver
+     - +0.776
+     -
+   * - DAC stream
+     - +0.802
+     -
+   * - Decoder to lane
+     - +0.853
+     - The configuration broadcast to lane 6
+
+In layout M1 the decoder's configuration registers lost 0.58 ns between the
+clock tree stage and the routed layout, more than any other group, because
+their wires cross the spine (run M1). The routed slack of every group at
+the slow and fast corners is FIGURE PENDING.
+
+21.7 Power
+----------
+
+The derivative keeps the energy per step of the engine for each slot. Its
+goal is 388 nJ x 448 / 384 = 452.7 nJ a step, which is 100.6 mW at 160 MHz
+in the power window, checked by the sign-off command's power check over the
+same ten steps of the workload. Layout M4 took 85.58 mW at 6.25 ns. If every
+unit grew with the lane count, that would give 99.8 mW. The host link,
+sequencer, solver and DAC stream do not grow, but the tree and wires are
+longer, so the margin is small. The measured power and the static IR drop,
+judged at the derivative's own power, are FIGURE PENDING.
+
+21.8 Step time
+--------------
+
+The lanes run in lockstep, so the sweep takes 64 windows of eight cycles
+at any lane count, and the step schedule of section 10 is unchanged. The
+plan needs at most 660 cycles, and a step is expected at about 656 cycles,
+as the bench measures for the engine at 6.25 ns, within the 720 of a 4.5 us
+step. The DAC frame has 16 x 7 + 2 = 114 beats, and the 112 voltage beats
+leave the gearbox during the sweep at 1.75 beats a row.
+
+The bench's workload run measures two figures. step_cycles counts the
+clk_core cycles from the capture of the rising strobe at its pin register
+to the acceptance of the step's last DAC beat with dac_tready held high,
+and must not exceed 720. slots_per_step is the number of cell voltages
+delivered in a step, the smallest over the run, and must be 448. Both are
+given by the bench's workload run on the derivative, FIGURE PENDING. The
+coefficient rules of section 20.5 for a 4.5 us step apply unchanged.
+
+21.9 Test cases
+---------------
+
+The testbench runs the twelve runs of section 19.1 on the derivative, with
+the define ROVUMA_BSE_448 set in its design description. It expects INFO to
+read seven lanes. The replay runs read cases of their own for seven lanes,
+tests/cases/NAME_lanes7_host.mem and NAME_lanes7_expect.mem, which
+model/make_cases.py writes with --lanes 7. The six-lane cases keep their
+names. In the workload and slowrates cases each of the two strings holds
+half the cells, 224 at seven lanes. The cases give the lanes a ring of
+neighbours with both end values out of range. Lane 0's left neighbour is 7,
+out of range at every lane count, and the last lane's right neighbour is
+the lane count itself, the first value out of range (7 at seven lanes).

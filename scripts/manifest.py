@@ -7,6 +7,7 @@ import argparse
 import datetime
 import hashlib
 import pathlib
+import re
 import subprocess
 import sys
 
@@ -50,6 +51,8 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--parts", nargs="+", default=["160", "144"],
+                        help="clk_core grades in MHz whose functional SDC the level hands off")
     parser.add_argument("--top", default="rovuma_bse")
     parser.add_argument("--title", default="Hand-off views of {top}")
     parser.add_argument("--extra", action="append", default=[], metavar="VIEW",
@@ -69,7 +72,8 @@ def main():
     if unknown:
         print(f"FAIL  manifest  no such extra view: {', '.join(unknown)}")
         return 1
-    views = [(pattern.format(top=options.top), description) for pattern, description in VIEWS]
+    views = [(pattern.format(top=options.top), description) for pattern, description in VIEWS
+             if not re.search(r"_func_(\d+)\.sdc$", pattern) or re.search(r"_func_(\d+)\.sdc$", pattern).group(1) in options.parts]
     views += [(name, extras[name]) for name in options.extra]
     origins = {view: (database, run) for view, database, run in options.origin}
     if origins:
