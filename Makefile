@@ -23,7 +23,7 @@ B             ?= build/flow
 else ifeq ($(LANES),7)
 TOP           := rovuma_bse_448
 RTL_DEFINES   := ROVUMA_BSE_448
-OUTLINE_BASIS ?= measured
+OUTLINE_BASIS ?= frozen
 B             ?= $(DERIVATIVE_BUILD)
 else
 TOP           := rovuma_bse

@@ -756,3 +756,198 @@ those of the 2.0 layout and its sign-off runs (runs/release_20.rst).
        the string currents'. Port budgets 2.19 to 2.93 ns of wire; insertion
        at most about 2.49 ns with one more level.
      - Sign-off slack and port checks; the insertion check of both clocks
+
+7 The seven-lane derivative, release 3.0
+========================================
+
+The plan of Rovuma-BSE 448 (spec 21, as first committed, with the sections
+10, 11, 13, 15, 17, 18 and 20 that it builds on) was worked through against
+the requirements, the interface and the plan alone, with no part in the
+plan, at 6.25 ns and the slow corner unless stated. The budgets were
+recomputed from the plan's figures and the kit's Liberty, which gives about
+0.5 ns for a millimetre of buffered wire at the slow corner, and the RTL was
+read to check the packet, register and gearbox cases. Rows RV3-1 to RV3-5
+are the faults found while the plan was prepared, each fixed in it, and
+rows RV3-6 and RV3-7 the faults that the review showed in the plan's
+budgets and wording, both fixed in the plan after it. Rows RV3-8 to RV3-16
+are the cases that held. M4 figures are those of runs/release_20.rst, and
+the runs named in the last column are the derivative's trial placement
+(runs/trial_448.rst) and its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV3-1
+     - Four west tiles of about 509 um leave a band of about 358 um, which a
+       lane region over the whole band would fill to 0.72 to 0.80, where
+       M4's lane regions fill about 0.51 to 0.58. Taps for rows of tiles
+       pair west and east tiles that no longer line up.
+     - Medium
+     - Lane regions are sized for a fill of 0.54, so the west regions run
+       into the spine, and the floorplan script stops below 250 um of
+       spine (643.2 um at its narrowest). Each tile takes its own clock
+       tap (spec 21.3, 21.5).
+     - Floorplan check; region densities in runs/trial_448.rst; the own
+       insertion check of both clocks
+   * - RV3-2
+     - A wrapper level above rovuma_bse would change every instance path
+       that the constraints and the layout scripts find by query, and the
+       bench would run its DUT, rovuma_bse, at six lanes.
+     - High
+     - No wrapper. The define ROVUMA_BSE_448 names the top rovuma_bse_448
+       and sets LANES to 7 (spec 21).
+     - INFO reads seven lanes and slots_per_step is 448 on the RTL and the
+       netlist (test=workload); layout M4 rebuilt byte for byte
+   * - RV3-3
+     - The release 2.0 ceiling of 62,000 cells stands against 93,076
+       synthesized cells at seven lanes.
+     - Low
+     - The derivative's own ceiling of 72,300 cells, the estimate scaled by
+       448 / 384 (spec 21.1). The routed count still exceeds it, as at six
+       lanes.
+     - The size check of the derivative's sign-off run; the miss stays a
+       pending item
+   * - RV3-4
+     - Pins at release 1.4.1's coordinates would put the DAC pins 171.84 um
+       inside the new east edge and the host pins 321 um south of their
+       place beside lane 1's band, away from their port registers.
+     - Medium
+     - A pin list of the derivative's own, generated from the tiles of
+       both floorplans; the engine's list is unchanged (spec 21.4).
+     - Floorplan check of pin edges; port register distances in
+       runs/trial_448.rst
+   * - RV3-5
+     - A case generator that writes a literal 6 in the last lane's right
+       ADJ field names lane 6 itself at seven lanes, a value in range, so
+       no case reaches the out-of-range arm of the right neighbour select.
+     - Low
+     - The generator writes the lane count, 7 at seven lanes (spec 21.9).
+     - The NAME_lanes7 cases, which write 7 in ADJ_6's right field; the
+       derivative's mutant run
+   * - RV3-6
+     - Lane 3's region runs from x 89.3 to 1,154.9 um with its datapath at
+       the spine end (spec 21.3), but the clock tree script puts every sink
+       between the SRAM columns (x above 823.8 um) on the spine's branch of
+       the tap (spec 17.1, 21.5), 31% of lane 3's region by width. In
+       the derivative's placed database 412 to 519 flops of each west lane
+       lie there, 67 of lane 3's 146 interpolation multiplier flops among
+       them. A lane path between the two branches diverges at the tap and
+       has the 4.84 ns of a spine-to-lane path, not the 4.95 ns that spec
+       21.6 gives a path inside one region. M4's worst lane path, the lane
+       multiplier into the memory data registers, read +0.152 ns routed,
+       and the trial times the clocks as ideal, so it cannot show this.
+     - Low
+     - Spec 21.6 now says that a west lane's cells in the spine hang on the
+       spine's branch, and budgets the lane's paths between the two
+       branches at 4.84 ns, as paths from the spine to a lane.
+     - The routed slack of the lane group at the slow and the fast corner
+       in the derivative's layouts and sign-off runs (runs/trial_448.rst)
+   * - RV3-7
+     - Spec 21.4 says the south pins keep their offset from the middle of
+       the spine, but their span, x 1,255.20 to 1,773.60 um, is centred on
+       1,514.4 um, the middle of the spine beside lane 3's region (x
+       1,154.9 to 1,873.4 um), 160.8 um east of the spine's middle.
+     - Low
+     - Spec 21.4 names the south end of the spine between lane 3's and
+       lane 6's regions as the part that the south pins face.
+     - Floorplan check of pin edges
+   * - RV3-8
+     - String-current and configuration broadcast from the spine to the
+       farthest lanes, lane 3 in the west corner and lane 6 in the east.
+     - None
+     - The nearest corner of lane 3's region lies about 1,140 um from the
+       middle of the spine's region and lane 6's about 890 um, against
+       about 980 um for M4's corner lanes. The 150 um more, which spec 21.6
+       also gives, take about 0.08 ns, and the later sinks 0.03 ns of
+       derate, within 4.84 ns. The string-current copy is a register to
+       register path, and even 2.2 mm of buffered wire take about 1.1 ns.
+     - Slack by group at both corners in the derivative's sign-off run
+   * - RV3-9
+     - The longest step: 448 slots, a four-string solve, the 114-beat frame
+       with dac_tready high, a configuration packet and host back-pressure.
+     - None
+     - The phases of spec 10 add to 660 cycles at any lane count, since
+       the lanes sweep in lockstep. The gearbox takes 7 + c words a row,
+       with c = 3s mod 4 left from the row before, and writes one or two
+       beats, two for row 63 as at six lanes, so the totals follow the
+       reduction as before. Host accesses use window cycles 6 and 7, and
+       back-pressure stalls only packets.
+     - step_cycles and slots_per_step of test=workload on the derivative;
+       test=backpressure
+   * - RV3-10
+     - A REG_WRITE of ADJ_6 (0x26) and its readback, and a MEM_WRITE and
+       MEM_READ of lane 6, within one step.
+     - None
+     - 0x26 lies below 0x20 + LANES, so it is writable and readable. Lane 6
+       is below LANES, selects host_valid[6], and the response takes
+       host_rdata[447:384]. The write may be seen by part of the step
+       (interface 8.4), and an access to a slot in flight waits for its
+       write-back (interface 8.2). Lane 7 and 0x27 stay malformed.
+     - test=config and test=malformed on the derivative
+   * - RV3-11
+     - A BITMAP packet of the header and 2 x LANES = 14 words against the
+       decoder's 4-bit beat index.
+     - None
+     - The last index, 14, fits the index, which stops at 15. The last-beat
+       flag is set at index 13, so tlast at 14 commits, and tlast before it
+       or a sixteenth beat makes the packet malformed. The 13 staged words
+       and the last beat give 448 bits, and lane l takes bit 7s + l for
+       slot s.
+     - test=malformed (a word short and a word long) and
+       test=strobe_commit on the derivative
+   * - RV3-12
+     - rst_core_n alone, rst_fab_n alone and both, each held for 40 ns
+       (200 ns in shift) with clk_core at 6.25 ns.
+     - None
+     - The longest chain, a core reset that empties the transmit FIFO, is
+       four clk_core edges and one clk_fab edge, 35.0 ns. In shift it is
+       4 x 40 + 40 = 200 ns. The derivative adds no reset stage, and
+       core_rst_early_n clears the seven SRAM enables one edge ahead.
+     - test=reset_core, test=reset_fab and test=reset_both on the
+       derivative; the reset X check
+   * - RV3-13
+     - clk_core insertion with a tap per tile: lane 3's tap stands 807 um
+       below the split at 1,079.2 um and lane 4's 773 um above it, past
+       the 700 um buffer spacing.
+     - None
+     - Those two tap runs take a second buf_16, and with about 270 um more
+       trunk and branch the latest sink is about 2.6 ns against the cap of
+       2.7 ns (M4 2.448 ns). clk_fab runs 320 to 400 um farther east into
+       the spine's region, up to about 0.2 ns over M4's 1.550 ns.
+     - The own insertion check of both clocks at both corners
+   * - RV3-14
+     - Power and static IR drop of seven lanes against the goal of
+       100.6 mW (452.7 nJ a step).
+     - None
+     - The lanes took 84% of the engine's power (runs/power.rst), so M4's
+       85.58 mW scales to about 85.58 x (0.84 x 7 / 6 + 0.16) = 97.6 mW
+       before the longer trees and wires, which leaves about 3 mW. Power
+       density rises by at most 3%, and M4's static IR drop was 0.74 mV of
+       24 mV.
+     - Sign-off power and IR checks of the derivative over the ten steps
+       of test=workload
+   * - RV3-15
+     - String sums, totals and the DAC gearbox at seven lanes.
+     - None
+     - A tree sum is at most 458,745 (19 bits) and a string sum
+       29,359,680. A string of 224 cells at 4.2 V sums to 9,408,000 codes,
+       within the 24-bit total. One string of all 448 cells would saturate
+       above 3.745 V a cell, with bit 25 set, outside the stated use. The
+       gearbox's widest window, words 6 to 9 with one word left, stays
+       within the ten words of row and leftover.
+     - test=fullscale, test=workload and test=strings4 on the derivative
+   * - RV3-16
+     - Outline and pin counts of seven lanes.
+     - None
+     - 2,484,509 um2 at 46% and W = 1.3 H give 539 rows of 5,518 sites,
+       46.0%, and 1,039.7 um of spine. The 73 west, 67 east and 20 south
+       pins lie about 3.8, 3.7 and 27 um apart within lane 1's band
+       (y 1,041 to 1,402 um), lane 5's band (y 702 to 1,232 um) and the
+       spine beside lane 3.
+     - Floorplan check

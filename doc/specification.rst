@@ -3182,7 +3182,8 @@ south-west corner.
      - y 771.96 to 1,018.92
    * - South
      - Metal2
-     - Middle of the spine
+     - Middle of the spine's south end, between lane 3's and lane 6's
+       regions (x 1,154.9 to 1,873.4)
      - +246.72 um in x
      - x 1,008.48 to 1,526.88
      - x 1,255.20 to 1,773.60
@@ -3254,6 +3255,14 @@ The budgets are those of section 20.1 at 6.25 ns. A path inside one region
 has about 4.95 ns of logic and wire and a path from the spine to a lane
 about 4.84 ns. The later sinks add about 0.03 ns to the derates between
 the spine and a lane, whose trees divide near the top.
+
+The clock tree assigns its sinks to branches by place (section 21.5), and a
+west lane's region runs into the spine, so 412 to 519 flip-flops of each
+west lane sit on the spine's branch of their tile's tap, 67 of lane 3's
+146 interpolation multiplier flip-flops among them. A path inside a west
+lane can therefore run between the two branches, and such paths are
+budgeted as paths from the spine to a lane, at about 4.84 ns. The lane
+groups of the routed layouts are judged against that budget.
 
 Two groups grow with the die. The string-current broadcast and the
 configuration registers run from the spine to every lane, and the farthest

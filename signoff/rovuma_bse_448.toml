@@ -37,6 +37,13 @@ to_ns   = "window_end_ns"
 figure = "power_mw"
 max = 100.6
 
+# The outline fixed from the seven-lane scan netlist at 46% and W = 1.3 H:
+# die 2,707.20 x 2,082.78 um
+[[goal]]
+figure = "die_area_um2"
+min = 5638400
+max = 5638600
+
 # ---------------------------------------------------------------- faults
 
 # The own checks of the derivative, each alone on its planted fault in the

@@ -3,10 +3,11 @@
 # ------------------------------------------------------------------
 
 # The outline is fixed at RTL freeze from the measured area of the scan
-# netlist's cells and the six SRAMs. "measured" recomputes it from the
+# netlist's cells and the SRAMs. "measured" recomputes it from the
 # netlist (trial lane counts), "estimate" takes the plan's first estimate.
+# The derivative's area is that of its seven-lane scan netlist (run T7).
 set outline_basis     [expr {[info exists ::env(OUTLINE_BASIS)] ? $::env(OUTLINE_BASIS) : "frozen"}]
-set frozen_area       2168156.0
+set frozen_area       [expr {$design_top eq "rovuma_bse_448" ? 2484508.0 : 2168156.0}]
 set planned_area      1293600.0
 set utilization       0.46
 set aspect            1.3
