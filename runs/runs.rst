@@ -20,7 +20,9 @@ sign-off run named. M runs are the layouts of release 2.0, built and
 repaired at 6.25 ns, with the flow's figures and the design area of its
 report after the routed repair, and V runs the sign-off
 command's checks alone on one of them in the rovuma_bse_160
-configuration.
+configuration (V4 in the rovuma_bse_448 configuration). N runs are the
+layouts of the seven-lane derivative of release 3.0, with the flow's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -738,3 +740,31 @@ configuration.
      - 0
      - 2,379,168
      - release_20.rst
+   * - T7
+     - placement of the seven-lane derivative, ideal clocks
+     - +0.232
+     - 0
+     - before the tree
+     - not run
+     - not run
+     - 2,237,339 synthesized
+     - trial_448.rst
+   * - N1
+     - derivative, routed, repaired, filled (make LANES=7 finish)
+     - +0.271
+     - 0
+     - +0.249 / +0.090
+     - 324 at global route
+     - 0
+     - 2,711,111
+     - trial_448.rst
+   * - V4
+     - N1, rovuma_bse_448: 20 layout and timing checks passed, bench
+       and power not run
+     - +0.271
+     - 0
+     - +0.089
+     - not judged
+     - 0
+     - 2,711,100
+     - trial_448.rst
