@@ -51,6 +51,14 @@ module rovuma_bse_tb;
   localparam int STATUS_ANY     = 9;
 
   localparam int STEP_PERIOD    = 720;
+
+  // The derivative's build defines ROVUMA_BSE_448
+`ifdef ROVUMA_BSE_448
+  localparam int BUILD_LANES = 7;
+`else
+  localparam int BUILD_LANES = 6;
+`endif
+
   localparam int RESET_CYCLES     = 4;
   localparam int CORE_RESET_EDGES = 5;
   localparam int READY_CYCLES     = 8;
@@ -81,7 +89,11 @@ module rovuma_bse_tb;
   logic [7:0]  scan_in;
   wire  [7:0]  scan_out;
 
+`ifdef ROVUMA_BSE_448
+  rovuma_bse_448 dut (
+`else
   rovuma_bse dut (
+`endif
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .clk_fab         (clk_fab),
@@ -822,8 +834,8 @@ module rovuma_bse_tb;
     wait_link_ready();
     reg_read(REG_INFO, info);
     lanes = int'(info[3:0]);
-    if (lanes < 4 || lanes > 7 || info[15:8] != VERSION || info[31:16] != 0 || info[7:4] != 0)
-      fail($sformatf("INFO reads %08h, expected version %02h", info, VERSION));
+    if (lanes != BUILD_LANES || info[15:8] != VERSION || info[31:16] != 0 || info[7:4] != 0)
+      fail($sformatf("INFO reads %08h, expected version %02h and %0d lanes", info, VERSION, BUILD_LANES));
     cells = 64 * lanes;
     model = new(lanes);
     $display("bench: %s, LANES = %0d, seed %0d", test_name, lanes, seed);
@@ -1086,7 +1098,9 @@ module rovuma_bse_tb;
     endcase
   endfunction
 
-  task automatic replay(string name);
+  // Cases for other lane counts than six carry the count in their names
+  task automatic replay(string case_name);
+    string       name;
     int          handle;
     int          expect_index;
     int          frames_due;
@@ -1096,6 +1110,7 @@ module rovuma_bse_tb;
     string       difference;
     longint      sample_cycle;
 
+    name = (lanes == 6) ? case_name : $sformatf("%s_lanes%0d", case_name, lanes);
     foreach (replay_host[i])
       replay_host[i] = 36'hE_0000_0000;
     foreach (replay_expect[i])
@@ -1984,6 +1999,7 @@ module rovuma_bse_tb;
     logic [63:0] data [int];
     int          status;
     int          phase;
+    int          torn;
     bit          state_new, state_old, second_new, second_old;
 
     for (int l = 0; l < lanes; l++)
@@ -2002,8 +2018,12 @@ module rovuma_bse_tb;
 
     cut_slot = 64;
     for (int l = 0; l < lanes; l++) begin
-      // 0: new words, 1: the one slot with a new state word, 2: old words
+      // 0: new words, 1: slots with a new state word, 2: old words. A
+      // window writes the state word of one slot and then the second word
+      // of the slot before it, so a reset between these two writes leaves
+      // two such slots in a row.
       phase = 0;
+      torn  = 0;
       for (int s = 0; s < SLOTS; s++) begin
         logic [63:0] state;
         logic [63:0] second;
@@ -2019,13 +2039,21 @@ module rovuma_bse_tb;
                          later.mem[l][2 * s], later.mem[l][2 * s + 1]));
         if (phase == 0 && !(state_new && second_new)) begin
           phase = (state_new && second_old) ? 1 : 2;
+          torn  = (phase == 1) ? 1 : 0;
           if (phase == 1 && l == 0)
             $display("bench: slot %0d holds a new state word with its old second word", s);
           if (s < cut_slot)
             cut_slot = s;
         end
         else if (phase == 1) begin
-          phase = 2;
+          if (torn == 1 && state_new && !state_old && second_old) begin
+            torn = 2;
+            if (l == 0)
+              $display("bench: slot %0d also holds a new state word with its old second word", s);
+          end
+          else begin
+            phase = 2;
+          end
         end
         if (phase == 2 && !(state_old && second_old))
           fail($sformatf("lane %0d slot %0d holds new words after an older slot", l, s));
