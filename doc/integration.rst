@@ -115,8 +115,9 @@ It is built from the same RTL under its own cell name, with every instance
 path below the top as in rovuma_bse, and has an outline and pin places of
 its own (Rovuma-BSE specification, section 21). make LANES=7 builds it in
 build/flow448. The items that differ from the 160 MHz part of rovuma_bse
-are given below. Figures that come from the routed layout are marked
-FIGURE PENDING.
+are given below. Figures of the routed layout are those of layout N1 (runs
+N1 and V4); power and IR drop are those of the derivative's recorded
+sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -154,16 +155,16 @@ FIGURE PENDING.
      - FIGURE PENDING
    * - Setup, hold at slow / fast
      - +0.153 ns, +0.244 / +0.092 ns (section 1.1)
-     - FIGURE PENDING
+     - +0.271 ns, +0.249 / +0.089 ns
    * - Insertion delay clk_core, clk_fab at slow
      - 2.448, 1.550 ns (section 1.1)
-     - FIGURE PENDING, about 2.55 to 2.6 ns expected on clk_core
+     - 2.528, 1.510 ns (fast 1.112, 0.691 ns)
    * - Cells without SRAMs and fill
      - 99,972 (layout M4)
-     - FIGURE PENDING
+     - 113,748 (layout N1)
    * - Scan chains
      - 8 chains of 1,899 and 1,900 flops
-     - 8 chains over 17,004 flops, lengths FIGURE PENDING
+     - 8 chains of 2,125 and 2,126 flops (17,004)
 
 Every signal pin keeps its edge, layer, shape and order along the edge.
 The places come from the derivative's own pin list, which follows its
@@ -192,8 +193,11 @@ corner, are given below.
      - clk_core, rst_core_n and the scan ports (20 pins), at the spine
      - x 1,255.20 to 1,773.60
 
-The supply pins are TopMetal1 straps and ring sides as in section 3.2, at
-places of the derivative's own grid, FIGURE PENDING. The clocks, modes,
+The supply pins are TopMetal1 straps and ring sides as in section 3.2, on
+the same pitch from the same west start, from y 8.68 to 2,074.10 um: VDD
+has 35 straps at 85.18 + 75.00 k um and ring sides at 15.28 and
+2,686.92 um, VSS 36 straps at 47.68 + 75.00 k um and ring sides at 22.28
+and 2,679.92 um. The clocks, modes,
 port budgets (section 6), insertion cap of 2.7 ns and the balancing of
 section 5.3, the supplies and their shares of the IR-drop limit, the
 routing layers (Metal1 to TopMetal1, TopMetal2 free), the resets and the

@@ -3143,8 +3143,9 @@ The trial placement gave the densities below, against M4's placed regions.
      - 0.54 to 0.57
 
 The global placement's routing estimate reads 6.50 over its top 1%,
-against 4.55 in M4. The routed layout's overflow and DRC count are
-FIGURE PENDING.
+against 4.55 in M4. Global routing of layout N1 left an overflow of 324,
+247 of it on Metal2, which the detailed router cleared, and the router's
+final DRC count is 0 (runs/trial_448.rst).
 
 21.4 Pins
 ---------
@@ -3245,8 +3246,9 @@ pin of both clocks at both corners. The core is 132 um taller and the spine
 172 um wider than M4's, which adds about 270 um of trunk and branch to the
 latest clk_core sink. M4 read 2.448 ns at the slow corner, so the
 derivative is expected at about 2.55 to 2.6 ns, above the engine's plan of
-2.4 ns but within the cap. The measured insertion delay of both clocks at
-both corners is FIGURE PENDING.
+2.4 ns but within the cap. Layout N1 measured 2.528 ns on clk_core and
+1.510 ns on clk_fab at the slow corner, 1.112 and 0.691 ns at the fast
+corner (own script).
 
 21.6 Timing budgets
 -------------------
@@ -3345,7 +3347,8 @@ clk_core cycles from the capture of the rising strobe at its pin register
 to the acceptance of the step's last DAC beat with dac_tready held high,
 and must not exceed 720. slots_per_step is the number of cell voltages
 delivered in a step, the smallest over the run, and must be 448. Both are
-given by the bench's workload run on the derivative, FIGURE PENDING. The
+given by the bench's workload run on the derivative: 654 cycles and 448
+slots on the RTL at 6.25 ns. The
 coefficient rules of section 20.5 for a 4.5 us step apply unchanged.
 
 21.9 Test cases
