@@ -3317,8 +3317,11 @@ every group has more than +0.10 ns, as listed below.
 
 In layout M1 the decoder's configuration registers lost 0.58 ns between the
 clock tree stage and the routed layout, more than any other group, because
-their wires cross the spine (run M1). The routed slack of every group at
-the slow and fast corners is FIGURE PENDING.
+their wires cross the spine (run M1). In the routed layout N1 (make
+LANES=7 paths) the configuration broadcast binds as expected: the decoder's
+bin thresholds into lane 2's curve_bin register read +0.271 ns at the slow
+corner, the lane group +0.478 ns and the solver +0.484 ns, and hold at the
+fast corner reads +0.090 ns on the lanes' SRAM inputs.
 
 21.7 Power
 ----------
