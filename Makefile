@@ -468,6 +468,8 @@ ci:
 	( $(call ci_step,ci-signoff) ) > $(CI_DIR).signoff.out 2>&1 & signoff_job=$$!; \
 	( $(call ci_step,LANES=7 ci-signoff) ) > $(DERIVATIVE_BUILD)/ci.signoff.out 2>&1 & derivative_job=$$!; \
 	$(call ci_step,check-sequencer) || status=1; \
+	$(call ci_step,check-ambient-reset) || status=1; \
+	$(call ci_step,LANES=7 check-ambient-reset) || status=1; \
 	$(call ci_step,ci-level) || status=1; \
 	$(call ci_step,LANES=7 ci-level) || status=1; \
 	wait $$signoff_job || status=1; \
@@ -504,10 +506,17 @@ ci-floorplan: $(PLACED).odb
 	@mkdir -p $(CI_DIR)
 	@$(call run_check,scripts/check_floorplan.tcl,$(CI_DIR)/check_floorplan.log,PLACED_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOORPLAN_DEF))
 
-# Both layouts, the engine's and the derivative's, and every part of each
+# Both layouts, the engine's and the derivative's, and every part of each.
+# The two layouts build side by side, each on its pinned threads, and the
+# sign-off runs follow one at a time.
 .PHONY: signoff-level
 signoff:
-	@status=0; \
+	@mkdir -p build/logs; status=0; \
+	$(MAKE) --no-print-directory LANES=6 finish views > build/logs/layout_engine.log 2>&1 & engine_job=$$!; \
+	$(MAKE) --no-print-directory LANES=7 finish views > build/logs/layout_derivative.log 2>&1 & derivative_job=$$!; \
+	wait $$engine_job || status=1; \
+	wait $$derivative_job || status=1; \
+	cat build/logs/layout_engine.log build/logs/layout_derivative.log; \
 	$(MAKE) --no-print-directory LANES=6 signoff-level || status=1; \
 	$(MAKE) --no-print-directory LANES=7 signoff-level || status=1; \
 	echo "signoff, both layouts: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \

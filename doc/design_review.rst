@@ -640,7 +640,9 @@ those of the 2.0 layout and its sign-off runs (runs/release_20.rst).
        by the core reset alone (spec 20.2); a core reset clears AMBIENT and
        the copies together.
      - test=reset_fab and test=reset_both of the bench; equivalence of the
-       RTL; no own test places the fab reset on the write's cycle
+       RTL; from release 3.0 the own test ``make check-ambient-reset``,
+       which places the fab reset on the write's cycle and its neighbours
+       (fault ambient_load_parser_reset)
    * - RV2-2
      - The interface described only the 144 MHz part: clk_core at
        6.944 ns, the reset chain of 37.8 ns, and AMBIENT fed to the lanes

@@ -786,7 +786,10 @@ effects below.
   returns to its reset value. STEP_COUNT restarts at 0.
 - SRAM contents are kept. A step in progress is abandoned. Slots written back
   before the reset hold the new step's state and later slots the previous
-  step's. One slot can hold a new state word with the old second word.
+  step's. A window writes the state word of one slot and then the second
+  word of the slot before it, so one slot, or two neighbouring slots when
+  the reset falls between these two writes, can hold a new state word with
+  the old second word.
 - The DAC port goes idle (dac_tvalid 0) and its FIFO is cleared. A frame in
   progress is cut without dac_tlast.
 - Both host FIFOs are cleared, so packets not yet parsed and responses not yet

@@ -2476,9 +2476,10 @@ Rovuma-BSE interface given as interface N.
      - Each step uses the whole old copy or the whole new one (interface 8.6,
        8.7)
    * - reset_core
-     - Core reset in each cycle of the window during a sweep, with a packet
-       in and a response out, then a reset between packets with a packet and
-       a strobe in the first cycle after it
+     - Core resets during a sweep, falling in window cycles 1, 2, 3, 4, 6
+       and 7 at six lanes (seeded, not cycles 0 and 5), with a packet in
+       and a response out, then a reset between packets with a packet and a
+       strobe in the first cycle after it
      - ABORT beat, SRAM contents of the cut sweep, reset values, first access
        after the reset (interface 9.2, 9.5)
    * - reset_fab
@@ -2538,9 +2539,9 @@ whatever the inputs after a core reset. The sign-off command's mutant check
 leaves a mutant in each of them as a survivor, and no run can catch these two
 mutants.
 
-- Mutant 8, rtl/bse_exchange.v line 151, bit 2 of the constant 32'hFFFFFFFF
+- Mutant 8, rtl/bse_exchange.v line 156, bit 2 of the constant 32'hFFFFFFFF
   inverted in 'sum[32] ? 32'hFFFFFFFF : sum[31:0]' (string 2).
-- Mutant 16, rtl/bse_lane.v line 636, bit 9 of the constant of a saturating
+- Mutant 16, rtl/bse_lane.v line 658, bit 9 of the constant of a saturating
   arm inverted in the assignment of voltage_next (lane 1).
 
 The mutant numbers are those of the default draw. The bounds below are checked
@@ -2550,8 +2551,9 @@ String accumulators (mutant 8). The saturating arm is selected only when
 sum[32] is 1, that is when a string sum reaches 2^32.
 
 1. A tree term is a 16-bit unsigned V or R0, or 0 when its sn is another
-   string. A tree adds at most LANES = 6 terms, so tree_sum is at most
-   6 x 65,535 = 393,210, within its 19 bits.
+   string. A tree adds at most LANES terms, so tree_sum is at most
+   6 x 65,535 = 393,210 at six lanes and 7 x 65,535 = 458,745 at seven,
+   within its 19 bits.
 2. voltage_sum and resistance_sum are cleared by accumulate_clear, which is
    the sequencer's current_load. It is 1 for one cycle in each step, when the
    sequencer leaves the solve phase for the sweep phase.
@@ -2565,7 +2567,7 @@ sum[32] is 1, that is when a string sum reaches 2^32.
    tree_valid, so no word of a cut sweep is added after it, and no word is
    added before the next clear.
 5. Each accumulator therefore adds at most 64 words between two clears, and
-   a sum is at most 64 x 393,210 = 25,165,440, far below 2^32 - 1 =
+   a sum is at most 64 x 458,745 = 29,359,680 at seven lanes, far below 2^32 - 1 =
    4,294,967,295.
 
 RC-branch voltage (mutant 16). Section 6, step 5, gives

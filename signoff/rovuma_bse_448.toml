@@ -125,6 +125,13 @@ patch   = "tests/faults/overrun_flag_saturated.patch"
 command = "make LANES=7 check-sequencer"
 says    = "SEQUENCER FAIL saturated overrun"
 
+# AMBIENT test: the lane copies' delayed enable cleared with the packet parser
+[[fault]]
+name    = "ambient_load_parser_reset"
+patch   = "tests/faults/ambient_load_parser_reset.patch"
+command = "make LANES=7 check-ambient-reset"
+says    = "lane copies of AMBIENT differ from the readback"
+
 # views: the scan DEF writer refuses a chain listing with a gap
 [[fault]]
 name    = "scan_listing_gap"
