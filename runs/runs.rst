@@ -768,3 +768,13 @@ figures.
      - 0
      - 2,711,100
      - trial_448.rst
+   * - C12
+     - N1, rovuma_bse_448 recorded (--record) at commit 4e8c431: SIGNOFF
+       PASS, 30 checks passed, 98.358 mW, IR 0.624 mV
+     - +0.271
+     - 0
+     - +0.089
+     - not judged
+     - 0
+     - 2,711,100
+     - release_30.rst

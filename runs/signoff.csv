@@ -33,3 +33,20 @@ rovuma_bse_160,setup_slack_ns,0.15259
 rovuma_bse_160,synth_cells,81454
 rovuma_bse_160,timed_endpoints,63271
 rovuma_bse_160,wire_length_um,9.29728e+06
+rovuma_bse_448,bench_slots_per_step,448
+rovuma_bse_448,bench_step_cycles,654
+rovuma_bse_448,bench_window_end_ns,270953
+rovuma_bse_448,bench_window_start_ns,225953
+rovuma_bse_448,cell_area_um2,2.05885e+06
+rovuma_bse_448,core_area_um2,5.39639e+06
+rovuma_bse_448,die_area_um2,5.6385e+06
+rovuma_bse_448,excepted_endpoints,530
+rovuma_bse_448,exceptions,38
+rovuma_bse_448,hold_slack_ns,0.08946
+rovuma_bse_448,max_delays_ns,11.5
+rovuma_bse_448,period_ns,6.25
+rovuma_bse_448,power_mw,98.358
+rovuma_bse_448,setup_slack_ns,0.271343
+rovuma_bse_448,synth_cells,93076
+rovuma_bse_448,timed_endpoints,70859
+rovuma_bse_448,wire_length_um,1.0202e+07
