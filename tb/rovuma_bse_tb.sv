@@ -1766,6 +1766,7 @@ module rovuma_bse_tb;
       check_frame(sample_cycle, "four strings");
     end
     $display("bench: step_cycles at four strings %0d", figure_step_cycles);
+    check_timed_reads();
     if (model.active[0] + model.active[1] + model.active[2] + model.active[3] != 4)
       fail("four strings not all active");
     figure_step_cycles = 0;
@@ -1787,6 +1788,119 @@ module rovuma_bse_tb;
     reg_write(REG_CONTROL, 32'd0);
     fence();
     check_engine_registers();
+  endtask
+
+  // Host reads timed against the sweep
+  // Each step sends one read to every lane, to slot 1 + 9k in lane k, at
+  // the same offset from that slot's window, and the offset moves by one
+  // or a few cycles from step to step. The lanes run in lockstep, so a
+  // read that reaches a lane after its slot was read must return the
+  // written-back state in every lane alike. Offsets are taken against the
+  // end of the step's frame, which follows the sweep by a fixed time.
+  // The clock crossing moves a read by a cycle or two, hence the margin.
+  localparam int TIMED_FIRST   = 32;
+  localparam int TIMED_LAST    = 159;
+  localparam int TIMED_MARGIN  = 3;
+  localparam int CURVE_SPREAD  = 16;
+
+  task automatic timed_step(bit curve, int offset, inout int last_old [], inout int first_new [],
+                            inout longint fastest, inout longint slowest);
+    bse_engine   earlier;
+    dac_frame    frame;
+    string       difference;
+    longint      sample_cycle;
+    longint      sent [$];
+    logic [7:0]  words [$];
+    int          ids [$];
+    logic [63:0] data;
+    int          status;
+    int          slot;
+    longint      latency;
+    longint      relative;
+
+    earlier = model.copy();
+    start_step(sample_cycle);
+    for (int l = 0; l < lanes; l++) begin
+      slot = 1 + 9 * l;
+      words.push_back(curve ? 8'(CURVE_BASE + 2 * slot + 1) : 8'(2 * slot));
+      while (core_cycle < sample_cycle + offset + 8 * slot)
+        @(posedge clk_core);
+      sent.push_back(core_cycle);
+      ids.push_back(send_mem_read(l, words[l]));
+      wait_result(ids[l], data, status);
+      latency = core_cycle - sent[l];
+      if (status != STATUS_OK)
+        fail($sformatf("timed read of lane %0d word %02h: status %0d", l, words[l], status));
+      if (curve) begin
+        if (data !== model.mem[l][words[l]])
+          fail($sformatf("timed read of lane %0d word %02h: expected %016h, seen %016h",
+                         l, words[l], model.mem[l][words[l]], data));
+        if (latency < fastest)
+          fastest = latency;
+        if (latency > slowest)
+          slowest = latency;
+      end
+      else if (data !== earlier.mem[l][words[l]] && data !== model.mem[l][words[l]]) begin
+        fail($sformatf("timed read of lane %0d word %02h: %016h is neither %016h before nor %016h after the step",
+                       l, words[l], data, earlier.mem[l][words[l]], model.mem[l][words[l]]));
+      end
+    end
+
+    wait_frame(frame);
+    difference = frame_difference(frame, model.frame, 0);
+    if (difference != "")
+      fail($sformatf("timed reads, step %0d: %s", model.step_count - 1, difference));
+    if (curve)
+      return;
+
+    // offsets against the frame end, old and new state apart
+    foreach (words[l]) begin
+      if (earlier.mem[l][words[l]] === model.mem[l][words[l]])
+        continue;
+      wait_result(ids[l], data, status);
+      relative = sent[l] - 8 * int'(words[l][6:1]) - frame.end_cycle;
+      if (data === model.mem[l][words[l]]) begin
+        if (relative < first_new[l])
+          first_new[l] = int'(relative);
+      end
+      else if (relative > last_old[l]) begin
+        last_old[l] = int'(relative);
+      end
+    end
+  endtask
+
+  task automatic check_timed_reads();
+    int     last_old [] = new[lanes];
+    int     first_new [] = new[lanes];
+    longint fastest = 1 << 30;
+    longint slowest = 0;
+
+    foreach (last_old[l]) begin
+      last_old[l]  = -(1 << 30);
+      first_new[l] = 1 << 30;
+    end
+    for (int offset = TIMED_FIRST; offset <= TIMED_LAST; offset += 2)
+      timed_step(0, offset, last_old, first_new, fastest, slowest);
+    for (int offset = TIMED_FIRST; offset <= TIMED_LAST; offset += 8)
+      timed_step(1, offset, last_old, first_new, fastest, slowest);
+
+    // lockstep, so one boundary for all lanes
+    foreach (last_old[l])
+      $display("bench: lane %0d timed reads, last old state at %0d, first new state at %0d",
+               l, last_old[l], first_new[l]);
+    $display("bench: curve reads during the sweep took %0d to %0d cycles", fastest, slowest);
+    foreach (last_old[a]) begin
+      if (last_old[a] < -(1 << 29) || first_new[a] > (1 << 29))
+        fail($sformatf("lane %0d timed reads did not cross the slot read", a));
+      foreach (first_new[b])
+        if (last_old[a] >= first_new[b] + TIMED_MARGIN)
+          fail($sformatf("lane %0d returned the state before write-back at offset %0d, lane %0d the new state from offset %0d",
+                         a, last_old[a], b, first_new[b]));
+    end
+
+    // curve entries are never in flight
+    if (slowest - fastest > CURVE_SPREAD)
+      fail($sformatf("curve reads during the sweep waited, %0d to %0d cycles", fastest, slowest));
   endtask
 
   // ================================================================
