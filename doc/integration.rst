@@ -149,10 +149,10 @@ sign-off run.
      - 100.6 mW, 452.7 nJ a step
    * - Power measured in the window
      - 85.58 mW (section 1.1)
-     - FIGURE PENDING
+     - 98.36 mW, 442.6 nJ a step (run C12)
    * - Static IR drop, worst rail
      - 0.739 mV (section 1.1)
-     - FIGURE PENDING
+     - 0.624 mV on VDD, 0.052% (run C12)
    * - Setup, hold at slow / fast
      - +0.153 ns, +0.244 / +0.092 ns (section 1.1)
      - +0.271 ns, +0.249 / +0.089 ns
