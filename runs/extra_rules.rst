@@ -141,3 +141,23 @@ It ran 862 rules with no marker, in 55 minutes:
    PASS  drc          3 of 3 items passed, 3291 s
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
            note: density was not checked
+
+Run E10 took the derivative's configuration of the same rules,
+signoff/rovuma_bse_448_extra.toml, to layout N1 of Rovuma-BSE 448 in its
+build folder, at commit 3ece3ec, beside the recorded run C12 and the
+release run S13:
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_448_extra.toml -j 2 --only drc --out build/signoff_runs/e10
+
+It ran 862 rules with no marker, in 170 minutes on a loaded machine:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10215 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Run S13 rebuilt N1's DEF byte for byte from the release commit, so the
+result holds for the derivative of release 3.0.

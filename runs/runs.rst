@@ -778,3 +778,23 @@ figures.
      - 0
      - 2,711,100
      - release_30.rst
+   * - E10
+     - N1, the kit's extra DRC rules at 3ece3ec: 862 rules, 0 markers
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 2,711,100
+     - extra_rules.rst
+   * - B1
+     - bench of all three levels and the derivative's coverage and
+       mutants with the timed host reads of commit a15bef6: 16 of 16
+       each, 29 of 30 and 20 of 20 control mutants caught
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - release_30.rst
