@@ -14,7 +14,18 @@ empty HOME. It builds both layouts side by side from the RTL, then signs
 off the three levels one after another, each followed by its own checks and
 view checks.
 
-RESULT OF S13
+S13 rebuilt both layouts byte for byte (M4's final DEF md5 6a810500, N1's
+2c97775f) and gave SIGNOFF PASS on rovuma_bse_160, rovuma_bse and
+rovuma_bse_448, 31 checks each with the lock (3 of 3), the faults (14 of 14
+each, the AMBIENT reset fault included) and the record (19 of 19 each). The
+own checks and view checks of both levels passed. The run took 197 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS rovuma_bse_160: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rovuma_bse: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rovuma_bse_448: 31 passed; not applicable: frozen, rebuilt, levels
+   signoff, both layouts: passed
 
 2 Changes from release 2.0
 ==========================

@@ -798,3 +798,14 @@ figures.
      - not judged
      - not judged
      - release_30.rst
+   * - S13
+     - release 3.0, clean clone of 14aaa7a, make signoff --release: both
+       layouts rebuilt byte for byte, rovuma_bse_160, rovuma_bse and
+       rovuma_bse_448 SIGNOFF PASS, own checks and view checks passed
+     - +0.271 (448)
+     - 0
+     - +0.089 (448)
+     - not judged
+     - 0
+     - 2,711,100 (448)
+     - release_30.rst
