@@ -125,7 +125,8 @@ set_false_path -hold                              -from $tx_words -to [all_regis
 # Resets
 # ------------------------------------------------------------------
 # Both resets are asynchronous to both clocks. Each reaches only a
-# synchronizer in each domain, at the data pin of its first stage in
+# synchronizer in each domain: rst_core_n at the data pins of a first
+# stage in both clocks, rst_fab_n at the data pin of a first stage in
 # clk_core and at the clears of both stages in clk_fab. The bound keeps
 # the wires short, and removal and hold have no meaning without a clock.
 # The input delay only gives the timer a clock to start from, since the

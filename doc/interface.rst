@@ -764,15 +764,18 @@ in the broadcast phase of each step.
 ------------------
 
 Either reset must be held low for at least four cycles of clk_core and four
-cycles of clk_fab, and never for less than four cycles of clk_core plus one of
-clk_fab, with both clocks running. That is 40 ns in func and 200 ns in shift. A
-raw reset is captured by the first flop of its synchronizer within one cycle of
-the clock, passes two flops there and, in clk_core, one more. The longest chain
-is a core reset that must empty the transmit FIFO: four clk_core edges to reach
-the FIFO's write side and one clk_fab edge for its read side to see the empty
-pointer, 37.8 ns in func for the 144 MHz part and 35.0 ns for the 160 MHz
-part, so 40 ns leaves 2.2 ns and 5.0 ns. Both resets may be asserted
-at any time, alone or together, and released in any order.
+cycles of clk_fab, and never for less than three cycles of clk_fab plus one of
+clk_core, with both clocks running. That is 40 ns in func and 160 ns in shift.
+A raw reset is captured by the first flop of its synchronizer within one cycle
+of the clock and passes two flops there; in clk_core it passes one more, and so
+does the core reset in clk_fab. The longest chain is a core reset that must
+empty the receive FIFO: three clk_fab edges for the reset to clear the FIFO's
+write side, and three clk_core edges for its read side to see the empty
+pointer, which must come before the read side leaves reset, at the earliest two
+clk_core cycles after the release. That is 36.9 ns in func for the 144 MHz part
+and 36.3 ns for the 160 MHz part, so 40 ns leaves 3.1 ns and 3.8 ns. Both
+resets may be asserted at any time, alone or together, and released in any
+order.
 
 9.2 Core reset alone
 --------------------
@@ -792,15 +795,20 @@ effects below.
   the old second word.
 - The DAC port goes idle (dac_tvalid 0) and its FIFO is cleared. A frame in
   progress is cut without dac_tlast.
-- Both host FIFOs are cleared, so packets not yet parsed and responses not yet
-  presented at the pins are lost. host_in_tready is 0 while the reset is seen in
-  clk_fab.
-- A host_out beat already presented stays unchanged until accepted. If the last
-  beat presented had tlast 0, the block sends one ABORT beat after it, before any
-  later response.
-- If a host_in packet was open at the reset (a beat with tlast 0 accepted, its
-  tlast not yet), the beats after the reset are accepted and discarded through
-  the next tlast. A packet that starts after the reset is never discarded.
+- The host link sees the reset at one clk_fab edge. Counting the clk_fab edges
+  after the fall of rst_core_n from 1, the fall is captured at edge 1 (at edge 2
+  when it comes within the setup and hold time of edge 1) and reaches the host
+  link at edge 4 (edge 5). From that edge until the release, host_in_tready is
+  0 at every clk_fab edge and both host FIFOs are held empty. Packets not yet
+  parsed, among them every beat accepted at edges 1 to 3, and responses not yet
+  presented at the pins are lost.
+- The host_out beat presented is the one on the pins at that edge. It stays
+  unchanged until accepted. If the last beat presented had tlast 0, the block
+  sends one ABORT beat after it, before any later response.
+- If a host_in packet was open at the reset (a beat with tlast 0 accepted up to
+  edge 3, its tlast not yet), the beats after the reset are accepted and
+  discarded through the next tlast. A packet that starts after the reset is
+  never discarded.
 
 The host then rewrites the configuration registers and sets run. The first step
 after the reset has step number 0 and no active string (Rovuma-BSE

@@ -1276,7 +1276,8 @@ The block has two clocks and two resets, listed below.
      - 10 ns in func, 40 ns in shift, asynchronous to clk_core
    * - rst_core_n
      - Reset, active low
-     - Asynchronous input, fully synchronous reset of the core domain
+     - Asynchronous input, synchronous reset of the core domain and of the host
+       link's clk_fab side
    * - rst_fab_n
      - Reset, active low
      - Asynchronous assertion, release through bse_reset_sync in clk_fab
@@ -1306,12 +1307,36 @@ below.
        both FIFOs, the packet parser and the response generator
    * - fab_rst_n
      - clk_fab
-     - rst_fab_n through bse_reset_sync. Resets the host pin registers and the
-       packet-open flag
+     - rst_fab_n through bse_reset_sync: asserted at once, released at a
+       clk_fab edge. Clears every clk_fab register of the host link that has a
+       reset, the pin registers and the packet-open flag among them, all at the
+       same time, so no state leaves the fab reset half cleared
+   * - core_sync_fab_n
+     - clk_fab
+     - rst_core_n through bse_sync, asserted and released at clk_fab edges. The
+       data of host_in_tready's pin register, which falls one edge before the
+       receive side is cleared
    * - core_seen_fab_n
      - clk_fab
-     - rst_core_n through bse_reset_sync. With fab_rst_n, resets the fab sides
-       of both FIFOs
+     - core_sync_fab_n delayed by one clk_fab cycle. Data of every other
+       clk_fab register that acts on a core reset (discard flag, abort and
+       response-open flags, transmit pin and skid valid flags, the transmit pin
+       register's gate enable), and the handshake gate of the fab sides of both
+       FIFOs (write_ready, read_valid)
+   * - fab_link_rst_n
+     - clk_fab
+     - fab_rst_n and core_seen_fab_n, or rst_core_n in shift mode. Clears the
+       receive skid count and the pointers of the fab sides of both FIFOs
+
+The core reset reaches clk_fab only through core_sync_fab_n and
+core_seen_fab_n, which change at clk_fab edges, so no register, gate enable or
+pin register takes a core reset asserted between edges as data. The only reset
+asserted between edges is fab_rst_n, which clears every clk_fab register of the
+host link that has a reset together. The words it leaves uncleared (FIFO
+entries, skid words) and the gate enables in front of them may change during a
+fab reset, and none of them is read after it before it is written again.
+scan_mode reaches only the clears, through bse_reset_sync and fab_link_rst_n,
+which pass the tester-held resets in shift mode.
 
 No core register has an asynchronous reset. The SRAM enables are cleared one
 edge before any register that feeds an SRAM pin changes, so an access is either

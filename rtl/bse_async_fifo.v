@@ -7,12 +7,14 @@ module bse_async_fifo #(
 
   input  wire        write_clk,
   input  wire        write_rst_n,
+  input  wire        write_open,
   input  wire [32:0] write_data,
   input  wire        write_valid,
   output wire        write_ready,
 
   input  wire        read_clk,
   input  wire        read_rst_n,
+  input  wire        read_open,
   output wire [32:0] read_data,
   output wire        read_valid,
   input  wire        read_ready
@@ -20,6 +22,8 @@ module bse_async_fifo #(
 
   // With FAB_TO_CORE set, the write side runs on clk_fab with an asynchronous reset
   // and the read side on clk_core with a synchronous one. Clear, it is the mirror image.
+  // The handshakes are gated by their own open inputs, which change at clock edges,
+  // so an asynchronous clear never reaches write_ready or read_valid.
 
   reg  [4:0]       write_binary;
   reg  [4:0]       write_gray;
@@ -40,7 +44,7 @@ module bse_async_fifo #(
   // ---------------------------------------------------------------- write side
 
   assign full              = (write_gray == {~read_gray_seen[4:3], read_gray_seen[2:0]});
-  assign write_ready       = write_rst_n & ~full;
+  assign write_ready       = write_open & ~full;
   assign push              = write_valid & write_ready;
   assign write_binary_next = write_binary + 5'd1;
 
@@ -126,7 +130,7 @@ module bse_async_fifo #(
   endgenerate
 
   assign empty            = (read_gray == write_gray_seen);
-  assign read_valid       = read_rst_n & ~empty;
+  assign read_valid       = read_open & ~empty;
   assign pop              = read_valid & read_ready;
   assign read_binary_next = read_binary + 5'd1;
   assign read_data        = entries[read_binary[3:0]*33 +: 33];

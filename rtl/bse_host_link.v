@@ -37,7 +37,6 @@ module bse_host_link (
   // ------------------------------------------------------------------- resets
 
   wire fab_rst_n;
-  wire core_seen_fab_n;
   wire fab_link_rst_n;
   wire fab_seen_n;
 
@@ -48,14 +47,29 @@ module bse_host_link (
     .rst_out_n (fab_rst_n)
   );
 
-  bse_reset_sync core_reset_sync (
-    .clk       (clk_fab),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_seen_fab_n)
+  // The core reset reaches clk_fab through a two-flop synchronizer, at its
+  // assertion as at its release, and one more flop, so every clk_fab register
+  // that acts on it sees it at one edge. host_in_tready falls on the
+  // synchronizer's output, one edge before the later copy clears the receive
+  // side, so tready is 0 at every edge at which that side is held in reset.
+  wire core_sync_fab_n;
+  reg  core_seen_fab_n;
+
+  bse_sync #(
+    .WIDTH (1)
+  ) core_reset_sync (
+    .clk (clk_fab),
+    .d   (rst_core_n),
+    .q   (core_sync_fab_n)
   );
 
-  assign fab_link_rst_n = fab_rst_n & core_seen_fab_n;
+  always @(posedge clk_fab) begin
+    core_seen_fab_n <= core_sync_fab_n;
+  end
+
+  // Shift mode passes the tester-held input to the clears alone, so shifting
+  // never resets and scan_mode reaches no data pin.
+  assign fab_link_rst_n = fab_rst_n & (scan_mode ? rst_core_n : core_seen_fab_n);
 
   bse_sync #(
     .WIDTH (1)
@@ -206,7 +220,8 @@ module bse_host_link (
     if (!fab_rst_n) begin
       in_ready_pin <= 1'b0;
     end else begin
-      in_ready_pin <= fab_link_rst_n & ((in_skid_count_next == 2'd0) | ((in_skid_count_next == 2'd1) & ~in_ready_pin));
+      in_ready_pin <= core_sync_fab_n & core_seen_fab_n
+                    & ((in_skid_count_next == 2'd0) | ((in_skid_count_next == 2'd1) & ~in_ready_pin));
     end
   end
 
@@ -218,11 +233,13 @@ module bse_host_link (
     .scan_en     (scan_en),
     .write_clk   (clk_fab),
     .write_rst_n (fab_link_rst_n),
+    .write_open  (core_seen_fab_n),
     .write_data  (rx_head),
     .write_valid (rx_head_valid),
     .write_ready (rx_write_ready),
     .read_clk    (clk_core),
     .read_rst_n  (link_rst_n),
+    .read_open   (link_rst_n),
     .read_data   ({rx_last, rx_data}),
     .read_valid  (rx_valid),
     .read_ready  (rx_ready)
@@ -240,11 +257,13 @@ module bse_host_link (
     .scan_en     (scan_en),
     .write_clk   (clk_core),
     .write_rst_n (link_rst_n),
+    .write_open  (link_rst_n),
     .write_data  ({tx_last, tx_data}),
     .write_valid (tx_valid),
     .write_ready (tx_ready),
     .read_clk    (clk_fab),
     .read_rst_n  (fab_link_rst_n),
+    .read_open   (core_seen_fab_n),
     .read_data   (tx_head),
     .read_valid  (tx_head_valid),
     .read_ready  (tx_pop_ready)

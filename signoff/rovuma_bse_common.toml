@@ -73,8 +73,8 @@ reason = "transmit FIFO words, read in clk_fab only after the synchronized write
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_core_reset.reset_sync.stage1", "u_host_link.core_reset_sync.stage1", "u_host_link.core_reset_sync.stage2"]
-reason = "core reset: synchronized in clk_core (assertion and release) and in clk_fab (asynchronous assertion, synchronous release)"
+to     = ["u_core_reset.reset_sync.stage1", "u_host_link.core_reset_sync.stage1"]
+reason = "core reset: synchronized at assertion and release in clk_core and in clk_fab, through a two-flop synchronizer in each"
 
 [[crossing]]
 scheme = "reset"
