@@ -355,7 +355,7 @@ header has the fields below, and all other bits are 0.
      - op of the request
    * - 26:24
      - lane
-     - lane of the request
+     - bits 26:24 of the request, for every op
    * - 23:20
      - status
      - 0 OK, 1 ERROR, 2 ABORT
@@ -614,12 +614,15 @@ below.
      - A step starts
 
 A step is in progress (STATUS.busy = 1) from the sample cycle of its strobe
-through the cycle in which its second total beat is written into the DAC FIFO,
-or would be written when its frame is dropped. A rising edge detected in the
-cycle after that starts the next step. A REG_WRITE to CONTROL whose tlast beat is
-consumed in the sample cycle takes effect after it, so the edge is judged by the
-old run bit. The step schedule and the step_cycles figure are given in the
-Rovuma-BSE specification, section 10.
+through the cycle in which its first total beat (A) is written into the DAC
+FIFO, or would be written when its frame is dropped. Total beat B is written in
+the next cycle. A beat written into the DAC FIFO in cycle t is on the pins in
+cycle t + 2 when the FIFO, the output register and the skid buffer are empty. A
+rising edge detected in the cycle after that of total beat A starts the next
+step. A REG_WRITE to CONTROL whose tlast beat is consumed in the sample cycle
+takes effect after it, so the edge is judged by the old run bit. The step
+schedule and the step_cycles figure are given in the Rovuma-BSE specification,
+section 10.
 
 8 Shared resources and ordering
 ===============================
@@ -668,11 +671,10 @@ run = 0 and STATUS.busy = 0 to avoid this.
 The coefficient registers (0x10 to 0x1B and ADJ_l) feed the lanes, the solver
 and the exchange network directly, except AMBIENT, which reaches the lanes
 through a copy one cycle after the register is written. A write applied while
-a step is in progress
-can be seen by part of that step, and each operation of each cell of that step
-can use the old or the new value, so the order is free within that step. Every
-step that starts after the write's tlast beat has been consumed uses the new
-value.
+a step is in progress can be seen by part of that step, and each cell of that
+step uses the whole old or the whole new value of each register, so the order is
+free within that step. Every step that starts after the write's tlast beat has
+been consumed uses the new value.
 
 8.5 Strobe during a busy step, with run = 0, or in reset
 --------------------------------------------------------
@@ -703,6 +705,12 @@ committed.
 8.8 Responses and back-pressure on host_out
 -------------------------------------------
 
+With host_out_tready high and no packet ahead of it, the first beat of a
+REG_READ response is accepted at most 5 clk_fab cycles plus 7 clk_core cycles
+after the clk_fab edge at which the read's tlast beat is accepted. A MEM_READ
+takes at most 5 clk_fab cycles plus 49 clk_core cycles, the wait for a slot in
+flight (section 8.2) included.
+
 A read whose response does not fit into the transmit FIFO waits, and every later
 packet waits behind it, LOAD and BITMAP included. The receive FIFO then fills and
 host_in_tready falls. No beat is lost, so the host must accept responses to keep
@@ -711,9 +719,9 @@ its load current and bitmap packets flowing.
 8.9 Full DAC FIFO
 -----------------
 
-The DAC output FIFO has 16 entries. The output register and skid buffer at the
-pins are not counted. Two entries are kept for the total beats, with the rules
-below.
+The DAC output FIFO has 16 entries. The output register and the skid buffer at
+the pins hold one beat each and are not counted. Two entries are kept for the
+total beats, with the rules below.
 
 - At the latch of a step, if fewer than two entries are free, the whole frame of
   that step is dropped. No beat of it is sent, DROPPED_FRAMES increments
@@ -728,7 +736,8 @@ below.
 
 Every frame that is sent therefore ends with total beat B and dac_tlast, and a
 truncated frame holds a prefix of its voltage beats in cell order. With
-dac_tready held high no beat is ever dropped.
+dac_tready held high, or high in at least one cycle of every three, no beat is
+ever dropped.
 
 8.10 Status counters and clear
 ------------------------------
@@ -807,8 +816,8 @@ effects below.
   sends one ABORT beat after it, before any later response.
 - If a host_in packet was open at the reset (a beat with tlast 0 accepted up to
   edge 3, its tlast not yet), the beats after the reset are accepted and
-  discarded through the next tlast. A packet that starts after the reset is
-  never discarded.
+  discarded through the next tlast and not counted in PACKET_ERRORS. A packet
+  that starts after the reset is never discarded.
 
 The host then rewrites the configuration registers and sets run. The first step
 after the reset has step number 0 and no active string (Rovuma-BSE
@@ -836,8 +845,9 @@ host_in_tready go to 0. It has the effects below.
 
 With both resets low, or one asserted while the other is low, the effects of
 sections 9.2 and 9.3 both apply. The packet-open flag is cleared by the fab
-reset, so no beat is discarded after the release. The host link is usable only
-after both resets are released.
+reset, so no beat is discarded after the release. A fab reset also cancels an
+ABORT beat not yet sent. The host link is usable only after both resets are
+released.
 
 9.5 First access after a reset
 ------------------------------
