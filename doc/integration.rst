@@ -607,9 +607,8 @@ constraints.
 ========
 
 Either reset must be held low for at least four cycles of clk_core and four
-of clk_fab, and for no less than three cycles of clk_fab plus one of
-clk_core, with both clocks running. That is 40 ns in func and 160 ns in
-shift. The resets can be asserted at any time, alone or together, and
+of clk_fab with both clocks running, which is 40 ns in func, and once
+released it must stay high as long before it is asserted again. The resets can be asserted at any time, alone or together, and
 released in any order (Rovuma-BSE interface, section 9). The sequence at
 power-up is given below.
 

@@ -245,14 +245,16 @@ The block keeps the rules below as a master (host_out\_ and dac\_).
 
 - Once tvalid is 1, tvalid, tdata and tlast stay unchanged until the beat is
   accepted. The only exceptions are rst_fab_n, which clears host_out_tvalid at
-  once, and rst_core_n, which clears dac_tvalid (section 9).
+  a clk_fab edge, and rst_core_n, which clears dac_tvalid (section 9).
 - tvalid never waits for tready, and no output depends on tready within a cycle.
 - Beats of one packet are never interleaved with beats of another.
 
 As a slave (host_in\_) the block may raise host_in_tready before host_in_tvalid
 and may lower it without a transfer. It expects the host to keep the master
-rules above. host_in_tready is 0 while either domain is in reset, so no port
-accepts a transfer while the logic behind it is in reset.
+rules above. host_in_tready is 0 at every clk_fab edge at which the host link's
+receive side is in reset, so no beat is taken into logic held in reset. A reset
+reaches the host link a few clk_fab edges after its fall (sections 9.2 and
+9.3), and beats taken before then are lost with the packets not yet parsed.
 
 3 Host packets
 ==============
@@ -773,18 +775,24 @@ in the broadcast phase of each step.
 ------------------
 
 Either reset must be held low for at least four cycles of clk_core and four
-cycles of clk_fab, and never for less than three cycles of clk_fab plus one of
-clk_core, with both clocks running. That is 40 ns in func and 160 ns in shift.
-A raw reset is captured by the first flop of its synchronizer within one cycle
-of the clock and passes two flops there; in clk_core it passes one more, and so
-does the core reset in clk_fab. The longest chain is a core reset that must
-empty the receive FIFO: three clk_fab edges for the reset to clear the FIFO's
-write side, and three clk_core edges for its read side to see the empty
-pointer, which must come before the read side leaves reset, at the earliest two
-clk_core cycles after the release. That is 36.9 ns in func for the 144 MHz part
-and 36.3 ns for the 160 MHz part, so 40 ns leaves 3.1 ns and 3.8 ns. Both
-resets may be asserted at any time, alone or together, and released in any
-order.
+cycles of clk_fab with both clocks running, which is 40 ns in func, and once
+released it must stay high as long before it is asserted again. A raw reset is
+captured by the first flop of its synchronizer within one cycle of the clock
+and passes two flops there. The core reset passes one more in each clock.
+
+The length is set by the clears of the two host FIFOs, since each side must see
+the other side's cleared pointer before it leaves reset. The longest chain is a
+core reset that must empty the receive FIFO. The reset clears the FIFO's write
+side after the third clk_fab edge, and the cleared pointer must cross, within
+the constraints' bound of 5.5 ns, to the read side's synchronizer before the
+clk_core edge one cycle after the release, since the read side takes the
+pointer one edge after it leaves reset. That is three cycles of clk_fab less
+one of clk_core plus 5.5 ns and a few gate delays of the clear itself, 28.6 ns
+for the 144 MHz part and 29.3 ns for the 160 MHz part, so 40 ns leaves about
+10 ns. Both resets may be asserted at any time, alone or together, and
+released in any order. In shift mode the tester holds both resets high, and a
+scan test ends with both resets held low for the minimum length in func, as at
+power-up.
 
 9.2 Core reset alone
 --------------------
@@ -809,15 +817,17 @@ effects below.
   when it comes within the setup and hold time of edge 1) and reaches the host
   link at edge 4 (edge 5). From that edge until the release, host_in_tready is
   0 at every clk_fab edge and both host FIFOs are held empty. Packets not yet
-  parsed, among them every beat accepted at edges 1 to 3, and responses not yet
-  presented at the pins are lost.
+  parsed, among them every beat accepted after the fall at an earlier edge, and
+  responses not yet presented at the pins are lost. A packet whose tlast beat
+  was accepted before the fall may or may not have been applied, so the host
+  reads back or repeats it.
 - The host_out beat presented is the one on the pins at that edge. It stays
   unchanged until accepted. If the last beat presented had tlast 0, the block
   sends one ABORT beat after it, before any later response.
-- If a host_in packet was open at the reset (a beat with tlast 0 accepted up to
-  edge 3, its tlast not yet), the beats after the reset are accepted and
-  discarded through the next tlast and not counted in PACKET_ERRORS. A packet
-  that starts after the reset is never discarded.
+- If a host_in packet was open at the reset (a beat with tlast 0 accepted
+  before that edge, its tlast not yet), the beats after the reset are accepted
+  and discarded through the next tlast and not counted in PACKET_ERRORS. A
+  packet that starts after the reset is never discarded.
 
 The host then rewrites the configuration registers and sets run. The first step
 after the reset has step number 0 and no active string (Rovuma-BSE
@@ -826,8 +836,11 @@ specification, section 9).
 9.3 Fab reset alone
 -------------------
 
-rst_fab_n clears the host pin registers at once, so host_out_tvalid and
-host_in_tready go to 0. It has the effects below.
+rst_fab_n passes a two-flop synchronizer in clk_fab. Counting the clk_fab
+edges after its fall from 1, it clears the host link's clk_fab registers
+after edge 2 (edge 3 when the fall comes within the setup and hold time of edge
+1), so host_out_tvalid and host_in_tready are 0 from edge 3 (edge 4). It has
+the effects below.
 
 - Both host FIFOs are cleared, and the packet parser and the response generator
   are reset. A packet in progress is lost, and a staged LOAD or BITMAP is not

@@ -1280,7 +1280,8 @@ The block has two clocks and two resets, listed below.
        link's clk_fab side
    * - rst_fab_n
      - Reset, active low
-     - Asynchronous assertion, release through bse_reset_sync in clk_fab
+     - Asynchronous input, synchronized at assertion and release in clk_fab
+       and clk_core
 
 The only crossings are the two host FIFOs, whose Gray-coded pointers pass through
 bse_sync, and the two resets. The reset signals derived from the ports are given
@@ -1307,10 +1308,9 @@ below.
        both FIFOs, the packet parser and the response generator
    * - fab_rst_n
      - clk_fab
-     - rst_fab_n through bse_reset_sync: asserted at once, released at a
-       clk_fab edge. Clears every clk_fab register of the host link that has a
-       reset, the pin registers and the packet-open flag among them, all at the
-       same time, so no state leaves the fab reset half cleared
+     - rst_fab_n through bse_reset_sync, asserted and released at clk_fab
+       edges. Clears every clk_fab register of the host link that has a reset,
+       the pin registers and the packet-open flag among them
    * - core_sync_fab_n
      - clk_fab
      - rst_core_n through bse_sync, asserted and released at clk_fab edges. The
@@ -1328,15 +1328,17 @@ below.
      - fab_rst_n and core_seen_fab_n, or rst_core_n in shift mode. Clears the
        receive skid count and the pointers of the fab sides of both FIFOs
 
-The core reset reaches clk_fab only through core_sync_fab_n and
-core_seen_fab_n, which change at clk_fab edges, so no register, gate enable or
-pin register takes a core reset asserted between edges as data. The only reset
-asserted between edges is fab_rst_n, which clears every clk_fab register of the
-host link that has a reset together. The words it leaves uncleared (FIFO
-entries, skid words) and the gate enables in front of them may change during a
-fab reset, and none of them is read after it before it is written again.
+Both resets reach each clock through two flops, and the core reset through one
+more, so every register, gate enable and pin register that acts on a reset sees
+it at a clock edge, and the clears change their registers just after an edge.
 scan_mode reaches only the clears, through bse_reset_sync and fab_link_rst_n,
 which pass the tester-held resets in shift mode.
+
+The FIFO pointers cross through bse_sync, two flops without reset. The receive
+FIFO's write pointer takes one more clk_core stage, which the read side's reset
+clears, so after a reset the read side takes the pointer one edge after its
+release. The other three pointer crossings have two stages. link_rst_n is the
+AND of core_rst_n and rst_fab_n through bse_sync.
 
 No core register has an asynchronous reset. The SRAM enables are cleared one
 edge before any register that feeds an SRAM pin changes, so an access is either

@@ -114,13 +114,19 @@ module bse_async_fifo #(
 
   // The core sees the write pointer one cycle after the synchronizer, so that a
   // reset of the write side always reaches the read gating first and a pointer
-  // cleared by that reset is never taken for new words.
+  // cleared by that reset is never taken for new words. The read side's reset
+  // clears this stage, so after a reset the read side waits for the write
+  // pointer that the synchronizer holds one edge after the release.
   generate
     if (FAB_TO_CORE) begin : write_pointer_delay
       reg [4:0] write_gray_late;
 
       always @(posedge read_clk) begin
-        write_gray_late <= write_gray_synced;
+        if (!read_rst_n) begin
+          write_gray_late <= 5'd0;
+        end else begin
+          write_gray_late <= write_gray_synced;
+        end
       end
 
       assign write_gray_seen = write_gray_late;

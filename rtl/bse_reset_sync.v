@@ -1,4 +1,4 @@
-// ==== bse_reset_sync.v  Reset synchronizer, asynchronous assertion ============
+// ==== bse_reset_sync.v  Reset synchronizer, assertion and release at edges ===
 
 module bse_reset_sync (
   input  wire clk,
@@ -10,14 +10,11 @@ module bse_reset_sync (
   reg stage1;
   reg stage2;
 
-  always @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Both edges of the reset pass two flops, so the registers it clears
+  // change just after a clock edge and no gate enable takes it mid-cycle
+  always @(posedge clk) begin
+    stage1 <= rst_in_n;
+    stage2 <= stage1;
   end
 
   // shift mode passes the tester-held input so shifting never resets
