@@ -470,6 +470,9 @@ ci:
 	$(call ci_step,check-sequencer) || status=1; \
 	$(call ci_step,check-ambient-reset) || status=1; \
 	$(call ci_step,LANES=7 check-ambient-reset) || status=1; \
+	$(call ci_step,check-host-reset) || status=1; \
+	$(call ci_step,LANES=7 check-host-reset) || status=1; \
+	$(call ci_step,check-abort-spread) || status=1; \
 	$(call ci_step,ci-level) || status=1; \
 	$(call ci_step,LANES=7 ci-level) || status=1; \
 	wait $$signoff_job || status=1; \
@@ -595,6 +598,42 @@ check-ambient-reset:
 	else \
 	    grep 'AMBIENT RESET FAIL' $$work/ambient_reset.log || tail -20 $$work/ambient_reset.log || true; \
 	    echo "FAIL  check-ambient-reset  no AMBIENT RESET PASS line, simulation exited $$status; see $$work/ambient_reset.log"; exit 1; \
+	fi
+
+# Core reset alone, its fall swept over a clk_fab cycle, with host reads
+# offered at every edge: host_in_tready, lost and answered reads, and the
+# ABORT rule at the edge at which the host link sees the reset. It reads
+# the RTL from a checkout; LANES=7 runs the derivative.
+.PHONY: check-host-reset
+check-host-reset:
+	@work=$(abspath $(CHECK_DIR))/host_reset; mkdir -p $$work; rm -f $$work/host_reset.log; \
+	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(addprefix $(CURDIR)/,tests/host_reset_tb.sv \
+	    tests/clock_gate_cell.v $(RTL_FILES)) $(SRAM_MODEL) > $$work/files.f; \
+	status=0; $(SIMULATE) $$work/files.f host_reset_tb > $$work/host_reset.log 2>&1 || status=$$?; \
+	result=$$(grep -oE 'HOST RESET (PASS|FAIL).*' $$work/host_reset.log | tail -1 || true); \
+	if [ $$status -eq 0 ] && [ "$$result" = 'HOST RESET PASS' ]; then \
+	    echo "PASS  check-host-reset  $$(grep -E '^[0-9]+ checks' $$work/host_reset.log)"; \
+	else \
+	    grep 'HOST RESET FAIL' $$work/host_reset.log || tail -20 $$work/host_reset.log || true; \
+	    echo "FAIL  check-host-reset  no HOST RESET PASS line, simulation exited $$status; see $$work/host_reset.log"; exit 1; \
+	fi
+
+# Host link alone, with one branch of the core reset 0.3 ns behind the
+# others across the edge that loads a response beat: every response ends
+# with tlast or one ABORT. The branches are forced on the link's own nets,
+# so it reads the RTL from a checkout.
+.PHONY: check-abort-spread
+check-abort-spread:
+	@work=$(abspath $(CHECK_DIR))/abort_spread; mkdir -p $$work; rm -f $$work/abort_spread.log; \
+	printf '%s\n' $(addprefix $(CURDIR)/,tests/abort_spread_tb.sv tests/clock_gate_cell.v rtl/bse_async_fifo.v \
+	    rtl/bse_clock_gate.v rtl/bse_core_reset.v rtl/bse_host_link.v rtl/bse_reset_sync.v rtl/bse_sync.v) > $$work/files.f; \
+	status=0; $(SIMULATE) $$work/files.f abort_spread_tb > $$work/abort_spread.log 2>&1 || status=$$?; \
+	result=$$(grep -oE 'ABORT SPREAD (PASS|FAIL).*' $$work/abort_spread.log | tail -1 || true); \
+	if [ $$status -eq 0 ] && [ "$$result" = 'ABORT SPREAD PASS' ]; then \
+	    echo "PASS  check-abort-spread  $$(grep -E '^[0-9]+ checks' $$work/abort_spread.log)"; \
+	else \
+	    grep 'ABORT SPREAD FAIL' $$work/abort_spread.log || tail -20 $$work/abort_spread.log || true; \
+	    echo "FAIL  check-abort-spread  no ABORT SPREAD PASS line, simulation exited $$status; see $$work/abort_spread.log"; exit 1; \
 	fi
 
 check-insertion-slow check-insertion-fast: check-insertion-%:
