@@ -124,11 +124,9 @@ set_false_path -hold                              -from $tx_words -to [all_regis
 # ------------------------------------------------------------------
 # Resets
 # ------------------------------------------------------------------
-# Both resets are asynchronous to both clocks. Each reaches only a
-# synchronizer in each domain: rst_core_n at the data pins of a first
-# stage in both clocks, rst_fab_n at the data pin of a first stage in
-# clk_core and at the clears of both stages in clk_fab. The bound keeps
-# the wires short, and removal and hold have no meaning without a clock.
+# Both resets are asynchronous to both clocks. Each reaches only the data
+# pin of a synchronizer's first stage in each clock. The bound keeps
+# the wires short, and hold has no meaning between unrelated clocks.
 # The input delay only gives the timer a clock to start from, since the
 # bound replaces its setup check.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]

@@ -80,5 +80,5 @@ reason = "core reset: synchronized at assertion and release in clk_core and in c
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_fab_n"]
-to     = ["u_host_link.fab_reset_sync.stage1", "u_host_link.fab_reset_sync.stage2", "u_host_link.fab_reset_seen_sync.stage1"]
-reason = "fabric reset: asynchronous assertion and synchronous release in clk_fab, synchronized into clk_core"
+to     = ["u_host_link.fab_reset_sync.stage1", "u_host_link.fab_reset_seen_sync.stage1"]
+reason = "fabric reset: synchronized at assertion and release in clk_fab and in clk_core, through a two-flop synchronizer in each"
