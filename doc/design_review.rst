@@ -66,8 +66,10 @@ testbench, and runs are the records in runs/.
      - High
      - Each reset crosses into the other domain through a synchronizer, pin
        registers follow their own domain, a presented beat is held, a cut
-       response ends with ABORT, a cut packet is discarded (interface 9)
-     - test=reset_core, test=reset_fab, test=reset_both
+       response ends with ABORT, a cut packet is discarded (interface 9).
+       Both resets reach every register at a clock edge (section 8)
+     - test=reset_core, test=reset_fab, test=reset_both, check-host-reset,
+       check-abort-spread
    * - DR-7
      - An asynchronous reset inside the setup and hold window of a write turns
        address 74 into 64 or 10 and overwrites another slot.
@@ -953,3 +955,121 @@ the runs named in the last column are the derivative's trial placement
        (y 1,041 to 1,402 um), lane 5's band (y 702 to 1,232 um) and the
        spine beside lane 3.
      - Floorplan check
+
+
+8 Reset crossings of the host link
+==================================
+
+The core reset used to reach the host link's clk_fab registers through a
+reset synchronizer with asynchronous assertion, and the fab reset cleared
+them at once. The plan was changed so that both resets reach every
+register at a clock edge (spec 13, interface 9), and the changed plan was
+worked through against the requirements, the specification and the
+interface alone, with no part in the change and without the RTL, at both
+parts' periods and in shift. Rows RV4-1 to RV4-10 are the faults it showed.
+RV4-1 stays open, with its reason; the others are fixed in the plan and
+the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV4-1
+     - rst_core_n falls at 0 ns. The parser and the core side of the
+       receive FIFO are in reset from about 14 ns (144 MHz part), while
+       host_in_tready stays 1 up to clk_fab edge 3 (up to 30 ns), so beats
+       at edges 2 and 3 are taken while that core logic is in reset.
+     - High
+     - Not changed. host_in_tready is 0 at every clk_fab edge at which the
+       host link's receive side is in reset, and beats taken after the fall
+       before the host link sees the reset enter a live receive side and
+       are lost with the packets not yet parsed (interface 2, 9.2). Holding
+       the core reset until clk_fab has seen it would make the core reset
+       wait for clk_fab and lengthen the minimum. Listed as open.
+     - check-host-reset: no transfer from the named edge, reads taken after
+       the fall never answered
+   * - RV4-2
+     - rst_core_n low for 100 ns, high for 4 ns, low again. clk_fab sees
+       the gap and opens host_in_tready while the core never leaves reset.
+     - Medium
+     - A released reset must stay high for the minimum length before it
+       falls again (interface 9.1).
+     - Stated rule; no test drives a shorter gap
+   * - RV4-3
+     - The receive FIFO's chain counted clock edges only. With the
+       pointer's crossing at its 5.5 ns bound it needs about 44 ns, more
+       than the 40 ns minimum.
+     - Medium
+     - The read side's reset clears the write pointer's extra clk_core
+       stage, so the chain is three clk_fab cycles less one clk_core cycle
+       plus 5.5 ns, 28.6 ns and 29.3 ns (interface 9.1, spec 13).
+     - check-host-reset at 40 ns (reads after the release answered); reset
+       tests of the testbench at the minimum length; sign-off timing of
+       the pointer bound
+   * - RV4-4
+     - rst_fab_n falls 0.2 ns before a clk_fab edge. The write pointer's
+       asynchronous clear passes an unread entry's index while a write is
+       in progress, its gate enable pulses inside the latch window, and
+       the core reads the overwritten entry before link_rst_n falls.
+     - Medium
+     - bse_reset_sync asserts at clock edges, so the fab reset clears the
+       host link's registers just after a clk_fab edge, when the gates'
+       latches are closed (spec 13, interface 9.3).
+     - Sign-off timing of the clears (recovery and removal); reset tests of
+       the testbench. A zero-delay simulation cannot show the pulse.
+   * - RV4-5
+     - A fall within the setup window of edge 1 is captured at edge 2, so a
+       beat at edge 4 is lost, while the text named edges 1 to 3.
+     - Low
+     - Interface 9.2 names every beat taken after the fall before the named
+       edge.
+     - check-host-reset (a fall at an edge counts as edge 4 or 5)
+   * - RV4-6
+     - Both resets with a response cut: section 9.2 asks for an ABORT and
+       section 9.3 for none.
+     - Low
+     - Interface 9.4: a fab reset also cancels an ABORT beat not yet sent.
+     - test=reset_both
+   * - RV4-7
+     - The stage count of each pointer crossing and the make-up of
+       link_rst_n were not stated, and the chains depend on them.
+     - Low
+     - Spec 13 states them.
+     - Interface 9.1 chains
+   * - RV4-8
+     - A MEM_WRITE whose tlast came before the fall may or may not reach
+       the SRAM, and section 9.2 gave no rule.
+     - Low
+     - Interface 9.2: such a packet may or may not have been applied, so
+       the host reads back or repeats it.
+     - check-host-reset (reads taken before the fall are a whole, in-order
+       prefix or lost)
+   * - RV4-9
+     - rst_fab_n 0.3 ns before a clk_fab edge cleared host_in_tready inside
+       the host's setup window.
+     - Low
+     - As RV4-4: the pins change just after a clk_fab edge (interface 9.3).
+     - Testbench checks of tready and tvalid from the named edge of a fab
+       reset
+   * - RV4-10
+     - Section 9.1 gave a minimum length in shift, where the tester holds
+       both resets high and scan_mode passes them to the clears.
+     - Low
+     - Interface 9.1: resets are held high in shift, and a scan test ends
+       with both resets at the minimum length in func, as at power-up.
+     - Scan shift simulation with both resets held high
+
+The cases that held in the reviewed plan: every other FIFO chain, each
+shorter than the receive FIFO's under a core reset, the first host_in
+transfer after either release, which comes after the core side is out of
+reset, host_in_tready within three to five clk_fab cycles of the later
+release, the transmit side under a core reset with host_out_tready high,
+low or toggling (the beat on the pins at the named edge holds, a skid beat
+is dropped, one ABORT exactly after a tlast-0 beat), both resets
+overlapping and released in either order, a second core reset after a gap
+of 40 ns, and section 13 in func mode.
