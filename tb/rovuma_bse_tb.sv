@@ -63,6 +63,17 @@ module rovuma_bse_tb;
   localparam int CORE_RESET_EDGES = 5;
   localparam int READY_CYCLES     = 8;
 
+  // clk_fab edges after a reset's fall, counted from 1: the core reset
+  // reaches the host link at edge 4, and the fabric reset clears its pins
+  // after edge 2, so they are 0 from edge 3
+  localparam int CORE_LINK_EDGE   = 4;
+  localparam int FAB_CLEAR_EDGE   = 3;
+
+  // A fall less than this ahead of edge 1 may come within the setup and
+  // hold time of the synchronizer's first flop, and the reset is then seen
+  // one edge later. Only such a fall is allowed the later edge.
+  localparam int CAPTURE_WINDOW_PS = 500;
+
   // ================================================================
   // Ports, clocks and design
   // ================================================================
@@ -156,6 +167,54 @@ module rovuma_bse_tb;
 
   always @(posedge clk_fab)
     fab_cycle <= fab_cycle + 1;
+
+  // clk_fab edges since each reset's fall
+  longint      core_fall_cycle = 0;
+  longint      fab_fall_cycle  = 0;
+  realtime     core_fall_time  = 0;
+  realtime     fab_fall_time   = 0;
+  bit          core_fall_late  = 0;
+  bit          fab_fall_late   = 0;
+
+  always @(negedge rst_core_n) begin
+    core_fall_cycle = fab_cycle;
+    core_fall_time  = $realtime;
+    core_fall_late  = 0;
+  end
+
+  always @(negedge rst_fab_n) begin
+    fab_fall_cycle = fab_cycle;
+    fab_fall_time  = $realtime;
+    fab_fall_late  = 0;
+  end
+
+  // Number of the current clk_fab edge after the fall, for use at a rising
+  // edge of clk_fab, where fab_cycle still holds the count before it
+  function automatic longint core_edge();
+    return fab_cycle - core_fall_cycle + 1;
+  endfunction
+
+  function automatic longint fab_edge();
+    return fab_cycle - fab_fall_cycle + 1;
+  endfunction
+
+  // The late flags are set at edge 1 and read from edge 2 on
+  always @(posedge clk_fab) begin
+    if (core_edge() == 1)
+      core_fall_late = ($realtime - core_fall_time) * 1000.0 < real'(CAPTURE_WINDOW_PS);
+    if (fab_edge() == 1)
+      fab_fall_late = ($realtime - fab_fall_time) * 1000.0 < real'(CAPTURE_WINDOW_PS);
+  end
+
+  // Edge at which the host link sees the core reset, and the first edge at
+  // which the fabric reset holds the host pins at 0
+  function automatic longint core_link_edge();
+    return core_fall_late ? CORE_LINK_EDGE + 1 : CORE_LINK_EDGE;
+  endfunction
+
+  function automatic longint fab_clear_edge();
+    return fab_fall_late ? FAB_CLEAR_EDGE + 1 : FAB_CLEAR_EDGE;
+  endfunction
 
   function automatic void fail(string message);
     $display("BENCH FAIL %s: %s (time %0t, core cycle %0d)", test_name, message, $time, core_cycle);
@@ -531,10 +590,18 @@ module rovuma_bse_tb;
     end
   endfunction
 
+  // The link runs on until a reset reaches it. The core reset takes the
+  // beat on the pins at its edge as presented, so its requests are settled
+  // before that edge's transfer. The fabric reset clears the pins after its
+  // last live edge, so its requests are settled after that edge's transfer.
   always @(posedge clk_fab) begin
-    if (rst_fab_n && host_out_tvalid && host_out_tready) begin
+    if (core_edge() == core_link_edge())
+      reset_requests(1);
+    if (checks_on && host_out_tvalid && host_out_tready) begin
       parse_beat(host_out_tdata, host_out_tlast);
     end
+    if (fab_edge() == fab_clear_edge() - 1)
+      reset_requests(0);
   end
 
   // A reset loses every request already taken in, except that a core
@@ -551,16 +618,17 @@ module rovuma_bse_tb;
     int keep;
     int lost [$];
     keep = -1;
-    if (core && rst_fab_n && rx_left == 0 && host_out_tvalid && expect_queue.size() > 0)
+    if (core && rx_left == 0 && host_out_tvalid && expect_queue.size() > 0)
       keep = expect_queue[0].id;
     foreach (expect_queue[i])
       if (header_accepted.exists(expect_queue[i].id) && expect_queue[i].id != keep)
         lost.push_back(expect_queue[i].id);
     foreach (lost[i])
       lose_request(lost[i]);
-    // with the fabric side in reset too the pins are cleared and no
-    // abort beat follows
-    if (core && rst_fab_n) begin
+    // A fabric reset clears the pins and cancels the abort beat. Where it
+    // has already done so, the core reset finds no beat presented and no
+    // response open, so it adds no abort beat.
+    if (core) begin
       abort_pending      = (rx_left > 0) || (host_out_tvalid && !host_out_tlast);
       presented_at_reset = host_out_tvalid;
     end
@@ -589,12 +657,6 @@ module rovuma_bse_tb;
     host_in_tvalid = 0;
   endfunction
 
-  always @(negedge rst_core_n)
-    reset_requests(1);
-
-  always @(negedge rst_fab_n)
-    reset_requests(0);
-
   // ================================================================
   // Stream protocol checks
   // ================================================================
@@ -606,20 +668,21 @@ module rovuma_bse_tb;
   logic [64:0] dac_held;
   bit          dac_pending = 0;
   bit          dac_reset_seen = 0;
-  bit          core_low_at_fab_edge = 0;
   int          ready_wait = 0;
   bit          ready_armed = 1;
   int          core_low_edges = 0;
   bit          dac_must_idle = 1;
 
+  // Each reset holds the host pins from the edge at which it reaches the
+  // host link until its release
   always @(posedge clk_fab) begin
     if (checks_on) begin
-      if (!rst_fab_n && host_in_tready)
-        fail("host_in_tready high during rst_fab_n");
-      if (!rst_core_n && core_low_at_fab_edge && host_in_tready)
-        fail("host_in_tready high during rst_core_n");
-      if (!rst_fab_n && host_out_tvalid)
-        fail("host_out_tvalid high during rst_fab_n");
+      if (!rst_fab_n && fab_edge() >= fab_clear_edge() && host_in_tready)
+        fail($sformatf("host_in_tready high during rst_fab_n, clk_fab edge %0d after its fall", fab_edge()));
+      if (!rst_core_n && core_edge() >= core_link_edge() && host_in_tready)
+        fail($sformatf("host_in_tready high during rst_core_n, clk_fab edge %0d after its fall", core_edge()));
+      if (!rst_fab_n && fab_edge() >= fab_clear_edge() && host_out_tvalid)
+        fail($sformatf("host_out_tvalid high during rst_fab_n, clk_fab edge %0d after its fall", fab_edge()));
       if ($isunknown({host_in_tready, host_out_tvalid, scan_out}))
         fail("unknown host_in_tready, host_out_tvalid or scan_out");
       if (host_out_tvalid && $isunknown(host_out_tlast))
@@ -628,8 +691,11 @@ module rovuma_bse_tb;
       if (hin_pending && rst_fab_n)
         if (!host_in_tvalid || {host_in_tlast, host_in_tdata} != hin_held)
           fail("host_in beat changed before it was accepted");
-      if (hout_pending && rst_fab_n)
-        if (!host_out_tvalid || {host_out_tlast, host_out_tdata} != hout_held)
+      // Only the fabric reset's clear may drop a presented beat, and not
+      // before edge 3 after its fall
+      if (hout_pending)
+        if (!host_out_tvalid ? !(!rst_fab_n && fab_edge() >= FAB_CLEAR_EDGE)
+                             : {host_out_tlast, host_out_tdata} != hout_held)
           fail($sformatf("host_out beat %09h changed before it was accepted", hout_held));
     end
     if (rst_core_n && rst_fab_n && !host_in_tready) begin
@@ -646,9 +712,8 @@ module rovuma_bse_tb;
       ready_armed = 0;
     hin_pending  = host_in_tvalid && !host_in_tready && rst_fab_n;
     hin_held     = {host_in_tlast, host_in_tdata};
-    hout_pending = host_out_tvalid && !host_out_tready && rst_fab_n;
+    hout_pending = host_out_tvalid && !host_out_tready;
     hout_held    = {host_out_tlast, host_out_tdata};
-    core_low_at_fab_edge = !rst_core_n;
   end
 
   always @(posedge clk_core) begin
@@ -770,16 +835,14 @@ module rovuma_bse_tb;
   // Resets
   // ================================================================
 
-  // Low for the minimum length: four cycles of each clock, and four
-  // core cycles plus one fabric cycle, in whole picoseconds of even count
-  // so that the release stays on an odd picosecond
+  // Low for the minimum length, four cycles of each clock, in whole
+  // picoseconds of even count so that the release stays on an odd
+  // picosecond
   task automatic hold_reset();
     int length_ps;
     length_ps = int'($ceil(1000.0 * core_period * RESET_CYCLES));
     if (length_ps < 1000 * 10 * RESET_CYCLES)
       length_ps = 1000 * 10 * RESET_CYCLES;
-    if (length_ps < int'($ceil(1000.0 * (core_period * RESET_CYCLES + 10.0))))
-      length_ps = int'($ceil(1000.0 * (core_period * RESET_CYCLES + 10.0)));
     length_ps = length_ps + (length_ps % 2);
     #(real'(length_ps) / 1000.0);
   endtask
