@@ -813,14 +813,15 @@ effects below.
 - The DAC port goes idle (dac_tvalid 0) and its FIFO is cleared. A frame in
   progress is cut without dac_tlast.
 - The host link sees the reset at one clk_fab edge. Counting the clk_fab edges
-  after the fall of rst_core_n from 1, the fall is captured at edge 1 (at edge 2
-  when it comes within the setup and hold time of edge 1) and reaches the host
-  link at edge 4 (edge 5). From that edge until the release, host_in_tready is
-  0 at every clk_fab edge and both host FIFOs are held empty. Packets not yet
-  parsed, among them every beat accepted after the fall at an earlier edge, and
-  responses not yet presented at the pins are lost. A packet whose tlast beat
-  was accepted before the fall may or may not have been applied, so the host
-  reads back or repeats it.
+  after the fall of rst_core_n from 1, the fall is captured at edge 1 and
+  reaches the host link at edge 4. A fall within the setup and hold time of a
+  clk_fab edge can be captured at that edge or the next, so it reaches the
+  host link one edge earlier or later. From that edge until the release,
+  host_in_tready is 0 at every clk_fab edge and both host FIFOs are held
+  empty. Packets not yet parsed, among them every beat accepted after the fall
+  at an earlier edge, and responses not yet presented at the pins are lost. A
+  packet whose tlast beat was accepted before the fall may or may not have
+  been applied, so the host reads back or repeats it.
 - The host_out beat presented is the one on the pins at that edge. It stays
   unchanged until accepted. If the last beat presented had tlast 0, the block
   sends one ABORT beat after it, before any later response.
@@ -838,9 +839,10 @@ specification, section 9).
 
 rst_fab_n passes a two-flop synchronizer in clk_fab. Counting the clk_fab
 edges after its fall from 1, it clears the host link's clk_fab registers
-after edge 2 (edge 3 when the fall comes within the setup and hold time of edge
-1), so host_out_tvalid and host_in_tready are 0 from edge 3 (edge 4). It has
-the effects below.
+after edge 2, so host_out_tvalid and host_in_tready are 0 from edge 3, one
+edge earlier or later when the fall comes within the setup and hold time of a
+clk_fab edge. Until then the host link runs on, and a beat presented stays
+unchanged. It has the effects below.
 
 - Both host FIFOs are cleared, and the packet parser and the response generator
   are reset. A packet in progress is lost, and a staged LOAD or BITMAP is not
@@ -859,8 +861,8 @@ the effects below.
 With both resets low, or one asserted while the other is low, the effects of
 sections 9.2 and 9.3 both apply. The packet-open flag is cleared by the fab
 reset, so no beat is discarded after the release. A fab reset also cancels an
-ABORT beat not yet sent. The host link is usable only after both resets are
-released.
+ABORT beat not yet presented when it clears the pins. The host link is usable
+only after both resets are released.
 
 9.5 First access after a reset
 ------------------------------
