@@ -161,3 +161,27 @@ It ran 862 rules with no marker, in 170 minutes on a loaded machine:
 
 Run S13 rebuilt N1's DEF byte for byte from the release commit, so the
 result holds for the derivative of release 3.0.
+
+Runs E11 and E12, layouts N2 and M5
+===================================
+
+Run E11 took the derivative's configuration to layout N2 in the working
+tree's build folder, beside the recorded run S14, which rebuilt the same
+DEF byte for byte; the two GDS files differ only in the date fields of
+their library and structure records (880 bytes):
+
+.. code-block:: text
+
+   signoff run signoff/rovuma_bse_448_extra.toml -j 1 --only drc --out /var/cache/rovuma/so/E11_448
+
+It ran 862 rules with no marker, in 184 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 11015 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Run E12, the engine's configuration on M5, started beside it and was
+stopped after ten minutes: the two runs' rule decks took about 11 GB
+together, and S14 needed the memory. M5 has no result of the extra rules.

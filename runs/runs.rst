@@ -22,7 +22,9 @@ report after the routed repair, and V runs the sign-off
 command's checks alone on one of them in the rovuma_bse_160
 configuration (V4 in the rovuma_bse_448 configuration). N runs are the
 layouts of the seven-lane derivative of release 3.0, with the flow's
-figures.
+figures. M5 and N2 are the two layouts built anew from the RTL of the reset
+change (runs/reset_crossings.rst), with the flow's figures after the routed
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -809,3 +811,93 @@ figures.
      - 0
      - 2,711,100 (448)
      - release_30.rst
+   * - M5a
+     - engine, routed, repaired (make finish), first RTL of the reset
+       change, not committed: scan_mode's bypass of the core reset fed
+       tready's data and the FIFO handshakes
+     - -1.061
+     - -33.45
+     - +0.253 / +0.092
+     - not judged
+     - 0
+     - not judged
+     - reset_crossings.rst
+   * - M5b
+     - engine, routed, repaired, RTL of commit a1f7b40 (FIFO handshakes on
+       their own open inputs, scan_mode on the clears alone)
+     - +0.242
+     - 0
+     - +0.258 / +0.093
+     - not judged
+     - 0
+     - not judged
+     - reset_crossings.rst
+   * - M5
+     - engine, routed, repaired, filled (make finish views) from the RTL
+       of commit 67709e4; final DEF md5 a88ef192, rebuilt in S14
+     - +0.266
+     - 0
+     - +0.254 / +0.095
+     - not judged
+     - 0
+     - see S14
+     - reset_crossings.rst
+   * - N2
+     - derivative, routed, repaired, filled (make LANES=7 finish views)
+       from the same RTL; final DEF md5 801bf9d0, rebuilt in S14
+     - +0.177
+     - 0
+     - +0.273 / +0.085
+     - not judged
+     - 0
+     - see S14
+     - reset_crossings.rst
+   * - V5
+     - M5, rovuma_bse_160: slack and electrical checks
+     - +0.268
+     - 0
+     - +0.095
+     - not judged
+     - not run
+     - not judged
+     - reset_crossings.rst
+   * - V6
+     - N2, rovuma_bse_448: 10 logic and timing checks, then 7 layout
+       checks (DRC, LVS, routing among them), all passed
+     - +0.178
+     - 0
+     - +0.091
+     - not judged
+     - 0
+     - not judged
+     - reset_crossings.rst
+   * - E11
+     - N2, the kit's extra DRC rules: 862 rules, 0 markers, 184 minutes beside S14
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - extra_rules.rst
+   * - E12
+     - M5, the kit's extra DRC rules: stopped after 10 minutes to leave
+       memory for S14, no result
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - extra_rules.rst
+   * - S14
+     - clean clone of 858a9ad, make signoff --record: M5 and N2 rebuilt
+       byte for byte, rovuma_bse_160, rovuma_bse and rovuma_bse_448
+       SIGNOFF PASS, own checks and view checks passed
+     - +0.268 ns (160), +0.178 ns (448)
+     - 0
+     - +0.254 / +0.095 ns (160)
+     - not judged
+     - 0
+     - 2,380,746 (M5), 2,716,964 (N2)
+     - reset_crossings.rst
