@@ -239,6 +239,69 @@ the contents of section 2.
      - Each view's file, size and SHA-256, the commit and the run that
        built the set
 
+1.3 Reset crossings of the host link
+------------------------------------
+
+The current RTL changes the host link alone, so that both resets reach its
+clk_fab registers at clock edges (Rovuma-BSE specification, section 13),
+and both macros are laid out anew from it: M5 for rovuma_bse and N2 for
+rovuma_bse_448, signed off in the recorded run S14. What the chip sees at
+the ports is given below (Rovuma-BSE interface, sections 2 and 9).
+
+- A core reset reaches the host link at the fourth clk_fab edge after the
+  fall of rst_core_n. host_in_tready is 0 from that edge until the release,
+  and beats taken at the first three edges are lost with the packets not
+  yet parsed.
+- A fab reset clears the host pins after the second clk_fab edge after the
+  fall of rst_fab_n, so host_out_tvalid and host_in_tready are 0 from the
+  third edge, where they used to clear at once. The host link runs on until
+  then.
+- Either reset is held low for at least 40 ns with both clocks running, as
+  before, and a released reset stays high for as long before it falls
+  again (section 7).
+
+The outline, pins, layers, supplies, clocks, port budgets and scan plan
+stay as they were. The LEF pins and obstructions of both macros compare
+equal with release 3.0's (make compare-views), and the Liberty models keep
+every arc and add none. The figures of the new layouts are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - rovuma_bse, 160 MHz part
+     - rovuma_bse, 144 MHz part
+     - rovuma_bse_448
+   * - Setup at slow, hold at slow / fast
+     - +0.268 ns, +0.254 / +0.095 ns
+     - +0.941 ns, +0.254 / +0.095 ns
+     - +0.178 ns, +0.273 / +0.091 ns
+   * - Power in the ten-step window, energy per step
+     - 85.60 mW, 385.2 nJ a step
+     - 77.12 mW, 385.6 nJ a step
+     - 98.34 mW, 442.5 nJ a step
+   * - Static IR drop, worst rail
+     - 0.638 mV, 0.053%
+     - 0.574 mV, 0.048%
+     - 0.568 mV, 0.047%
+   * - Insertion delay clk_core, clk_fab at slow
+     - 2.468, 1.498 ns
+     - 2.468, 1.498 ns
+     - 2.514, 1.578 ns
+   * - clk_fab minimum period in the slow Liberty model
+     - 7.57 ns (release 3.0: 7.85 ns)
+     - the same model
+     - 8.49 ns (release 3.0: 7.00 ns)
+   * - Cells without SRAMs and fill
+     - 99,516 (layout M5)
+     - the same layout
+     - 114,460 (layout N2)
+   * - Scan chains
+     - 8 chains of 1,899 and 1,900 flops
+     - the same layout
+     - 8 chains of 2,125 and 2,126 flops
+
 2 Hand-off views
 ================
 
