@@ -125,15 +125,31 @@ set_false_path -hold                              -from $tx_words -to [all_regis
 # Resets
 # ------------------------------------------------------------------
 # Both resets are asynchronous to both clocks. Each reaches only the data
-# pin of a synchronizer's first stage in each clock. The bound keeps
+# pin of the first stage of its clk_fab synchronizer. The bound keeps
 # the wires short, and hold has no meaning between unrelated clocks.
 # The input delay only gives the timer a clock to start from, since the
 # bound replaces its setup check.
 set reset_ports [get_ports {rst_core_n rst_fab_n}]
-set_input_delay  0.0          {*}$core_edge [get_ports rst_core_n]
-set_input_delay  0.0          {*}$fab_edge  [get_ports rst_fab_n]
+set_input_delay  0.0          {*}$fab_edge  $reset_ports
 set_max_delay  $crossing_ns -ignore_clock_latency -from $reset_ports
 set_false_path -hold                              -from $reset_ports
+
+# Both resets pass from their clk_fab synchronizers into clk_core, and the
+# link reset returns into clk_fab, each into a synchronizer's first stage.
+# The tighter bound keeps a reset that clears the receive FIFO's write
+# pointer less than one clk_core cycle behind that pointer, so the read
+# gating takes the reset first (Rovuma-BSE interface, section 9.1).
+set reset_crossing_ns 3.0
+set reset_launch [concat \
+    [rtl_registers *host_link?core_reset_sync?stage2*] \
+    [rtl_registers *host_link?fab_reset_sync?stage2*] \
+    [rtl_registers *host_link?link_rst_n*]]
+set reset_capture [concat \
+    [rtl_registers *core_reset?reset_sync?stage1*] \
+    [rtl_registers *host_link?fab_reset_seen_sync?stage1*] \
+    [rtl_registers *host_link?link_reset_sync?stage1*]]
+set_max_delay  $reset_crossing_ns -ignore_clock_latency -from $reset_launch -to $reset_capture
+set_false_path -hold                                    -from $reset_launch -to $reset_capture
 
 # ------------------------------------------------------------------
 # Scan ports

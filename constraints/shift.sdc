@@ -121,3 +121,16 @@ set_max_delay  $crossing_ns -ignore_clock_latency -from $rx_words -to [all_regis
 set_max_delay  $crossing_ns -ignore_clock_latency -from $tx_words -to [all_registers -clock clk_fab]
 set_false_path -hold                              -from $rx_words -to [all_registers -clock clk_core]
 set_false_path -hold                              -from $tx_words -to [all_registers -clock clk_fab]
+
+# Reset synchronizers into the other domain, likewise
+set reset_crossing_ns 3.0
+set reset_launch [concat \
+    [rtl_registers *host_link?core_reset_sync?stage2*] \
+    [rtl_registers *host_link?fab_reset_sync?stage2*] \
+    [rtl_registers *host_link?link_rst_n*]]
+set reset_capture [concat \
+    [rtl_registers *core_reset?reset_sync?stage1*] \
+    [rtl_registers *host_link?fab_reset_seen_sync?stage1*] \
+    [rtl_registers *host_link?link_reset_sync?stage1*]]
+set_max_delay  $reset_crossing_ns -ignore_clock_latency -from $reset_launch -to $reset_capture
+set_false_path -hold                                    -from $reset_launch -to $reset_capture

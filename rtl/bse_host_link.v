@@ -5,7 +5,7 @@ module bse_host_link (
   input  wire        rst_fab_n,
   input  wire        clk_core,
   input  wire        rst_core_n,
-  input  wire        core_rst_n,
+  input  wire        core_rst_early_n,
   input  wire        scan_mode,
   input  wire        scan_en,
 
@@ -29,7 +29,8 @@ module bse_host_link (
   input  wire        tx_valid,
   output wire        tx_ready,
 
-  output wire        link_rst_n
+  output wire        core_rst_fab_n,
+  output reg         link_rst_n
 );
 
   localparam [32:0] ABORT_BEAT = {1'b1, 32'hF2000000};
@@ -37,8 +38,12 @@ module bse_host_link (
   // ------------------------------------------------------------------- resets
 
   wire fab_rst_n;
+  wire core_sync_fab_n;
   wire fab_link_rst_n;
   wire fab_seen_n;
+  wire link_seen_fab_n;
+  wire link_open_fab;
+  wire link_open_core;
 
   bse_reset_sync fab_reset_sync (
     .clk       (clk_fab),
@@ -47,14 +52,8 @@ module bse_host_link (
     .rst_out_n (fab_rst_n)
   );
 
-  // The core reset reaches clk_fab through a two-flop synchronizer, at its
-  // assertion as at its release, and one more flop, so every clk_fab register
-  // that acts on it sees it at one edge. host_in_tready falls on the
-  // synchronizer's output, one edge before the later copy clears the receive
-  // side, so tready is 0 at every edge at which that side is held in reset.
-  wire core_sync_fab_n;
-  reg  core_seen_fab_n;
-
+  // The core reset enters through clk_fab, so the port is closed before the
+  // core domain, which takes its reset from core_rst_fab_n, sees it.
   bse_sync #(
     .WIDTH (1)
   ) core_reset_sync (
@@ -63,23 +62,41 @@ module bse_host_link (
     .q   (core_sync_fab_n)
   );
 
-  always @(posedge clk_fab) begin
-    core_seen_fab_n <= core_sync_fab_n;
-  end
+  assign core_rst_fab_n = core_sync_fab_n;
 
   // Shift mode passes the tester-held input to the clears alone, so shifting
   // never resets and scan_mode reaches no data pin.
-  assign fab_link_rst_n = fab_rst_n & (scan_mode ? rst_core_n : core_seen_fab_n);
+  assign fab_link_rst_n = fab_rst_n & (scan_mode ? rst_core_n : core_sync_fab_n);
 
+  // clk_core side of the link, from the clk_fab copies of both resets
   bse_sync #(
     .WIDTH (1)
   ) fab_reset_seen_sync (
     .clk (clk_core),
-    .d   (rst_fab_n),
+    .d   (fab_rst_n),
     .q   (fab_seen_n)
   );
 
-  assign link_rst_n = core_rst_n & fab_seen_n;
+  // The receive FIFO's read gating takes both resets two flops after clk_fab
+  // cleared the write pointer, before the read side's extra pointer stage
+  // can show that pointer.
+  assign link_open_core = core_rst_early_n & fab_seen_n;
+
+  always @(posedge clk_core) begin
+    link_rst_n <= link_open_core;
+  end
+
+  // The port and the transmit FIFO's read side open only once clk_fab has
+  // seen the clk_core side of the link out of reset.
+  bse_sync #(
+    .WIDTH (1)
+  ) link_reset_sync (
+    .clk (clk_fab),
+    .d   (link_rst_n),
+    .q   (link_seen_fab_n)
+  );
+
+  assign link_open_fab = core_sync_fab_n & link_seen_fab_n;
 
   // ------------------------------------------------------------- receive pins
 
@@ -124,7 +141,7 @@ module bse_host_link (
       discard     <= 1'b0;
     end else begin
       packet_open <= open_next;
-      if (!core_seen_fab_n) begin
+      if (!core_sync_fab_n) begin
         discard <= open_next;
       end else if (in_beat & in_last_pin) begin
         discard <= 1'b0;
@@ -216,11 +233,11 @@ module bse_host_link (
   end
 
   // tready with room for beats in flight
-  always @(posedge clk_fab or negedge fab_rst_n) begin
-    if (!fab_rst_n) begin
+  always @(posedge clk_fab or negedge fab_link_rst_n) begin
+    if (!fab_link_rst_n) begin
       in_ready_pin <= 1'b0;
     end else begin
-      in_ready_pin <= core_sync_fab_n & core_seen_fab_n
+      in_ready_pin <= link_seen_fab_n
                     & ((in_skid_count_next == 2'd0) | ((in_skid_count_next == 2'd1) & ~in_ready_pin));
     end
   end
@@ -233,13 +250,13 @@ module bse_host_link (
     .scan_en     (scan_en),
     .write_clk   (clk_fab),
     .write_rst_n (fab_link_rst_n),
-    .write_open  (core_seen_fab_n),
+    .write_open  (link_open_fab),
     .write_data  (rx_head),
     .write_valid (rx_head_valid),
     .write_ready (rx_write_ready),
     .read_clk    (clk_core),
     .read_rst_n  (link_rst_n),
-    .read_open   (link_rst_n),
+    .read_open   (link_open_core),
     .read_data   ({rx_last, rx_data}),
     .read_valid  (rx_valid),
     .read_ready  (rx_ready)
@@ -263,7 +280,7 @@ module bse_host_link (
     .write_ready (tx_ready),
     .read_clk    (clk_fab),
     .read_rst_n  (fab_link_rst_n),
-    .read_open   (core_seen_fab_n),
+    .read_open   (link_open_fab),
     .read_data   (tx_head),
     .read_valid  (tx_head_valid),
     .read_ready  (tx_pop_ready)
@@ -289,7 +306,7 @@ module bse_host_link (
   // A core reset keeps only the presented beat, so a skid beat behind it is
   // dropped, and the abort beat goes straight into a free pin register.
   assign out_free     = ~out_valid_pin | host_out_tready;
-  assign skid_live    = out_skid_valid & core_seen_fab_n;
+  assign skid_live    = out_skid_valid & core_sync_fab_n;
   assign feed_valid   = abort_pending ? out_free : tx_head_valid;
   assign feed_word    = abort_pending ? ABORT_BEAT : tx_head;
   assign feed_take    = feed_valid & ~skid_live;
@@ -306,7 +323,7 @@ module bse_host_link (
       if (out_load) begin
         response_open <= ~pin_next[32];
       end
-      abort_pending <= abort_pending ? ~feed_take : (~core_seen_fab_n & response_open);
+      abort_pending <= abort_pending ? ~feed_take : (~core_sync_fab_n & response_open);
     end
   end
 
@@ -329,7 +346,7 @@ module bse_host_link (
         out_skid_valid <= 1'b0;
       end else if (feed_take) begin
         out_skid_valid <= 1'b1;
-      end else if (!core_seen_fab_n) begin
+      end else if (!core_sync_fab_n) begin
         out_skid_valid <= 1'b0;
       end
     end

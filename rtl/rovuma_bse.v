@@ -46,13 +46,15 @@ module rovuma_bse #(
 
   // ------------------------------------------------------------------ resets
 
+  wire core_rst_fab_n;
   wire core_rst_early_n;
   wire core_rst_n;
   wire link_rst_n;
 
+  // rst_core_n reaches the core through its clk_fab synchronizer in the host link
   bse_core_reset u_core_reset (
     .clk         (clk_core),
-    .rst_in_n    (rst_core_n),
+    .rst_in_n    (core_rst_fab_n),
     .rst_early_n (core_rst_early_n),
     .rst_n       (core_rst_n)
   );
@@ -77,30 +79,31 @@ module rovuma_bse #(
   wire        tx_ready;
 
   bse_host_link u_host_link (
-    .clk_fab         (clk_fab),
-    .rst_fab_n       (rst_fab_n),
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .core_rst_n      (core_rst_n),
-    .scan_mode       (scan_mode),
-    .scan_en         (scan_en),
-    .host_in_tdata   (host_in_tdata),
-    .host_in_tvalid  (host_in_tvalid),
-    .host_in_tlast   (host_in_tlast),
-    .host_in_tready  (host_in_tready),
-    .host_out_tdata  (host_out_tdata),
-    .host_out_tvalid (host_out_tvalid),
-    .host_out_tlast  (host_out_tlast),
-    .host_out_tready (host_out_tready),
-    .rx_data         (rx_data),
-    .rx_last         (rx_last),
-    .rx_valid        (rx_valid),
-    .rx_ready        (rx_ready),
-    .tx_data         (tx_data),
-    .tx_last         (tx_last),
-    .tx_valid        (tx_valid),
-    .tx_ready        (tx_ready),
-    .link_rst_n      (link_rst_n)
+    .clk_fab          (clk_fab),
+    .rst_fab_n        (rst_fab_n),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .core_rst_early_n (core_rst_early_n),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .host_in_tdata    (host_in_tdata),
+    .host_in_tvalid   (host_in_tvalid),
+    .host_in_tlast    (host_in_tlast),
+    .host_in_tready   (host_in_tready),
+    .host_out_tdata   (host_out_tdata),
+    .host_out_tvalid  (host_out_tvalid),
+    .host_out_tlast   (host_out_tlast),
+    .host_out_tready  (host_out_tready),
+    .rx_data          (rx_data),
+    .rx_last          (rx_last),
+    .rx_valid         (rx_valid),
+    .rx_ready         (rx_ready),
+    .tx_data          (tx_data),
+    .tx_last          (tx_last),
+    .tx_valid         (tx_valid),
+    .tx_ready         (tx_ready),
+    .core_rst_fab_n   (core_rst_fab_n),
+    .link_rst_n       (link_rst_n)
   );
 
   // --------------------------------------------------------------- decoder

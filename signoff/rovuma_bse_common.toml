@@ -73,12 +73,17 @@ reason = "transmit FIFO words, read in clk_fab only after the synchronized write
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n"]
-to     = ["u_core_reset.reset_sync.stage1", "u_host_link.core_reset_sync.stage1"]
-reason = "core reset: synchronized at assertion and release in clk_core and in clk_fab, through a two-flop synchronizer in each"
+to     = ["u_host_link.core_reset_sync.stage1"]
+reason = "core reset: synchronized at assertion and release in clk_fab through a two-flop synchronizer, which closes the host port before the core sees it"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_fab_n"]
-to     = ["u_host_link.fab_reset_sync.stage1", "u_host_link.fab_reset_seen_sync.stage1"]
-reason = "fabric reset: synchronized at assertion and release in clk_fab and in clk_core, through a two-flop synchronizer in each"
+to     = ["u_host_link.fab_reset_sync.stage1"]
+reason = "fabric reset: synchronized at assertion and release in clk_fab through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_host_link.core_reset_sync.stage2", "u_host_link.fab_reset_sync.stage2", "u_host_link.link_rst_n"]
+reason = "both resets pass from their clk_fab synchronizers into clk_core, and the link reset returns into clk_fab, each through a two-flop synchronizer"
