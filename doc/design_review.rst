@@ -967,8 +967,8 @@ register at a clock edge (spec 13, interface 9), and the changed plan was
 worked through against the requirements, the specification and the
 interface alone, with no part in the change and without the RTL, at both
 parts' periods and in shift. Rows RV4-1 to RV4-10 are the faults it showed.
-RV4-1 stays open, with its reason; the others are fixed in the plan and
-the RTL.
+RV4-1 is fixed by the change of section 9, the others are fixed in the plan
+and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -985,14 +985,12 @@ the RTL.
        host_in_tready stays 1 up to clk_fab edge 3 (up to 30 ns), so beats
        at edges 2 and 3 are taken while that core logic is in reset.
      - High
-     - Not changed. host_in_tready is 0 at every clk_fab edge at which the
-       host link's receive side is in reset, and beats taken after the fall
-       before the host link sees the reset enter a live receive side and
-       are lost with the packets not yet parsed (interface 2, 9.2). Holding
-       the core reset until clk_fab has seen it would make the core reset
-       wait for clk_fab and lengthen the minimum. Listed as open.
-     - check-host-reset: no transfer from the named edge, reads taken after
-       the fall never answered
+     - Fixed in section 9 of this review: both resets enter through
+       clk_fab, which closes the port before any logic behind it is reset,
+       and the port opens only once clk_fab has seen the clk_core side
+       leave reset (spec 13, interface 2 and 9).
+     - check-host-reset, both levels: no transfer at a clk_fab edge at
+       which any reset of the path from host_in to the parser is asserted
    * - RV4-2
      - rst_core_n low for 100 ns, high for 4 ns, low again. clk_fab sees
        the gap and opens host_in_tready while the core never leaves reset.
@@ -1073,3 +1071,105 @@ low or toggling (the beat on the pins at the named edge holds, a skid beat
 is dropped, one ABORT exactly after a tlast-0 beat), both resets
 overlapping and released in either order, a second core reset after a gap
 of 40 ns, and section 13 in func mode.
+
+9 Reset order of the host link
+==============================
+
+Both reset ports now enter through clk_fab: rst_core_n closes the host port
+there before the core domain takes it, rst_fab_n reaches the clk_core side
+of the link from its clk_fab synchronizer, and the link reset returns into
+clk_fab to open the port (spec 13, interface 2 and 9). The changed plan was
+worked through against the requirements, the specification and the
+interface, with no part in the change, edge by edge at both parts' periods
+with crossing delays anywhere within their bounds, and in a simulation of
+the host link with random crossing delays and first stages that resolve
+either way inside their setup and hold windows (160 runs, resets alone,
+overlapping in either order, at 100 ns and longer). That simulation found
+no transfer into reset, no lost or repeated beat that the interface does
+not allow, no ABORT fault and no hang, and it failed on the previous RTL
+and on two planted faults. Rows RV5-1 to RV5-7 are the faults it showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - RV5-1
+     - A REG_READ at 144 MHz with a pointer crossing of 1.0 ns misses a
+       clk_core setup window, and its response is accepted 100 ns after its
+       request, over the 98.6 ns of interface 8.8. At the 5.5 ns pointer
+       bound every read in a 3,000-read simulation misses. The bound counts
+       no time for the two pointer crossings, and the MEM_READ bound has
+       the same two.
+     - Medium
+     - Not changed, since the change is held to the reset paths. One more
+       cycle of each clock absorbs each crossing (6 clk_fab plus 8 clk_core
+       cycles for a REG_READ, 6 plus 50 for a MEM_READ). Listed as open.
+     - Open
+   * - RV5-2
+     - The testbench times a core reset by clk_core cycle, so a fall at a
+       given window cycle no longer gives the core reset there: the fall
+       reaches core_rst_n four to seven clk_core edges later, with the
+       clk_fab phase. The specification 19 row of test reset_core names
+       window cycles that the bench no longer aims at.
+     - Low
+     - The bench records the window cycle at which core_rst_n falls
+       (spec 19).
+     - test=reset_core
+   * - RV5-3
+     - Interface 9.2 said both host FIFOs are held empty from clk_fab edge 3,
+       but their clk_core sides run on until the core domain takes the
+       reset, and in one run made 703 transmit pushes and 462 receive pops
+       after edge 3.
+     - Low
+     - Interface 9.2 names the clk_fab sides.
+     - Document
+   * - RV5-4
+     - host_in_tready at edge 3 of a core reset, and host_out_tvalid at
+       edge 3 of a fab reset, fall through an asynchronous clear, and the
+       timer times no path through a clear pin, only recovery and removal.
+       No failing layout was shown.
+     - Low
+     - Not changed. The clear paths of the pin registers are not covered
+       by sign-off timing, as for the fab reset before. Listed as open.
+     - Open
+   * - RV5-5
+     - Interface 9.1 stacked a late capture on each wait for the next
+       edge and gave 73.8 ns. The returned link reset falls at most four
+       clk_fab edges after the clear, so the need is four cycles of clk_fab
+       plus a setup and a hold time, 40.4 ns. A 40 ns reset fails in the
+       simulation.
+     - Low
+     - Interface 9.1 derives 40.4 ns. The minimum stays 100 ns.
+     - check-host-reset at 100 ns
+   * - RV5-6
+     - The first-access bound of interface 9.5 (the tenth clk_fab edge)
+       was loose: the worst case is just after the eighth.
+     - Low
+     - Interface 9.5 and integration notes 7 give the eighth edge.
+     - check-host-reset
+   * - RV5-7
+     - The constraints gave rst_core_n an input delay on clk_core, which no
+       longer captures it, and specification 13 listed the response-open
+       flag among the registers that take core_sync_fab_n as data.
+     - Low
+     - The input delay is on clk_fab, and the table lists the registers of
+       the RTL.
+     - Sign-off crossings and exceptions checks
+
+The cases that held: the port is never open at a clk_fab edge at which
+fab_rst_n, fab_link_rst_n, link_open_core, link_rst_n or core_rst_n is
+asserted; no beat transferred at edges 1 and 2 is parsed; no FIFO side acts
+on a stale or cleared pointer, since the read gating closes at or before
+the edge at which a cleared write pointer appears (3.0 ns plus setup and
+hold is less than 6.25 ns); the first beat after every parser reset is a
+header; one ABORT exactly after a tlast-0 beat cut by a core reset; the port
+reopens after every sequence; a glitch of fab_link_rst_n can only go
+toward release when fab_rst_n rises at the edge at which core_sync_fab_n
+falls, where every cleared register's data already equals its reset
+value; and in shift mode scan_mode only passes the tester-held resets to
+the clears.

@@ -242,23 +242,25 @@ the contents of section 2.
 1.3 Reset crossings of the host link
 ------------------------------------
 
-The current RTL changes the host link alone, so that both resets reach its
-clk_fab registers at clock edges (Rovuma-BSE specification, section 13),
-and both macros are laid out anew from it: M5 for rovuma_bse and N2 for
-rovuma_bse_448, signed off in the recorded run S14. What the chip sees at
-the ports is given below (Rovuma-BSE interface, sections 2 and 9).
+The current RTL changes the reset paths of the host link and the core domain
+alone. Both reset ports enter through clk_fab, which closes the host port
+before any logic behind it is reset, and the port opens again only after
+clk_fab has seen the clk_core side of the link leave reset (Rovuma-BSE
+specification, section 13). What the chip sees at the ports is given below
+(Rovuma-BSE interface, sections 2 and 9).
 
-- A core reset reaches the host link at the fourth clk_fab edge after the
-  fall of rst_core_n. host_in_tready is 0 from that edge until the release,
-  and beats taken at the first three edges are lost with the packets not
-  yet parsed.
-- A fab reset clears the host pins after the second clk_fab edge after the
-  fall of rst_fab_n, so host_out_tvalid and host_in_tready are 0 from the
-  third edge, where they used to clear at once. The host link runs on until
-  then.
-- Either reset is held low for at least 40 ns with both clocks running, as
-  before, and a released reset stays high for as long before it falls
-  again (section 7).
+- Either reset closes the host port after the second clk_fab edge after its
+  fall, so host_in_tready is 0 from the third edge until after the release,
+  and host_out_tvalid too for a fab reset. The beats transferred at the
+  first two edges are lost.
+- The core domain takes the core reset from clk_fab, at the fourth clk_core
+  edge after the reset has crossed from clk_fab edge 2, so its registers are
+  reset within 52 ns of the fall of rst_core_n (49 ns for the 160 MHz part).
+- host_in_tready rises just after the eighth clk_fab edge after the later
+  release at the latest.
+- Either reset is held low for at least 100 ns with both clocks running,
+  and a released reset stays high for as long before it falls again
+  (section 7).
 
 The outline, pins, layers, supplies, clocks, port budgets and scan plan
 stay as they were. The LEF pins and obstructions of both macros compare
@@ -669,13 +671,13 @@ constraints.
 7 Resets
 ========
 
-Either reset must be held low for at least four cycles of clk_core and four
-of clk_fab with both clocks running, which is 40 ns in func, and once
-released it must stay high as long before it is asserted again. The resets can be asserted at any time, alone or together, and
+Either reset must be held low for at least 100 ns in func with both clocks
+running, and once released it must stay high as long before it is asserted
+again. The resets can be asserted at any time, alone or together, and
 released in any order (Rovuma-BSE interface, section 9). The sequence at
 power-up is given below.
 
-1. Hold rst_core_n and rst_fab_n low for at least 40 ns with both clocks
+1. Hold rst_core_n and rst_fab_n low for at least 100 ns with both clocks
    running, then release them.
 2. Wait for host_in_tready, which rises within eight clk_fab cycles after
    the later release.

@@ -251,10 +251,10 @@ The block keeps the rules below as a master (host_out\_ and dac\_).
 
 As a slave (host_in\_) the block may raise host_in_tready before host_in_tvalid
 and may lower it without a transfer. It expects the host to keep the master
-rules above. host_in_tready is 0 at every clk_fab edge at which the host link's
-receive side is in reset, so no beat is taken into logic held in reset. A reset
-reaches the host link a few clk_fab edges after its fall (sections 9.2 and
-9.3), and beats taken before then are lost with the packets not yet parsed.
+rules above. host_in_tready is 0 at every clk_fab edge at which any logic between
+host_in and the packet parser is in reset, for either reset. A reset closes the
+port two clk_fab edges after its fall, before it reaches that logic, and the
+beats transferred at those two edges are lost (sections 9.2 and 9.3).
 
 3 Host packets
 ==============
@@ -774,33 +774,42 @@ in the broadcast phase of each step.
 9.1 Minimum length
 ------------------
 
-Either reset must be held low for at least four cycles of clk_core and four
-cycles of clk_fab with both clocks running, which is 40 ns in func, and once
-released it must stay high as long before it is asserted again. A raw reset is
-captured by the first flop of its synchronizer within one cycle of the clock
-and passes two flops there. The core reset passes one more in each clock.
+Either reset must be held low for at least 100 ns in func with both clocks
+running, and once released it must stay high as long before it is asserted
+again. A raw reset is captured by the first flop of its clk_fab synchronizer
+within one cycle of clk_fab and passes two flops there. Its clk_fab copy passes
+two flops in clk_core, and the core reset and the link reset one more. The link
+reset returns through two flops in clk_fab.
 
-The length is set by the clears of the two host FIFOs, since each side must see
-the other side's cleared pointer before it leaves reset. The longest chain is a
-core reset that must empty the receive FIFO. The reset clears the FIFO's write
-side after the third clk_fab edge, and the cleared pointer must cross, within
-the constraints' bound of 5.5 ns, to the read side's synchronizer before the
-clk_core edge one cycle after the release, since the read side takes the
-pointer one edge after it leaves reset. That is three cycles of clk_fab less
-one of clk_core plus 5.5 ns and a few gate delays of the clear itself, 28.6 ns
-for the 144 MHz part and 29.3 ns for the 160 MHz part, so 40 ns leaves about
-10 ns. Both resets may be asserted at any time, alone or together, and
-released in any order. In shift mode the tester holds both resets high, and a
-scan test ends with both resets held low for the minimum length in func, as at
-power-up.
+The length is set by that return. After a release, host_in_tready rises only on
+the returned link reset, so the link reset must have fallen and returned before
+the release reaches host_in_tready's pin register. The part of the loop in
+clk_core (two crossings of at most 3.0 ns, a setup time each and three cycles
+of clk_core) takes at most 27.6 ns for the 144 MHz part and 25.5 ns for the
+160 MHz part, less than three cycles of clk_fab. The returned link reset
+therefore falls at most four clk_fab edges after the edge at which the reset
+clears the clk_fab side, while the release reaches the pin register at the
+second clk_fab edge after the one that captures it. The reset must therefore
+last four cycles of clk_fab plus a setup and a hold time, 40.4 ns, and 100 ns
+leaves about 60 ns. Each FIFO side stays in reset until the other side has
+left it, so the pointer clears need less. Both resets may be asserted at any time, alone or together, and released
+in any order. In shift mode the tester holds both resets high, and a scan test
+ends with both resets held low for the minimum length in func, as at power-up.
 
 9.2 Core reset alone
 --------------------
 
-rst_core_n acts on the core domain synchronously, within five clk_core edges
-after it falls. SRAM accesses stop one edge before the other core registers are
-reset, so every SRAM access is either whole or absent. A core reset has the
-effects below.
+rst_core_n first reaches the host link and then the core domain. Counting the
+clk_fab edges after its fall from 1, the fall is captured at edge 1 and clears
+the host link's clk_fab side after edge 2. From edge 3 until after the release
+(section 9.5), host_in_tready is 0 at every clk_fab edge and the clk_fab sides
+of both host FIFOs are held in reset. A fall within the setup and hold time of a clk_fab edge can be
+captured at that edge or the next, so it reaches the host link one edge earlier
+or later. The core domain takes the reset from clk_fab, synchronously. Counting
+from 1 the clk_core edges from the first at which clk_core's synchronizer takes
+the reset, which is the first or the second after clk_fab edge 2, SRAM accesses
+stop at edge 3 and every other core register is reset at edge 4, so every SRAM
+access is either whole or absent. A core reset has the effects below.
 
 - The engine stops, the run bit is cleared, and every register of section 5
   returns to its reset value. STEP_COUNT restarts at 0.
@@ -812,23 +821,18 @@ effects below.
   the old second word.
 - The DAC port goes idle (dac_tvalid 0) and its FIFO is cleared. A frame in
   progress is cut without dac_tlast.
-- The host link sees the reset at one clk_fab edge. Counting the clk_fab edges
-  after the fall of rst_core_n from 1, the fall is captured at edge 1 and
-  reaches the host link at edge 4. A fall within the setup and hold time of a
-  clk_fab edge can be captured at that edge or the next, so it reaches the
-  host link one edge earlier or later. From that edge until the release,
-  host_in_tready is 0 at every clk_fab edge and both host FIFOs are held
-  empty. Packets not yet parsed, among them every beat accepted after the fall
-  at an earlier edge, and responses not yet presented at the pins are lost. A
-  packet whose tlast beat was accepted before the fall may or may not have
-  been applied, so the host reads back or repeats it.
-- The host_out beat presented is the one on the pins at that edge. It stays
-  unchanged until accepted. If the last beat presented had tlast 0, the block
-  sends one ABORT beat after it, before any later response.
-- If a host_in packet was open at the reset (a beat with tlast 0 accepted
-  before that edge, its tlast not yet), the beats after the reset are accepted
-  and discarded through the next tlast and not counted in PACKET_ERRORS. A
-  packet that starts after the reset is never discarded.
+- The beats transferred at clk_fab edges 1 and 2 are lost, and so are packets
+  not yet parsed and responses not yet presented at the pins. A beat
+  transferred before the fall may still be parsed before the core domain is
+  reset. A packet whose tlast beat was accepted before the fall may or may not
+  have been applied, so the host reads back or repeats it.
+- The host_out beat presented at clk_fab edge 3 is the one on the pins. It
+  stays unchanged until accepted. If the last beat presented had tlast 0, the
+  block sends one ABORT beat after it, before any later response.
+- If a host_in packet was open at the reset (a beat with tlast 0 transferred
+  at edge 2 or earlier, its tlast not yet), the beats after the reset are
+  accepted and discarded through the next tlast and not counted in
+  PACKET_ERRORS. A packet that starts after the reset is never discarded.
 
 The host then rewrites the configuration registers and sets run. The first step
 after the reset has step number 0 and no active string (Rovuma-BSE
@@ -842,8 +846,12 @@ edges after its fall from 1, it clears the host link's clk_fab registers
 after edge 2, so host_out_tvalid and host_in_tready are 0 from edge 3, one
 edge earlier or later when the fall comes within the setup and hold time of a
 clk_fab edge. Until then the host link runs on, and a beat presented stays
-unchanged. It has the effects below.
+unchanged. The clk_core side of the link (the packet parser, the response
+generator and the core sides of both FIFOs) takes the reset from clk_fab.
+Counting the clk_core edges as in section 9.2, the receive FIFO's reads stop at
+edge 3 and the rest is reset at edge 4. It has the effects below.
 
+- The beats transferred at clk_fab edges 1 and 2 are lost.
 - Both host FIFOs are cleared, and the packet parser and the response generator
   are reset. A packet in progress is lost, and a staged LOAD or BITMAP is not
   committed. A packet whose tlast beat was accepted before the reset may or may
@@ -867,8 +875,9 @@ only after both resets are released.
 9.5 First access after a reset
 ------------------------------
 
-host_in_tready rises within eight clk_fab cycles after the later of the two
-releases. A beat presented in the first cycle after a release is held by the
+host_in_tready rises once clk_fab has seen the clk_core side of the link leave
+reset, just after the eighth clk_fab edge after the later of the two releases
+at the latest. A beat presented in the first cycle after a release is held by the
 host until host_in_tready rises and is then accepted. The first complete packet
 after the release is parsed, except for the discard of section 9.2 after a core
 reset that cut a packet. Register reads after a core reset return the reset

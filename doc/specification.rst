@@ -1276,16 +1276,19 @@ The block has two clocks and two resets, listed below.
      - 10 ns in func, 40 ns in shift, asynchronous to clk_core
    * - rst_core_n
      - Reset, active low
-     - Asynchronous input, synchronous reset of the core domain and of the host
-       link's clk_fab side
+     - Asynchronous input, synchronized in clk_fab, where it closes the host
+       port, and from there in clk_core. Synchronous reset of the core domain
+       and of the host link's clk_fab side
    * - rst_fab_n
      - Reset, active low
-     - Asynchronous input, synchronized at assertion and release in clk_fab
-       and clk_core
+     - Asynchronous input, synchronized at assertion and release in clk_fab,
+       and from there in clk_core
 
 The only crossings are the two host FIFOs, whose Gray-coded pointers pass through
-bse_sync, and the two resets. The reset signals derived from the ports are given
-below.
+bse_sync, and the resets. Both reset ports enter through clk_fab, so the host port
+is closed before any logic behind it is reset, and the port opens again only after
+clk_fab has seen the clk_core side of the link leave reset. The reset signals
+derived from the ports are given below.
 
 .. list-table::
    :header-rows: 1
@@ -1294,18 +1297,6 @@ below.
    * - Signal
      - Clock
      - Source and use
-   * - core_rst_early_n
-     - clk_core
-     - rst_core_n through bse_sync. Forces the SRAM enable pin registers (men,
-       wen, ren) to 0
-   * - core_rst_n
-     - clk_core
-     - core_rst_early_n delayed by one cycle. Synchronous reset of every other
-       core register that needs one
-   * - link_rst_n
-     - clk_core
-     - core_rst_n and rst_fab_n seen through bse_sync. Resets the core sides of
-       both FIFOs, the packet parser and the response generator
    * - fab_rst_n
      - clk_fab
      - rst_fab_n through bse_reset_sync, asserted and released at clk_fab
@@ -1313,32 +1304,50 @@ below.
        the pin registers and the packet-open flag among them
    * - core_sync_fab_n
      - clk_fab
-     - rst_core_n through bse_sync, asserted and released at clk_fab edges. The
-       data of host_in_tready's pin register, which falls one edge before the
-       receive side is cleared
-   * - core_seen_fab_n
-     - clk_fab
-     - core_sync_fab_n delayed by one clk_fab cycle. Data of every other
-       clk_fab register that acts on a core reset (discard flag, abort and
-       response-open flags, transmit pin and skid valid flags, the transmit pin
-       register's gate enable), and the handshake gate of the fab sides of both
-       FIFOs (write_ready, read_valid)
+     - rst_core_n through bse_sync. Data of every clk_fab register that acts
+       on a core reset (discard flag, abort flag, transmit pin and skid valid
+       flags, the transmit pin register's gate enable), and the input of
+       core_rst_early_n
    * - fab_link_rst_n
      - clk_fab
-     - fab_rst_n and core_seen_fab_n, or rst_core_n in shift mode. Clears the
-       receive skid count and the pointers of the fab sides of both FIFOs
+     - fab_rst_n and core_sync_fab_n, or rst_core_n in shift mode. Clears
+       host_in_tready's pin register, the receive skid count and the pointers
+       of the fab sides of both FIFOs
+   * - core_rst_early_n
+     - clk_core
+     - core_sync_fab_n through bse_sync. Forces the SRAM enable pin registers
+       (men, wen, ren) to 0
+   * - core_rst_n
+     - clk_core
+     - core_rst_early_n delayed by one cycle. Synchronous reset of every other
+       core register that needs one
+   * - link_open_core
+     - clk_core
+     - core_rst_early_n and fab_rst_n through bse_sync. Handshake gate of the
+       receive FIFO's read side (read_valid)
+   * - link_rst_n
+     - clk_core
+     - link_open_core delayed by one cycle. Resets the core sides of both
+       FIFOs, the packet parser and the response generator
+   * - link_seen_fab_n
+     - clk_fab
+     - link_rst_n through bse_sync. With core_sync_fab_n, the handshake gate
+       of the fab sides of both FIFOs (write_ready, read_valid) and the data
+       of host_in_tready's pin register
 
-Both resets reach each clock through two flops, and the core reset through one
-more, so every register, gate enable and pin register that acts on a reset sees
-it at a clock edge, and the clears change their registers just after an edge.
-scan_mode reaches only the clears, through bse_reset_sync and fab_link_rst_n,
-which pass the tester-held resets in shift mode.
+Every reset reaches a clock through two flops of that clock, so every register,
+gate enable and pin register that acts on a reset sees it at a clock edge, and
+the clears change their registers just after an edge. The crossings from
+core_sync_fab_n, fab_rst_n and link_rst_n into the next synchronizer are bounded
+at 3.0 ns in the constraints, so a reset reaches clk_core less than one cycle
+after a write pointer that it clears, and the receive FIFO's read gating takes
+the reset first. scan_mode reaches only the clears, through bse_reset_sync
+and fab_link_rst_n, which pass the tester-held resets in shift mode.
 
 The FIFO pointers cross through bse_sync, two flops without reset. The receive
 FIFO's write pointer takes one more clk_core stage, which the read side's reset
 clears, so after a reset the read side takes the pointer one edge after its
-release. The other three pointer crossings have two stages. link_rst_n is the
-AND of core_rst_n and rst_fab_n through bse_sync.
+release. The other three pointer crossings have two stages.
 
 No core register has an asynchronous reset. The SRAM enables are cleared one
 edge before any register that feeds an SRAM pin changes, so an access is either
