@@ -584,8 +584,9 @@ check-sequencer:
 	fi
 
 # AMBIENT write with a fabric reset whose link reset falls on the write's
-# cycle: readback and the lane copies must agree. The copies have no port,
-# so it reads the RTL from a checkout; LANES=7 runs the derivative.
+# cycle or on the lanes' load after it: readback and the lane copies must
+# agree. The copies have no port, so it reads the RTL from a checkout;
+# LANES=7 runs the derivative.
 .PHONY: check-ambient-reset
 check-ambient-reset:
 	@work=$(abspath $(CHECK_DIR))/ambient_reset; mkdir -p $$work; rm -f $$work/ambient_reset.log; \
@@ -600,10 +601,12 @@ check-ambient-reset:
 	    echo "FAIL  check-ambient-reset  no AMBIENT RESET PASS line, simulation exited $$status; see $$work/ambient_reset.log"; exit 1; \
 	fi
 
-# Core reset alone, its fall swept over a clk_fab cycle, with host reads
-# offered at every edge: host_in_tready, lost and answered reads, and the
-# ABORT rule at the edge at which the host link sees the reset. It reads
-# the RTL from a checkout; LANES=7 runs the derivative.
+# Each reset alone and both overlapping in either order, falls swept over a
+# clk_fab cycle and the clk_core phase at both core periods, with a beat
+# offered at every edge: no transfer while a reset of the path to the
+# parser is asserted, lost and answered packets, and the ABORT rule. It
+# reads the design's reset nets, so it runs from a checkout; LANES=7 runs
+# the derivative.
 .PHONY: check-host-reset
 check-host-reset:
 	@work=$(abspath $(CHECK_DIR))/host_reset; mkdir -p $$work; rm -f $$work/host_reset.log; \
@@ -618,10 +621,10 @@ check-host-reset:
 	    echo "FAIL  check-host-reset  no HOST RESET PASS line, simulation exited $$status; see $$work/host_reset.log"; exit 1; \
 	fi
 
-# Host link alone, with one branch of the core reset 0.3 ns behind the
-# others across the edge that loads a response beat: every response ends
-# with tlast or one ABORT. The branches are forced on the link's own nets,
-# so it reads the RTL from a checkout.
+# Host link alone, with the core reset's clears or its data loads 0.3 ns
+# behind the other branch across the edge that loads a response beat:
+# every response ends with tlast or one ABORT. The branches are forced on
+# the link's own nets, so it reads the RTL from a checkout.
 .PHONY: check-abort-spread
 check-abort-spread:
 	@work=$(abspath $(CHECK_DIR))/abort_spread; mkdir -p $$work; rm -f $$work/abort_spread.log; \

@@ -91,10 +91,10 @@ patch   = "tests/faults/overrun_flag_saturated.patch"
 command = "make check-sequencer"
 says    = "SEQUENCER FAIL saturated overrun"
 
-# AMBIENT test: the lane copies' delayed enable cleared with the packet parser
+# AMBIENT test: the lanes' load enable gated with the link reset
 [[fault]]
-name    = "ambient_load_parser_reset"
-patch   = "tests/faults/ambient_load_parser_reset.patch"
+name    = "ambient_load_link_reset"
+patch   = "tests/faults/ambient_load_link_reset.patch"
 command = "make check-ambient-reset"
 says    = "lane copies of AMBIENT differ from the readback"
 

@@ -59,15 +59,20 @@ module rovuma_bse_tb;
   localparam int BUILD_LANES = 6;
 `endif
 
-  localparam int RESET_CYCLES     = 4;
-  localparam int CORE_RESET_EDGES = 5;
+  localparam int MIN_RESET_PS     = 100000;
   localparam int READY_CYCLES     = 8;
 
-  // clk_fab edges after a reset's fall, counted from 1: the core reset
-  // reaches the host link at edge 4, and the fabric reset clears its pins
-  // after edge 2, so they are 0 from edge 3
-  localparam int CORE_LINK_EDGE   = 4;
+  // clk_fab edges after a reset's fall, counted from 1: each reset passes
+  // two clk_fab flops and acts on the host link after edge 2, so the host
+  // pins hold it from edge 3
+  localparam int CORE_LINK_EDGE   = 3;
   localparam int FAB_CLEAR_EDGE   = 3;
+  localparam int CORE_SYNC_EDGE   = 2;
+
+  // clk_core edges after the core reset's clk_fab copy falls, counted from
+  // 1: three flops reset the core registers at edge 4, or at edge 5 where
+  // the first flop takes the fall one edge late
+  localparam int CORE_RESET_EDGE  = 5;
 
   // A fall less than this ahead of edge 1 may come within the setup and
   // hold time of the synchronizer's first flop, and the reset is then seen
@@ -176,16 +181,36 @@ module rovuma_bse_tb;
   bit          core_fall_late  = 0;
   bit          fab_fall_late   = 0;
 
+  realtime     core_rise_time  = -1.0e6;
+  realtime     fab_rise_time   = -1.0e6;
+
+  // Every reset the bench applies keeps the minimum length, low and high
   always @(negedge rst_core_n) begin
+    if (checks_on && ($realtime - core_rise_time) * 1000.0 < real'(MIN_RESET_PS) - 0.5)
+      fail($sformatf("rst_core_n asserted %0.3f ns after its release", $realtime - core_rise_time));
     core_fall_cycle = fab_cycle;
     core_fall_time  = $realtime;
     core_fall_late  = 0;
   end
 
   always @(negedge rst_fab_n) begin
+    if (checks_on && ($realtime - fab_rise_time) * 1000.0 < real'(MIN_RESET_PS) - 0.5)
+      fail($sformatf("rst_fab_n asserted %0.3f ns after its release", $realtime - fab_rise_time));
     fab_fall_cycle = fab_cycle;
     fab_fall_time  = $realtime;
     fab_fall_late  = 0;
+  end
+
+  always @(posedge rst_core_n) begin
+    if (($realtime - core_fall_time) * 1000.0 < real'(MIN_RESET_PS) - 0.5)
+      fail($sformatf("rst_core_n held low %0.3f ns", $realtime - core_fall_time));
+    core_rise_time = $realtime;
+  end
+
+  always @(posedge rst_fab_n) begin
+    if (($realtime - fab_fall_time) * 1000.0 < real'(MIN_RESET_PS) - 0.5)
+      fail($sformatf("rst_fab_n held low %0.3f ns", $realtime - fab_fall_time));
+    fab_rise_time = $realtime;
   end
 
   // Number of the current clk_fab edge after the fall, for use at a rising
@@ -728,11 +753,12 @@ module rovuma_bse_tb;
         if (!dac_tvalid || {dac_tlast, dac_tdata} != dac_held)
           fail($sformatf("DAC beat %017h changed before it was accepted", dac_held));
     end
-    if (!rst_core_n)
-      core_low_edges++;
-    else
+    // clk_core edges since the core reset's clk_fab copy fell
+    if (rst_core_n)
       core_low_edges = 0;
-    if (core_low_edges >= CORE_RESET_EDGES)
+    else if (fab_cycle - core_fall_cycle >= (core_fall_late ? CORE_SYNC_EDGE + 1 : CORE_SYNC_EDGE))
+      core_low_edges++;
+    if (core_low_edges >= CORE_RESET_EDGE)
       dac_must_idle = 1;
     if (!(dac_tvalid && !dac_tready))
       dac_reset_seen = 0;
@@ -835,16 +861,10 @@ module rovuma_bse_tb;
   // Resets
   // ================================================================
 
-  // Low for the minimum length, four cycles of each clock, in whole
-  // picoseconds of even count so that the release stays on an odd
-  // picosecond
+  // Low for exactly the minimum length, an even count of picoseconds, so
+  // that the release stays on an odd picosecond
   task automatic hold_reset();
-    int length_ps;
-    length_ps = int'($ceil(1000.0 * core_period * RESET_CYCLES));
-    if (length_ps < 1000 * 10 * RESET_CYCLES)
-      length_ps = 1000 * 10 * RESET_CYCLES;
-    length_ps = length_ps + (length_ps % 2);
-    #(real'(length_ps) / 1000.0);
+    #(real'(MIN_RESET_PS) / 1000.0);
   endtask
 
   task automatic pulse_reset(bit core, bit fab);
@@ -887,8 +907,8 @@ module rovuma_bse_tb;
     tx_current_tag  = -1;
     model           = new(6);
     lanes           = 6;
-    repeat (8) @(posedge clk_fab);
     odd_delay(2000);
+    hold_reset();
     rst_core_n = 1;
     rst_fab_n  = 1;
     wait_core(4);

@@ -8,7 +8,7 @@ module abort_spread_tb;
   localparam real    FAB_HALF_NS   = 5.0;
   localparam real    FAB_PERIOD_NS = 10.0;
   localparam real    FAB_START_NS  = 1.3;
-  localparam real    RESET_NS      = 40.0;
+  localparam real    RESET_NS      = 100.0;
   localparam real    SPREAD_NS     = 0.3;
   localparam real    STEP_NS       = 0.05;
   localparam integer STEPS         = 21;
@@ -26,9 +26,9 @@ module abort_spread_tb;
   localparam [31:0] AFTER_WORD  = 32'hCCCC_0000;
 
   // Spread of the core reset over the link's clk_fab registers
-  localparam integer SPREAD_NONE     = 0;
-  localparam integer SPREAD_TX_READ  = 1;
-  localparam integer SPREAD_FLAGS    = 2;
+  localparam integer SPREAD_NONE   = 0;
+  localparam integer SPREAD_CLEARS = 1;
+  localparam integer SPREAD_LOADS  = 2;
 
   // ------------------------------------------------------------------- design
 
@@ -49,45 +49,47 @@ module abort_spread_tb;
   reg         tx_valid;
   wire        tx_ready;
   wire        link_rst_n;
+  wire        core_rst_fab_n;
   wire        core_rst_early_n;
   wire        core_rst_n;
 
   bse_core_reset core_reset (
     .clk         (clk_core),
-    .rst_in_n    (rst_core_n),
+    .rst_in_n    (core_rst_fab_n),
     .rst_early_n (core_rst_early_n),
     .rst_n       (core_rst_n)
   );
 
   bse_host_link dut (
-    .clk_fab         (clk_fab),
-    .rst_fab_n       (rst_fab_n),
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .core_rst_n      (core_rst_n),
-    .scan_mode       (1'b0),
-    .scan_en         (1'b0),
-    .host_in_tdata   (32'd0),
-    .host_in_tvalid  (1'b0),
-    .host_in_tlast   (1'b0),
-    .host_in_tready  (host_in_tready),
-    .host_out_tdata  (host_out_tdata),
-    .host_out_tvalid (host_out_tvalid),
-    .host_out_tlast  (host_out_tlast),
-    .host_out_tready (host_out_tready),
-    .rx_data         (rx_data),
-    .rx_last         (rx_last),
-    .rx_valid        (rx_valid),
-    .rx_ready        (1'b1),
-    .tx_data         (tx_data),
-    .tx_last         (tx_last),
-    .tx_valid        (tx_valid),
-    .tx_ready        (tx_ready),
-    .link_rst_n      (link_rst_n)
+    .clk_fab          (clk_fab),
+    .rst_fab_n        (rst_fab_n),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .core_rst_early_n (core_rst_early_n),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .host_in_tdata    (32'd0),
+    .host_in_tvalid   (1'b0),
+    .host_in_tlast    (1'b0),
+    .host_in_tready   (host_in_tready),
+    .host_out_tdata   (host_out_tdata),
+    .host_out_tvalid  (host_out_tvalid),
+    .host_out_tlast   (host_out_tlast),
+    .host_out_tready  (host_out_tready),
+    .rx_data          (rx_data),
+    .rx_last          (rx_last),
+    .rx_valid         (rx_valid),
+    .rx_ready         (1'b1),
+    .tx_data          (tx_data),
+    .tx_last          (tx_last),
+    .tx_valid         (tx_valid),
+    .tx_ready         (tx_ready),
+    .core_rst_fab_n   (core_rst_fab_n),
+    .link_rst_n       (link_rst_n)
   );
 
   // Second link on the same clocks and resets, never forced, so its
-  // core_seen_fab_n and fab_link_rst_n are the undelayed copies
+  // core_sync_fab_n and fab_link_rst_n are the undelayed copies
   wire        shadow_in_tready;
   wire [31:0] shadow_out_tdata;
   wire        shadow_out_tvalid;
@@ -96,69 +98,84 @@ module abort_spread_tb;
   wire        shadow_rx_last;
   wire        shadow_rx_valid;
   wire        shadow_tx_ready;
+  wire        shadow_core_rst_fab_n;
+  wire        shadow_core_rst_early_n;
+  wire        shadow_core_rst_n;
   wire        shadow_link_rst_n;
 
+  bse_core_reset shadow_core_reset (
+    .clk         (clk_core),
+    .rst_in_n    (shadow_core_rst_fab_n),
+    .rst_early_n (shadow_core_rst_early_n),
+    .rst_n       (shadow_core_rst_n)
+  );
+
   bse_host_link shadow (
-    .clk_fab         (clk_fab),
-    .rst_fab_n       (rst_fab_n),
-    .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
-    .core_rst_n      (core_rst_n),
-    .scan_mode       (1'b0),
-    .scan_en         (1'b0),
-    .host_in_tdata   (32'd0),
-    .host_in_tvalid  (1'b0),
-    .host_in_tlast   (1'b0),
-    .host_in_tready  (shadow_in_tready),
-    .host_out_tdata  (shadow_out_tdata),
-    .host_out_tvalid (shadow_out_tvalid),
-    .host_out_tlast  (shadow_out_tlast),
-    .host_out_tready (1'b1),
-    .rx_data         (shadow_rx_data),
-    .rx_last         (shadow_rx_last),
-    .rx_valid        (shadow_rx_valid),
-    .rx_ready        (1'b1),
-    .tx_data         (32'd0),
-    .tx_last         (1'b0),
-    .tx_valid        (1'b0),
-    .tx_ready        (shadow_tx_ready),
-    .link_rst_n      (shadow_link_rst_n)
+    .clk_fab          (clk_fab),
+    .rst_fab_n        (rst_fab_n),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .core_rst_early_n (shadow_core_rst_early_n),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .host_in_tdata    (32'd0),
+    .host_in_tvalid   (1'b0),
+    .host_in_tlast    (1'b0),
+    .host_in_tready   (shadow_in_tready),
+    .host_out_tdata   (shadow_out_tdata),
+    .host_out_tvalid  (shadow_out_tvalid),
+    .host_out_tlast   (shadow_out_tlast),
+    .host_out_tready  (1'b1),
+    .rx_data          (shadow_rx_data),
+    .rx_last          (shadow_rx_last),
+    .rx_valid         (shadow_rx_valid),
+    .rx_ready         (1'b1),
+    .tx_data          (32'd0),
+    .tx_last          (1'b0),
+    .tx_valid         (1'b0),
+    .tx_ready         (shadow_tx_ready),
+    .core_rst_fab_n   (shadow_core_rst_fab_n),
+    .link_rst_n       (shadow_link_rst_n)
   );
 
   // ----------------------------------------------------------- reset branches
 
-  // Transport delays, so that no edge of a reset branch is swallowed
-  wire fab_link_now = dut.fab_rst_n & dut.core_seen_fab_n;
+  // core_sync_fab_n reaches the clk_fab side by two branches: the
+  // asynchronous clears through fab_link_rst_n, and the data pins of the
+  // registers that act on the reset (discard, abort_pending, out_skid_valid,
+  // skid_live) with the FIFOs' open gating and the core reset's input.
+  // Transport delays, so that no edge of a branch is swallowed.
+  wire fab_link_now = dut.fab_rst_n & shadow.core_sync_fab_n;
   wire out_load_now = dut.out_free & (dut.skid_live | dut.feed_take);
   reg  fab_link_late;
-  reg  seen_late;
+  reg  sync_late;
   reg  out_load_late;
 
   always @(fab_link_now) begin
     fab_link_late <= #SPREAD_NS fab_link_now;
   end
 
-  always @(shadow.core_seen_fab_n) begin
-    seen_late <= #SPREAD_NS shadow.core_seen_fab_n;
+  always @(shadow.core_sync_fab_n) begin
+    sync_late <= #SPREAD_NS shadow.core_sync_fab_n;
   end
 
   always @(out_load_now) begin
     out_load_late <= #SPREAD_NS out_load_now;
   end
 
-  // The transmit FIFO's read side late, or the flags, the skid and the pin
-  // word's gate enable late with the transmit FIFO's read side on time
+  // The clears late, or the data loads and the pin word's gate enable late
+  // with the clears on time
   task automatic apply_spread(input integer spread);
     begin
-      release dut.tx_fifo.read_rst_n;
-      release dut.core_seen_fab_n;
+      release dut.fab_link_rst_n;
+      release dut.core_sync_fab_n;
       release dut.out_load;
-      if (spread == SPREAD_TX_READ) begin
-        force dut.tx_fifo.read_rst_n = fab_link_late;
-      end else if (spread == SPREAD_FLAGS) begin
-        force dut.core_seen_fab_n    = seen_late;
-        force dut.tx_fifo.read_rst_n = shadow.fab_link_rst_n;
-        force dut.out_load           = out_load_late;
+      if (spread == SPREAD_CLEARS) begin
+        force dut.fab_link_rst_n = fab_link_late;
+      end else if (spread == SPREAD_LOADS) begin
+        force dut.core_sync_fab_n = sync_late;
+        force dut.fab_link_rst_n  = shadow.fab_link_rst_n;
+        force dut.out_load        = out_load_late;
       end
     end
   endtask
@@ -488,17 +505,17 @@ module abort_spread_tb;
     rst_core_n      = 1'b0;
     rst_fab_n       = 1'b0;
     fab_link_late   = 1'b0;
-    seen_late       = 1'b0;
+    sync_late       = 1'b0;
     out_load_late   = 1'b0;
     #RESET_NS;
     #3.0;
     rst_core_n = 1'b1;
     rst_fab_n  = 1'b1;
 
-    for (spread = SPREAD_NONE; spread <= SPREAD_FLAGS; spread = spread + 1) begin
+    for (spread = SPREAD_NONE; spread <= SPREAD_LOADS; spread = spread + 1) begin
       apply_spread(spread);
-      spread_name = spread == SPREAD_NONE ? "no spread" : spread == SPREAD_TX_READ
-                  ? "tx_fifo.read_rst_n 0.3 ns late" : "flags and pin word gate 0.3 ns late";
+      spread_name = spread == SPREAD_NONE ? "no spread" : spread == SPREAD_CLEARS
+                  ? "fab_link_rst_n clears 0.3 ns late" : "core_sync_fab_n loads and pin word gate 0.3 ns late";
       spread_misses[spread] = misses;
 
       // one single through entry 0, or fifteen so the long response wraps
@@ -563,7 +580,7 @@ module abort_spread_tb;
 
     // Result
     if (misses != 0) begin
-      $display("failures: %0d with no spread, %0d with the read side late, %0d with the flags late",
+      $display("failures: %0d with no spread, %0d with the clears late, %0d with the loads late",
                spread_misses[0], spread_misses[1], spread_misses[2]);
       $fatal(1, "ABORT SPREAD FAIL %0d of %0d checks missed", misses, checks);
     end

@@ -7,7 +7,7 @@ module ambient_reset_tb;
   localparam real    CORE_HALF_NS = 3.125;
   localparam real    FAB_HALF_NS  = 5.0;
   localparam real    FAB_START_NS = 1.3;
-  localparam real    RESET_NS     = 40.0;
+  localparam real    RESET_NS     = 100.0;
   localparam integer TRIAL_CYCLES = 100;
   localparam integer READY_CYCLES = 8;
   localparam integer EARLIEST     = -6;
@@ -107,7 +107,10 @@ module ambient_reset_tb;
   integer link_cycle;
   reg     link_on_write;
 
-  // Sampled at the edge that ends each cycle
+  // Sampled at the edge that ends each cycle. The link reset is registered
+  // from the receive FIFO's read gating, so it can fall no earlier than the
+  // cycle after a write, in which ambient_load carries the write to the
+  // lanes.
   always @(posedge clk_core) begin
     if (dut.u_decoder.write_ambient === 1'b1 && write_cycle < 0) begin
       write_cycle = core_cycle;
@@ -115,7 +118,8 @@ module ambient_reset_tb;
     if (dut.u_decoder.link_rst_n === 1'b0 && link_cycle < 0) begin
       link_cycle = core_cycle;
     end
-    if (dut.u_decoder.write_ambient === 1'b1 && dut.u_decoder.link_rst_n === 1'b0) begin
+    if ((dut.u_decoder.write_ambient === 1'b1 || dut.u_decoder.ambient_load === 1'b1)
+        && dut.u_decoder.link_rst_n === 1'b0) begin
       link_on_write = 1'b1;
     end
     core_cycle = core_cycle + 1;
@@ -247,7 +251,7 @@ module ambient_reset_tb;
   end
 
   // Reset falls at a falling clk_core edge, offset cycles after the trial's
-  // start, and is held for the minimum length of 40 ns
+  // start, and is held for the minimum length of 100 ns
   task automatic fab_reset_at(input integer cycles);
     begin
       repeat (cycles) @(negedge clk_core);
@@ -362,11 +366,12 @@ module ambient_reset_tb;
       trial = trial + 1;
     end
 
-    // The sweep must place the link reset on the write's own cycle and
-    // reach both outcomes, or it has not tested the case
+    // The sweep must place the link reset on the write's cycle or on the
+    // lanes' load after it, and reach both outcomes, or it has not tested
+    // the case
     checks = checks + 1;
     if (hits == 0) begin
-      miss("no trial put the link reset on the cycle of the AMBIENT write");
+      miss("no trial put the link reset on the cycle of the AMBIENT write or of the lanes' load");
     end
     checks = checks + 1;
     if (taken == 0 || lost == 0) begin
@@ -396,7 +401,7 @@ module ambient_reset_tb;
     if (misses != 0) begin
       $fatal(1, "AMBIENT RESET FAIL %0d of %0d checks missed", misses, checks);
     end
-    $display("%0d checks, %0d trials with the link reset on the write's cycle, %0d writes taken, %0d lost",
+    $display("%0d checks, %0d trials with the link reset on the write's cycle or the lanes' load, %0d writes taken, %0d lost",
              checks, hits, taken, lost);
     $display("AMBIENT RESET PASS");
     $finish;

@@ -1,26 +1,27 @@
-// ==== host_reset_tb.sv  Core reset alone under streaming host reads ==========
+// ==== host_reset_tb.sv  Host port against resets under streaming traffic ======
 
 `timescale 1ns / 1ps
 
 module host_reset_tb;
 
-  localparam real    CORE_HALF_NS   = 3.125;
-  localparam real    FAB_HALF_NS    = 5.0;
-  localparam real    FAB_PERIOD_NS  = 10.0;
-  localparam real    FAB_START_NS   = 1.3;
-  localparam real    MIN_RESET_NS   = 40.0;
-  localparam real    LONG_RESET_NS  = 137.5;
-  localparam real    TIME_SLACK_NS  = 0.001;
-  localparam integer SEEN_EDGE      = 4;
-  localparam integer READY_CYCLES   = 8;
-  localparam integer LEAD_CYCLES    = 48;
-  localparam integer TAIL_PACKETS   = 8;
-  localparam integer QUIET_CYCLES   = 60;
-  localparam integer OFFSETS        = 26;
-  localparam integer PHASES         = 5;
-  localparam integer MAX_EDGES      = 1024;
-  localparam integer MAX_BEATS      = 512;
-  localparam real    WATCHDOG_NS    = 2000000.0;
+  localparam real    FAB_HALF_NS     = 5.0;
+  localparam real    FAB_PERIOD_NS   = 10.0;
+  localparam real    FAB_START_NS    = 1.3;
+  localparam real    CORE_PERIOD_144 = 6.944;
+  localparam real    CORE_PERIOD_160 = 6.25;
+  localparam real    MIN_RESET_NS    = 100.0;
+  localparam real    LONG_RESET_NS   = 137.5;
+  localparam real    TIME_SLACK_NS   = 0.0005;
+  localparam integer CLOSED_EDGE     = 3;
+  localparam integer READY_CYCLES    = 8;
+  localparam integer LEAD_CYCLES     = 40;
+  localparam integer TAIL_PACKETS    = 8;
+  localparam integer QUIET_CYCLES    = 60;
+  localparam integer OFFSETS         = 26;
+  localparam integer PHASES          = 5;
+  localparam integer MAX_EDGES       = 1024;
+  localparam integer MAX_BEATS       = 512;
+  localparam real    WATCHDOG_NS     = 40000000.0;
 
 `ifdef ROVUMA_BSE_448
   localparam integer LANES = 7;
@@ -29,16 +30,36 @@ module host_reset_tb;
 `endif
 
   localparam integer READ_ADDRESSES = 32 + LANES;
+  localparam integer READ_TAGS      = 7;
 
   localparam [31:0] ABORT_BEAT    = 32'hF200_0000;
   localparam [31:0] WRITE_AMBIENT = 32'h1000_1000;
   localparam [31:0] WRITE_BLEED   = 32'h1000_1700;
   localparam [31:0] INFO_VALUE    = 32'h0000_0200 | LANES;
 
+  // The data word of every BLEED write is also a REG_READ of INFO with lane
+  // field 7, so that a write cut by a reset shows whether its tail beat was
+  // discarded or parsed as a packet of its own. Its bits 7:0, ignored in a
+  // header, number the write within the trial and show in BLEED.
+  localparam [31:0] TAIL_AS_READ  = 32'h2700_0600;
+
+  // reset cases
+  localparam integer CORE_ALONE = 0;
+  localparam integer FAB_ALONE  = 1;
+  localparam integer CORE_FIRST = 2;
+  localparam integer FAB_FIRST  = 3;
+
   // host_out_tready patterns
   localparam integer READY_HELD   = 0;
   localparam integer READY_TOGGLE = 1;
   localparam integer READY_STALL  = 2;
+
+  // beat kinds of the host stream
+  localparam integer BEAT_SETUP      = 0;
+  localparam integer BEAT_SETUP_TAIL = 4;
+  localparam integer BEAT_READ       = 1;
+  localparam integer BEAT_WRITE      = 2;
+  localparam integer BEAT_WRITE_TAIL = 3;
 
   // ------------------------------------------------------------------- design
 
@@ -87,13 +108,60 @@ module host_reset_tb;
     .scan_out        (scan_out)
   );
 
+  // ------------------------------------------------------------ reset nets
+
+  // Every reset between host_in and the packet parser, on the design's own
+  // nets. The receive FIFO's read gating, link_open_core, is the AND of
+  // rst_early_n and fab_seen_n, so those two stand for it.
+  localparam integer NETS = 8;
+
+  wire [NETS-1:0] path_resets = {dut.u_decoder.parser_rst_n,
+                                 dut.u_core_reset.rst_n,
+                                 dut.u_core_reset.rst_early_n,
+                                 dut.u_host_link.link_rst_n,
+                                 dut.u_host_link.fab_seen_n,
+                                 dut.u_host_link.fab_link_rst_n,
+                                 dut.u_host_link.core_sync_fab_n,
+                                 dut.u_host_link.fab_rst_n};
+
+  function automatic string net_list(input [NETS-1:0] state);
+    string names;
+    begin
+      names = "";
+      if (state[0] !== 1'b1) names = {names, " u_host_link.fab_rst_n"};
+      if (state[1] !== 1'b1) names = {names, " u_host_link.core_sync_fab_n"};
+      if (state[2] !== 1'b1) names = {names, " u_host_link.fab_link_rst_n"};
+      if (state[3] !== 1'b1) names = {names, " u_host_link.fab_seen_n"};
+      if (state[4] !== 1'b1) names = {names, " u_host_link.link_rst_n"};
+      if (state[5] !== 1'b1) names = {names, " u_core_reset.rst_early_n"};
+      if (state[6] !== 1'b1) names = {names, " u_core_reset.rst_n"};
+      if (state[7] !== 1'b1) names = {names, " u_decoder.parser_rst_n"};
+      net_list = names;
+    end
+  endfunction
+
   // ------------------------------------------------------------------- clocks
 
-  // 50 ns holds a whole number of both periods, so the clk_fab edge number
-  // modulo five sets the clk_core phase of a fall placed before that edge
+  // clk_fab rises at 6.3 ns and every 10 ns after. Each trial moves the
+  // next rising edge of clk_core to a set phase after a clk_fab edge by
+  // stretching one low half, never shortening a cycle. Phases are odd and
+  // reset edges even picoseconds, so no reset edge meets a clk_core edge.
+  real core_half_ns = CORE_PERIOD_144 / 2.0;
+  real core_rise_at = 0.0;
+
   initial begin
     clk_core = 1'b0;
-    forever #CORE_HALF_NS clk_core = ~clk_core;
+    forever begin
+      if (core_rise_at > $realtime + core_half_ns) begin
+        #(core_rise_at - $realtime);
+      end else begin
+        #(core_half_ns);
+      end
+      core_rise_at = 0.0;
+      clk_core     = 1'b1;
+      #(core_half_ns);
+      clk_core = 1'b0;
+    end
   end
 
   initial begin
@@ -101,6 +169,10 @@ module host_reset_tb;
     #FAB_START_NS;
     forever #FAB_HALF_NS clk_fab = ~clk_fab;
   end
+
+  function automatic real fab_rise_time(input integer number);
+    fab_rise_time = FAB_START_NS + FAB_HALF_NS + FAB_PERIOD_NS * (number - 1);
+  endfunction
 
   initial begin
     #WATCHDOG_NS;
@@ -120,10 +192,8 @@ module host_reset_tb;
     end
   endtask
 
-  function automatic [7:0] read_address(input integer index);
-    integer slot;
+  function automatic [7:0] read_address(input integer slot);
     begin
-      slot = index % READ_ADDRESSES;
       if (slot < 7) begin
         read_address = slot;
       end else if (slot < 19) begin
@@ -140,9 +210,20 @@ module host_reset_tb;
     end
   endfunction
 
-  // Values with no step run since the power-up; AMBIENT and BLEED hold the
-  // trial's writes until the core reset
-  function automatic [31:0] read_value(input [7:0] address, input after_reset, input [11:0] ambient,
+  // Each read of a trial has its own header, with a tag in the lane field
+  function automatic [31:0] read_header(input integer number, input integer trial_number);
+    integer slot;
+    integer tag;
+    begin
+      slot        = (number + 7 * trial_number) % READ_ADDRESSES;
+      tag         = (number / READ_ADDRESSES) % READ_TAGS;
+      read_header = {4'h2, 1'b0, tag[2:0], 8'h00, read_address(slot), 8'h00};
+    end
+  endfunction
+
+  // Values with no step run since the power-up. AMBIENT holds the trial's
+  // write until a core reset, and BLEED the last write applied.
+  function automatic [31:0] read_value(input [7:0] address, input cleared, input [11:0] ambient,
                                        input [15:0] bleed);
     begin
       read_value = 32'd0;
@@ -150,9 +231,9 @@ module host_reset_tb;
         read_value = INFO_VALUE;
       end else if (address >= 8'h20 && address < 8'h20 + LANES) begin
         read_value = {25'd0, address[2:0], 1'b0, address[2:0]};
-      end else if (address == 8'h10 && !after_reset) begin
+      end else if (address == 8'h10 && !cleared) begin
         read_value = {20'd0, ambient};
-      end else if (address == 8'h17 && !after_reset) begin
+      end else if (address == 8'h17) begin
         read_value = {16'd0, bleed};
       end
     end
@@ -163,74 +244,61 @@ module host_reset_tb;
   // Index 0 of every per-edge array is the trial's first clk_fab edge
   integer fab_edge;
   integer trial_base;
-  integer fall_index;
-  integer stall_index;
-  real    fall_time;
-  real    rise_time;
+  integer sample;
   reg     recording;
   reg     risen;
 
-  real        edge_time   [0:MAX_EDGES-1];
-  reg         in_ready    [0:MAX_EDGES-1];
-  reg         out_valid   [0:MAX_EDGES-1];
-  reg  [31:0] out_data    [0:MAX_EDGES-1];
-  reg         out_last    [0:MAX_EDGES-1];
+  real            edge_time [0:MAX_EDGES-1];
+  reg             in_valid  [0:MAX_EDGES-1];
+  reg             in_ready  [0:MAX_EDGES-1];
+  reg  [NETS-1:0] net_state [0:MAX_EDGES-1];
+  reg             out_valid [0:MAX_EDGES-1];
+  reg             out_ready [0:MAX_EDGES-1];
+  reg  [31:0]     out_data  [0:MAX_EDGES-1];
+  reg             out_last  [0:MAX_EDGES-1];
 
-  // Host_in beats of the trial: the two writes, then one-beat reads
-  integer     beats_sent;
+  // host_in beats of the trial
+  integer     beats_total;
   integer     beats_taken;
-  reg  [31:0] beat_word   [0:MAX_BEATS-1];
-  reg         beat_last   [0:MAX_BEATS-1];
-  reg         beat_read   [0:MAX_BEATS-1];
-  integer     taken_edge  [0:MAX_BEATS-1];
-  integer     tail_taken;
+  integer     tail_packets;
+  reg  [31:0] beat_word  [0:MAX_BEATS-1];
+  reg         beat_last  [0:MAX_BEATS-1];
+  integer     beat_kind  [0:MAX_BEATS-1];
+  integer     taken_edge [0:MAX_BEATS-1];
 
-  // Host_out beats of the trial
+  // host_out beats of the trial
   integer     out_count;
-  reg  [31:0] out_beat    [0:MAX_BEATS-1];
-  reg         out_end     [0:MAX_BEATS-1];
-  integer     out_edge    [0:MAX_BEATS-1];
-
-  reg         previous_valid;
-  reg         previous_ready;
-  reg  [31:0] previous_data;
-  reg         previous_last;
+  reg  [31:0] out_beat [0:MAX_BEATS-1];
+  reg         out_end  [0:MAX_BEATS-1];
+  integer     out_edge [0:MAX_BEATS-1];
 
   // Sampled at each clk_fab edge, before the edge's own updates
   always @(posedge clk_fab) begin
     fab_edge = fab_edge + 1;
-    if (recording && fab_edge - trial_base < MAX_EDGES) begin
-      edge_time[fab_edge - trial_base] = $realtime;
-      in_ready[fab_edge - trial_base]  = host_in_tready;
-      out_valid[fab_edge - trial_base] = host_out_tvalid;
-      out_data[fab_edge - trial_base]  = host_out_tdata;
-      out_last[fab_edge - trial_base]  = host_out_tlast;
-      if (host_in_tvalid === 1'b1 && host_in_tready === 1'b1 && beats_taken < MAX_BEATS) begin
-        taken_edge[beats_taken] = fab_edge - trial_base;
-        beats_taken = beats_taken + 1;
-        if (risen) begin
-          tail_taken = tail_taken + 1;
+    sample   = fab_edge - trial_base;
+    if (recording && sample < MAX_EDGES) begin
+      edge_time[sample] = $realtime;
+      in_valid[sample]  = host_in_tvalid;
+      in_ready[sample]  = host_in_tready;
+      net_state[sample] = path_resets;
+      out_valid[sample] = host_out_tvalid;
+      out_ready[sample] = host_out_tready;
+      out_data[sample]  = host_out_tdata;
+      out_last[sample]  = host_out_tlast;
+      if (host_in_tvalid === 1'b1 && host_in_tready === 1'b1 && beats_taken < beats_total) begin
+        taken_edge[beats_taken] = sample;
+        if (risen && beat_last[beats_taken]) begin
+          tail_packets = tail_packets + 1;
         end
+        beats_taken = beats_taken + 1;
       end
       if (host_out_tvalid === 1'b1 && host_out_tready === 1'b1 && out_count < MAX_BEATS) begin
-        out_beat[out_count]      = host_out_tdata;
-        out_end[out_count] = host_out_tlast;
-        out_edge[out_count]      = fab_edge - trial_base;
+        out_beat[out_count] = host_out_tdata;
+        out_end[out_count]  = host_out_tlast;
+        out_edge[out_count] = sample;
         out_count = out_count + 1;
       end
     end
-
-    // a presented beat stays until it is accepted
-    if (previous_valid === 1'b1 && previous_ready !== 1'b1) begin
-      if (host_out_tvalid !== 1'b1 || host_out_tdata !== previous_data || host_out_tlast !== previous_last) begin
-        miss($sformatf("host_out beat %h (tlast %b) changed to %h (tvalid %b, tlast %b) before it was accepted, at %0.3f ns",
-                       previous_data, previous_last, host_out_tdata, host_out_tvalid, host_out_tlast, $realtime));
-      end
-    end
-    previous_valid = host_out_tvalid;
-    previous_ready = host_out_tready;
-    previous_data  = host_out_tdata;
-    previous_last  = host_out_tlast;
   end
 
   // ------------------------------------------------------------ host drivers
@@ -239,19 +307,21 @@ module host_reset_tb;
   integer    ready_mode;
   reg        draining;
   reg [15:0] pattern;
+  integer    stall_first;
+  integer    stall_last;
 
-  // Inputs change at the falling clk_fab edge. A beat is replaced by the
-  // next one only after it was taken, and tvalid stays 1 while streaming.
+  // The host is never reset. Inputs change at the falling clk_fab edge, a
+  // beat is replaced only once taken, and tvalid stays 1 while streaming.
+  // Streaming stops on a packet boundary once the tail is taken.
   always @(negedge clk_fab) begin
     if (recording) begin
-      beats_sent = beats_taken;
-      if (streaming && tail_taken >= TAIL_PACKETS) begin
+      if (streaming && tail_packets >= TAIL_PACKETS && beats_taken > 0 && beat_last[beats_taken - 1]) begin
         streaming = 1'b0;
       end
-      if (streaming && beats_sent < MAX_BEATS) begin
+      if (streaming && beats_taken < beats_total) begin
         host_in_tvalid = 1'b1;
-        host_in_tdata  = beat_word[beats_sent];
-        host_in_tlast  = beat_last[beats_sent];
+        host_in_tdata  = beat_word[beats_taken];
+        host_in_tlast  = beat_last[beats_taken];
       end else begin
         host_in_tvalid = 1'b0;
       end
@@ -263,29 +333,98 @@ module host_reset_tb;
     end else if (ready_mode == READY_TOGGLE) begin
       host_out_tready = pattern[0];
     end else if (ready_mode == READY_STALL) begin
-      // held low from just before the fall to well after the link sees it
-      host_out_tready = !(fab_edge + 1 - trial_base >= stall_index && fab_edge + 1 - trial_base <= fall_index + 9);
+      host_out_tready = !(fab_edge + 1 - trial_base >= stall_first && fab_edge + 1 - trial_base <= stall_last);
     end else begin
       host_out_tready = 1'b1;
     end
   end
 
-  // ------------------------------------------------------------- trial check
+  // ------------------------------------------------------------ trial set-up
 
   integer    trial;
-  integer    fault_count;
-  integer    exercised;
-  integer    cut_trials;
-  integer    whole_trials;
-  integer    stall_cut_trials;
-  integer    trial_cut;
-  integer    trial_between;
-  integer    trial_answered;
-  integer    trial_before;
-  integer    trial_ready_cycles;
+  integer    trial_case;
+  integer    trial_mode;
+  integer    trial_offset_ps;
+  integer    trial_phase_ps;
+  integer    trial_delay_ps;
+  real       first_length_ns;
+  real       second_length_ns;
+  reg        has_core;
+  reg        has_fab;
+  real       core_fall;
+  real       core_rise;
+  real       fab_fall;
+  real       fab_rise;
+  real       last_rise;
   reg [11:0] trial_ambient;
-  reg [15:0] trial_bleed;
   string     trial_name;
+
+  // Setup writes of AMBIENT and BLEED, then one-beat reads with a BLEED
+  // write as every fourth packet
+  task automatic build_stream;
+    integer beat;
+    integer packet;
+    integer reads;
+    integer writes;
+    begin
+      beat_word[0] = WRITE_AMBIENT;
+      beat_last[0] = 1'b0;
+      beat_kind[0] = BEAT_SETUP;
+      beat_word[1] = {20'd0, trial_ambient};
+      beat_last[1] = 1'b1;
+      beat_kind[1] = BEAT_SETUP;
+      beat_word[2] = WRITE_BLEED;
+      beat_last[2] = 1'b0;
+      beat_kind[2] = BEAT_SETUP;
+      beat_word[3] = TAIL_AS_READ;
+      beat_last[3] = 1'b1;
+      beat_kind[3] = BEAT_SETUP_TAIL;
+      beat   = 4;
+      packet = 0;
+      reads  = 0;
+      writes = 1;
+      while (beat < MAX_BEATS - 1) begin
+        if ((packet + trial) % 4 == 3) begin
+          beat_word[beat]       = WRITE_BLEED;
+          beat_last[beat]       = 1'b0;
+          beat_kind[beat]       = BEAT_WRITE;
+          beat_word[beat + 1]   = TAIL_AS_READ | writes[7:0];
+          beat_last[beat + 1]   = 1'b1;
+          beat_kind[beat + 1]   = BEAT_WRITE_TAIL;
+          writes = writes + 1;
+          beat   = beat + 2;
+        end else begin
+          beat_word[beat] = read_header(reads, trial);
+          beat_last[beat] = 1'b1;
+          beat_kind[beat] = BEAT_READ;
+          reads = reads + 1;
+          beat  = beat + 1;
+        end
+        packet = packet + 1;
+      end
+      beats_total = beat;
+    end
+  endtask
+
+  // ------------------------------------------------------------- trial check
+
+  integer fault_count;
+  integer trial_lost_beats;
+  integer trial_lost_reads;
+  integer trial_answered;
+  integer trial_before;
+  integer trial_cut;
+  integer trial_aborted;
+  integer trial_tail;
+  integer trial_ready_cycles;
+  integer trial_into_reset;
+  integer trial_release_edges;
+  integer trial_bleed_reads;
+
+  // tail beat after the release: none, discarded, parsed as a read
+  localparam integer TAIL_NONE      = 0;
+  localparam integer TAIL_DISCARDED = 1;
+  localparam integer TAIL_PARSED    = 2;
 
   task automatic fault(input reg report, input string message);
     begin
@@ -296,10 +435,86 @@ module host_reset_tb;
     end
   endtask
 
-  // Checks one trial against the link seeing the reset at edge seen_edge,
-  // counted from 1 at the first clk_fab edge at or after the fall
-  task automatic check_trial(input integer seen_edge, input reg report);
-    integer    seen_index;
+  function automatic integer first_edge_after(input real time_ns, input integer late);
+    integer index;
+    begin
+      index = 0;
+      while (index < MAX_EDGES - 1 && edge_time[index] < time_ns - TIME_SLACK_NS) begin
+        index = index + 1;
+      end
+      if (late && edge_time[index] <= time_ns + TIME_SLACK_NS) begin
+        index = index + 1;
+      end
+      first_edge_after = index;
+    end
+  endfunction
+
+  function automatic integer last_edge_before(input real time_ns);
+    integer index;
+    begin
+      index = 0;
+      while (index + 1 < MAX_EDGES && edge_time[index + 1] <= time_ns + TIME_SLACK_NS) begin
+        index = index + 1;
+      end
+      last_edge_before = index;
+    end
+  endfunction
+
+  function automatic reg meets_edge(input real time_ns);
+    integer index;
+    begin
+      index      = first_edge_after(time_ns, 0);
+      meets_edge = (edge_time[index] <= time_ns + TIME_SLACK_NS);
+    end
+  endfunction
+
+  // Transfers at edges at which a reset of the path is asserted. These are
+  // judged on the design's nets, so they need no edge count.
+  task automatic check_nets(input reg report);
+    integer index;
+    integer first_bad;
+    integer release_index;
+    integer first_fall_index;
+    begin
+      trial_into_reset    = 0;
+      trial_release_edges = 0;
+      first_bad           = -1;
+      first_fall_index    = first_edge_after(has_core && core_fall < fab_fall ? core_fall : fab_fall, 0);
+      release_index       = last_edge_before(last_rise);
+      for (index = 0; index < MAX_EDGES && edge_time[index] < 1.0e8; index = index + 1) begin
+        if (net_state[index] !== {NETS{1'b1}} && in_valid[index] === 1'b1) begin
+          if (index > release_index) begin
+            trial_release_edges = trial_release_edges + 1;
+          end
+          if (in_ready[index] !== 1'b0) begin
+            trial_into_reset = trial_into_reset + 1;
+            if (first_bad < 0) begin
+              first_bad = index;
+            end
+          end
+        end
+      end
+      if (report) begin
+        checks = checks + 1;
+      end
+      if (first_bad >= 0) begin
+        fault(report, $sformatf("%0d beats transferred into reset, first at clk_fab edge %0d after the first fall (%0s), with%0s asserted",
+                                trial_into_reset, first_bad - first_fall_index + 1,
+                                first_bad > release_index ? "after the release" : "before the release",
+                                net_list(net_state[first_bad])));
+      end
+    end
+  endtask
+
+  // Checks one trial with edge 1 of each reset the first clk_fab edge at or
+  // after its fall, or one edge later where the fall meets an edge
+  task automatic check_trial(input integer core_late, input integer fab_late, input reg report);
+    integer    core_first;
+    integer    fab_first;
+    integer    core_closed;
+    integer    fab_closed;
+    integer    first_lost;
+    integer    closed_first;
     integer    release_index;
     integer    index;
     integer    beat;
@@ -307,35 +522,96 @@ module host_reset_tb;
     integer    rise_index;
     integer    late_beats;
     integer    last_before;
+    integer    expected_count;
+    integer    reset_end;
+    integer    first_after;
+    reg        open_at_reset;
+    reg        written_after;
     reg        found;
-    reg [7:0]  address;
+    reg        cut;
+    reg        cleared;
+    reg [15:0] bleed;
+    reg [15:0] known_bleed;
+    reg [15:0] oldest_bleed;
+    reg [15:0] newest_bleed;
+    reg [31:0] expected_low  [0:2*MAX_BEATS-1];
+    reg [31:0] expected_high [0:2*MAX_BEATS-1];
+    reg        expected_end  [0:2*MAX_BEATS-1];
     reg [31:0] expected;
     begin
-      fault_count    = 0;
-      seen_index     = fall_index + seen_edge - 1;
-      trial_between  = 0;
-      trial_answered = 0;
-      trial_before   = 0;
-      trial_cut      = 0;
+      fault_count      = 0;
+      trial_lost_beats = 0;
+      trial_lost_reads = 0;
+      trial_answered   = 0;
+      trial_before     = 0;
+      trial_cut        = 0;
+      trial_aborted    = 0;
+      trial_tail       = TAIL_NONE;
+      trial_bleed_reads = 0;
+      cleared          = has_core;
 
-      // last edge at or before the release
-      release_index = seen_index;
-      while (release_index + 1 < MAX_EDGES && edge_time[release_index + 1] <= rise_time + TIME_SLACK_NS) begin
-        release_index = release_index + 1;
-      end
+      core_first    = has_core ? first_edge_after(core_fall, core_late) : MAX_EDGES;
+      fab_first     = has_fab ? first_edge_after(fab_fall, fab_late) : MAX_EDGES;
+      core_closed   = core_first + CLOSED_EDGE - 1;
+      fab_closed    = fab_first + CLOSED_EDGE - 1;
+      first_lost    = core_first < fab_first ? core_first : fab_first;
+      closed_first  = first_lost + CLOSED_EDGE - 1;
+      release_index = last_edge_before(last_rise);
 
-      // no host_in transfer from the seen edge to the release
+      // host_in_tready 0 from edge 3 after each fall until its release
       if (report) begin
         checks = checks + 1;
       end
-      for (index = seen_index; index <= release_index; index = index + 1) begin
-        if (in_ready[index] !== 1'b0) begin
-          fault(report, $sformatf("host_in_tready %b at edge %0d after the fall, with the link in reset from edge %0d",
-                                  in_ready[index], index - fall_index + 1, seen_edge));
+      if (has_core) begin
+        reset_end = last_edge_before(core_rise);
+        for (index = core_closed; index <= reset_end; index = index + 1) begin
+          if (in_ready[index] !== 1'b0) begin
+            fault(report, $sformatf("host_in_tready %b at clk_fab edge %0d after the fall of rst_core_n",
+                                    in_ready[index], index - core_first + 1));
+          end
+        end
+      end
+      if (has_fab) begin
+        reset_end = last_edge_before(fab_rise);
+        for (index = fab_closed; index <= reset_end; index = index + 1) begin
+          if (in_ready[index] !== 1'b0) begin
+            fault(report, $sformatf("host_in_tready %b at clk_fab edge %0d after the fall of rst_fab_n",
+                                    in_ready[index], index - fab_first + 1));
+          end
         end
       end
 
-      // tready back within the bound after the release
+      // host_out_tvalid 0 from edge 3 after the fall of rst_fab_n
+      if (report) begin
+        checks = checks + 1;
+      end
+      if (has_fab) begin
+        reset_end = last_edge_before(fab_rise);
+        for (index = fab_closed; index <= reset_end; index = index + 1) begin
+          if (out_valid[index] !== 1'b0) begin
+            fault(report, $sformatf("host_out_tvalid %b at clk_fab edge %0d after the fall of rst_fab_n",
+                                    out_valid[index], index - fab_first + 1));
+          end
+        end
+      end
+
+      // a presented beat stays until accepted, but for the fab reset's clear
+      if (report) begin
+        checks = checks + 1;
+      end
+      for (index = 1; index < MAX_EDGES && edge_time[index] < 1.0e8; index = index + 1) begin
+        if (out_valid[index - 1] === 1'b1 && out_ready[index - 1] !== 1'b1) begin
+          if (out_valid[index] !== 1'b1 ? !(has_fab && index >= fab_closed && out_valid[index] === 1'b0)
+                                         : (out_data[index] !== out_data[index - 1]
+                                            || out_last[index] !== out_last[index - 1])) begin
+            fault(report, $sformatf("host_out beat %h (tlast %b) changed to %h (tvalid %b, tlast %b) before it was accepted, at clk_fab edge %0d after the first fall",
+                                    out_data[index - 1], out_last[index - 1], out_data[index], out_valid[index],
+                                    out_last[index], index - first_lost + 1));
+          end
+        end
+      end
+
+      // host_in_tready back within the bound after the later release
       if (report) begin
         checks = checks + 1;
       end
@@ -345,46 +621,56 @@ module host_reset_tb;
       end
       trial_ready_cycles = rise_index - 1 - release_index;
       if (in_ready[rise_index] !== 1'b1
-          || edge_time[rise_index - 1] > rise_time + READY_CYCLES * FAB_PERIOD_NS + TIME_SLACK_NS) begin
+          || edge_time[rise_index - 1] > last_rise + READY_CYCLES * FAB_PERIOD_NS + TIME_SLACK_NS) begin
         fault(report, $sformatf("host_in_tready did not rise within %0d clk_fab cycles of the release", READY_CYCLES));
       end
 
-      // classes of the reads taken
-      for (beat = 0; beat < beats_taken; beat = beat + 1) begin
-        if (beat_read[beat]) begin
-          if (taken_edge[beat] < fall_index) begin
-            trial_before = trial_before + 1;
-          end else if (taken_edge[beat] < seen_index) begin
-            trial_between = trial_between + 1;
-          end
-        end
-      end
-
-      // responses to reads taken before the fall: a whole prefix in order
+      // Beats taken from edge 1 of the first fall to the release are lost
       if (report) begin
         checks = checks + 1;
       end
-      out         = 0;
-      last_before = -1;
-      beat        = 0;
-      found       = 1'b1;
-      while (found && beat < beats_taken && taken_edge[beat] < fall_index) begin
-        if (beat_read[beat]) begin
-          address  = beat_word[beat][15:8];
-          expected = read_value(address, 1'b0, trial_ambient, trial_bleed);
+      for (beat = 0; beat < beats_taken; beat = beat + 1) begin
+        if (taken_edge[beat] >= first_lost && taken_edge[beat] <= release_index) begin
+          trial_lost_beats = trial_lost_beats + 1;
+          if (beat_kind[beat] == BEAT_READ) begin
+            trial_lost_reads = trial_lost_reads + 1;
+            for (out = 0; out < out_count; out = out + 1) begin
+              if (out_beat[out] === beat_word[beat]) begin
+                fault(report, $sformatf("read %h taken at clk_fab edge %0d after the fall was answered at edge %0d",
+                                        beat_word[beat], taken_edge[beat] - first_lost + 1,
+                                        out_edge[out] - first_lost + 1));
+              end
+            end
+          end
+        end else if (taken_edge[beat] < first_lost && beat_kind[beat] == BEAT_READ) begin
+          trial_before = trial_before + 1;
+        end
+      end
+
+      // Responses to reads taken before the fall: a whole prefix in order,
+      // then at most one cut response
+      if (report) begin
+        checks = checks + 1;
+      end
+      out          = 0;
+      last_before  = -1;
+      cut          = 1'b0;
+      found        = 1'b1;
+      bleed        = 16'd0;
+      known_bleed  = 16'd0;
+      for (beat = 0; beat < beats_taken && found && taken_edge[beat] < first_lost; beat = beat + 1) begin
+        if (beat_kind[beat] == BEAT_WRITE_TAIL || beat_kind[beat] == BEAT_SETUP_TAIL) begin
+          bleed = beat_word[beat][15:0];
+        end else if (beat_kind[beat] == BEAT_READ) begin
+          expected = read_value(beat_word[beat][15:8], 1'b0, trial_ambient, bleed);
           if (out < out_count && out_beat[out] === beat_word[beat] && out_end[out] === 1'b0) begin
             if (out + 1 < out_count && out_beat[out + 1] === expected && out_end[out + 1] === 1'b1) begin
               trial_answered = trial_answered + 1;
+              known_bleed    = bleed;
               last_before    = out + 1;
               out            = out + 2;
-            end else if (out + 1 < out_count && out_beat[out + 1] === ABORT_BEAT) begin
-              last_before = out;
-              out         = out + 1;
-              found       = 1'b0;
             end else begin
-              fault(report, $sformatf("response to read %h: header, then %h (tlast %b) for %h",
-                                      beat_word[beat], out + 1 < out_count ? out_beat[out + 1] : 32'hx,
-                                      out + 1 < out_count ? out_end[out + 1] : 1'bx, expected));
+              cut         = 1'b1;
               last_before = out;
               out         = out + 1;
               found       = 1'b0;
@@ -393,153 +679,276 @@ module host_reset_tb;
             found = 1'b0;
           end
         end
-        if (found) begin
-          beat = beat + 1;
-        end
       end
 
-      // at most the beat on the pins at the seen edge goes out after it
+      // The core reset keeps only the beat on the pins at edge 3, and the
+      // fab reset lets none out from its edge 3
       if (report) begin
         checks = checks + 1;
       end
       late_beats = 0;
       for (index = 0; index <= last_before; index = index + 1) begin
-        if (out_edge[index] >= seen_index) begin
+        if (out_edge[index] >= closed_first) begin
           late_beats = late_beats + 1;
         end
       end
-      if (late_beats > 1 || (late_beats == 1 && (out_valid[seen_index] !== 1'b1
-                                                 || out_data[seen_index] !== out_beat[last_before]))) begin
-        fault(report, $sformatf("%0d response beats accepted from edge %0d on, after the beat on the pins there (%b, %h)",
-                                late_beats, seen_edge, out_valid[seen_index], out_data[seen_index]));
+      if (late_beats > 1 || (late_beats == 1 && !(has_core && last_before >= 0 && out_edge[last_before] >= core_closed
+                                                 && out_valid[core_closed] === 1'b1
+                                                 && out_data[core_closed] === out_beat[last_before]))) begin
+        fault(report, $sformatf("%0d response beats to reads before the fall accepted from clk_fab edge %0d on, beside the beat on the pins at edge %0d of the core reset (%b, %h)",
+                                late_beats, CLOSED_EDGE, CLOSED_EDGE, has_core ? out_valid[core_closed] : 1'b0,
+                                has_core ? out_data[core_closed] : 32'h0));
       end
 
-      // one ABORT after a cut response and none after a whole one
+      // One ABORT after a response cut by a core reset, none otherwise, and
+      // none after the fab reset clears the pins
       if (report) begin
         checks = checks + 1;
       end
       if (out < out_count && out_beat[out] === ABORT_BEAT) begin
-        trial_cut = 1;
-        if (last_before < 0 || out_end[last_before] !== 1'b0) begin
+        trial_aborted = 1;
+        if (!cut && !(last_before >= 0 && out_end[last_before] === 1'b0)) begin
           fault(report, "ABORT after a whole response");
-        end else if (out_edge[out] <= seen_index) begin
-          fault(report, $sformatf("ABORT accepted at edge %0d after the fall, after %h (tlast 0) at edge %0d, not after the beat presented at edge %0d",
-                                  out_edge[out] - fall_index + 1, out_beat[last_before], out_edge[last_before] - fall_index + 1,
-                                  seen_edge));
+        end else if (!has_core) begin
+          fault(report, "ABORT after a fab reset alone");
+        end else if (out_edge[out] <= core_closed) begin
+          fault(report, $sformatf("ABORT accepted at clk_fab edge %0d after the core reset's fall, not after the beat on the pins at edge %0d",
+                                  out_edge[out] - core_first + 1, CLOSED_EDGE));
+        end else if (has_fab && out_edge[out] >= fab_closed) begin
+          fault(report, $sformatf("ABORT accepted at clk_fab edge %0d after the fab reset's fall, which clears the pins after edge %0d",
+                                  out_edge[out] - fab_first + 1, CLOSED_EDGE - 1));
         end
         out = out + 1;
-      end else if (last_before >= 0 && out_end[last_before] === 1'b0) begin
+      end else if (last_before >= 0 && out_end[last_before] === 1'b0 && has_core && !has_fab) begin
         fault(report, $sformatf("response cut after %h without an ABORT, next beat %h",
                                 out_beat[last_before], out < out_count ? out_beat[out] : 32'hx));
       end
-
-      // reads taken after the fall and before the seen edge are lost
-      if (report) begin
-        checks = checks + 1;
+      if (last_before >= 0 && out_end[last_before] === 1'b0) begin
+        trial_cut = 1;
       end
-      if (out < out_count) begin
-        for (beat = 0; beat < beats_taken; beat = beat + 1) begin
-          if (beat_read[beat] && taken_edge[beat] >= fall_index && taken_edge[beat] < seen_index
-              && out_beat[out] === beat_word[beat]) begin
-            fault(report, $sformatf("read %h taken at edge %0d after the fall was answered",
-                                    beat_word[beat], taken_edge[beat] - fall_index + 1));
+
+      // BLEED after the release, until a write after it: 0 after a core
+      // reset, else a write whose tlast was taken before the fall and not
+      // older than the last one seen applied. A write whose tlast was lost
+      // is never applied.
+      newest_bleed = 16'd0;
+      for (beat = 0; beat < beats_taken && taken_edge[beat] < first_lost; beat = beat + 1) begin
+        if (beat_kind[beat] == BEAT_WRITE_TAIL || beat_kind[beat] == BEAT_SETUP_TAIL) begin
+          newest_bleed = beat_word[beat][15:0];
+        end
+      end
+      oldest_bleed = cleared ? 16'd0 : known_bleed;
+      if (cleared) begin
+        newest_bleed = 16'd0;
+      end
+
+      // Expected responses after the release. A packet open at a core reset
+      // alone is discarded through its tlast, and after a fab reset its
+      // tail is a packet of its own.
+      expected_count = 0;
+      first_after    = beats_taken;
+      for (beat = beats_taken - 1; beat >= 0; beat = beat - 1) begin
+        if (taken_edge[beat] > release_index) begin
+          first_after = beat;
+        end
+      end
+      open_at_reset = (first_after > 0 && first_after < beats_taken && !beat_last[first_after - 1]);
+      written_after = 1'b0;
+      for (beat = first_after; beat < beats_taken; beat = beat + 1) begin
+        if (open_at_reset) begin
+          open_at_reset = !beat_last[beat];
+          if (has_core && !has_fab) begin
+            trial_tail = TAIL_DISCARDED;
+          end else if (beat_kind[beat] == BEAT_WRITE_TAIL) begin
+            trial_tail = TAIL_PARSED;
+            expected_low[expected_count]      = TAIL_AS_READ;
+            expected_high[expected_count]     = TAIL_AS_READ;
+            expected_end[expected_count]      = 1'b0;
+            expected_low[expected_count + 1]  = INFO_VALUE;
+            expected_high[expected_count + 1] = INFO_VALUE;
+            expected_end[expected_count + 1]  = 1'b1;
+            expected_count = expected_count + 2;
           end
+        end else if (beat_kind[beat] == BEAT_WRITE_TAIL) begin
+          oldest_bleed  = beat_word[beat][15:0];
+          newest_bleed  = beat_word[beat][15:0];
+          written_after = 1'b1;
+        end else if (beat_kind[beat] == BEAT_READ) begin
+          if (beat_word[beat][15:8] == 8'h17 && !written_after) begin
+            trial_bleed_reads = trial_bleed_reads + 1;
+          end
+          expected_low[expected_count]      = beat_word[beat];
+          expected_high[expected_count]     = beat_word[beat];
+          expected_end[expected_count]      = 1'b0;
+          expected_low[expected_count + 1]  = read_value(beat_word[beat][15:8], cleared, trial_ambient, oldest_bleed);
+          expected_high[expected_count + 1] = read_value(beat_word[beat][15:8], cleared, trial_ambient, newest_bleed);
+          expected_end[expected_count + 1]  = 1'b1;
+          expected_count = expected_count + 2;
         end
       end
 
-      // every read after the release answered whole, with reset values
+      // every packet after the release answered whole, in order
       if (report) begin
         checks = checks + 1;
       end
       found = 1'b1;
-      for (beat = 0; beat < beats_taken && found; beat = beat + 1) begin
-        if (beat_read[beat] && taken_edge[beat] > release_index) begin
-          address  = beat_word[beat][15:8];
-          expected = read_value(address, 1'b1, trial_ambient, trial_bleed);
-          if (out + 1 < out_count && out_beat[out] === beat_word[beat] && out_end[out] === 1'b0
-              && out_beat[out + 1] === expected && out_end[out + 1] === 1'b1) begin
-            out = out + 2;
-          end else begin
-            fault(report, $sformatf("read %h after the release: got %h %h (tlast %b %b), expected %h %h",
-                                    beat_word[beat], out < out_count ? out_beat[out] : 32'hx,
-                                    out + 1 < out_count ? out_beat[out + 1] : 32'hx,
-                                    out < out_count ? out_end[out] : 1'bx,
-                                    out + 1 < out_count ? out_end[out + 1] : 1'bx, beat_word[beat], expected));
-            found = 1'b0;
+      for (index = 0; index < expected_count && found; index = index + 1) begin
+        if (out >= out_count || out_end[out] !== expected_end[index]
+            || !(out_beat[out] >= expected_low[index] && out_beat[out] <= expected_high[index])) begin
+          fault(report, $sformatf("response beat %0d after the release: %h (tlast %b), expected %h%0s (tlast %b)%0s",
+                                  index, out < out_count ? out_beat[out] : 32'hx, out < out_count ? out_end[out] : 1'bx,
+                                  expected_low[index], expected_high[index] != expected_low[index]
+                                  ? $sformatf(" to %h", expected_high[index]) : "", expected_end[index],
+                                  trial_tail == TAIL_DISCARDED && out < out_count && out_beat[out] === TAIL_AS_READ
+                                  ? ", the tail of the packet open at the reset was parsed" : ""));
+          found = 1'b0;
+        end else begin
+          if (out_edge[out] <= release_index) begin
+            fault(report, $sformatf("response %h to a read after the release accepted before it", out_beat[out]));
           end
+          out = out + 1;
         end
       end
       if (found && out < out_count) begin
-        fault(report, $sformatf("%0d beats more than the responses, first %h", out_count - out, out_beat[out]));
+        fault(report, $sformatf("%0d beats more than the responses, first %h at clk_fab edge %0d after the first fall",
+                                out_count - out, out_beat[out], out_edge[out] - first_lost + 1));
+      end
+      if (expected_count == 0) begin
+        fault(report, "no packet answered after the release");
       end
     end
   endtask
 
   // ------------------------------------------------------------------- trials
 
-  task automatic run_trial(input real offset, input integer phase, input real length, input integer mode);
-    integer beat;
-    integer index;
-    integer seen_edge;
-    integer passed_edge;
-    integer quiet;
-    integer lead;
+  // Totals over the sweep
+  integer total_trials;
+  integer total_lost_beats;
+  integer total_lost_reads;
+  integer total_into_reset;
+  integer total_release_edges;
+  integer total_cut_abort;
+  integer total_cut_plain;
+  integer total_whole;
+  integer total_discarded;
+  integer total_parsed;
+  integer total_stall_cut;
+  integer total_bleed_reads;
+  integer worst_ready;
+  integer case_trials [0:3];
+
+  function automatic string case_name(input integer which);
+    case (which)
+      CORE_ALONE: case_name = "core reset";
+      FAB_ALONE:  case_name = "fab reset";
+      CORE_FIRST: case_name = "core then fab reset";
+      default:    case_name = "fab then core reset";
+    endcase
+  endfunction
+
+  task automatic drive_reset(input reg core, input real fall_at, input real rise_at);
+    begin
+      #(fall_at - $realtime);
+      if (core) begin
+        rst_core_n = 1'b0;
+      end else begin
+        rst_fab_n = 1'b0;
+      end
+      #(rise_at - $realtime);
+      if (core) begin
+        rst_core_n = 1'b1;
+      end else begin
+        rst_fab_n = 1'b1;
+      end
+    end
+  endtask
+
+  // One trial from the settings trial_case to trial_mode. The first reset
+  // falls trial_offset_ps before the clk_fab edge at index lead, and the
+  // second, if any, trial_delay_ps after the first. The lead moves with the
+  // trial number, so that each kind of packet meets the fall.
+  task automatic run_trial;
+    integer    lead;
+    integer    index;
+    integer    quiet;
+    integer    core_late;
+    integer    fab_late;
+    integer    passed_core;
+    integer    passed_fab;
+    real       first_fall;
+    real       second_fall;
+    reg        core_first;
     begin
       // trial start on a falling edge, with the link idle
       @(negedge clk_fab);
-      trial          = trial + 1;
-      trial_base     = fab_edge + 1;
-      lead           = LEAD_CYCLES + PHASES * (trial % 2);
-      fall_index     = lead + ((phase - (trial_base + lead) % PHASES + PHASES) % PHASES);
-      stall_index    = fall_index - 2 - (trial / 3) % 2;
-      risen          = 1'b0;
-      fall_time      = 1.0e9;
-      rise_time      = 1.0e9;
-      beats_taken    = 0;
-      tail_taken     = 0;
-      out_count      = 0;
-      ready_mode     = mode;
-      draining       = 1'b0;
-      trial_ambient  = 12'h5A3 ^ trial[11:0];
-      trial_bleed    = 16'hC3A5 ^ {trial[7:0], trial[7:0]};
-      trial_name     = $sformatf("trial %0d (fall %0.1f ns before an edge, phase %0d, %0.1f ns, %0s)", trial, offset,
-                                 phase, length, mode == READY_HELD ? "tready 1" : mode == READY_TOGGLE
-                                 ? "tready toggling" : "tready 0 over the reset");
+      trial        = trial + 1;
+      trial_base   = fab_edge + 1;
+      core_rise_at = fab_rise_time(trial_base + 4) + trial_phase_ps / 1000.0;
+      risen        = 1'b0;
+      beats_taken  = 0;
+      tail_packets = 0;
+      out_count    = 0;
+      ready_mode   = trial_mode;
+      draining     = 1'b0;
+      lead         = LEAD_CYCLES + trial % 8;
+      stall_first  = lead - 2 - trial % 2;
+      stall_last   = lead + 9;
+      trial_ambient = 12'h5A3 ^ trial[11:0];
       for (index = 0; index < MAX_EDGES; index = index + 1) begin
         edge_time[index] = 1.0e9;
+        in_valid[index]  = 1'b0;
         in_ready[index]  = 1'bx;
+        out_valid[index] = 1'b0;
       end
-      beat_word[0] = WRITE_AMBIENT;
-      beat_last[0] = 1'b0;
-      beat_word[1] = {20'd0, trial_ambient};
-      beat_last[1] = 1'b1;
-      beat_word[2] = WRITE_BLEED;
-      beat_last[2] = 1'b0;
-      beat_word[3] = {16'd0, trial_bleed};
-      beat_last[3] = 1'b1;
-      for (beat = 0; beat < MAX_BEATS; beat = beat + 1) begin
-        if (beat >= 4) begin
-          beat_word[beat] = {4'h2, 12'd0, read_address(beat + trial), 8'd0};
-          beat_last[beat] = 1'b1;
+      build_stream();
+
+      // reset times
+      first_fall  = fab_rise_time(trial_base + lead) - trial_offset_ps / 1000.0;
+      second_fall = first_fall + trial_delay_ps / 1000.0;
+      core_first  = (trial_case == CORE_ALONE || trial_case == CORE_FIRST);
+      has_core    = (trial_case != FAB_ALONE);
+      has_fab     = (trial_case != CORE_ALONE);
+      core_fall   = 1.0e9;
+      core_rise   = 1.0e9;
+      fab_fall    = 1.0e9;
+      fab_rise    = 1.0e9;
+      if (core_first) begin
+        core_fall = first_fall;
+        core_rise = first_fall + first_length_ns;
+        if (has_fab) begin
+          fab_fall = second_fall;
+          fab_rise = second_fall + second_length_ns;
         end
-        beat_read[beat] = (beat >= 4);
+      end else begin
+        fab_fall = first_fall;
+        fab_rise = first_fall + first_length_ns;
+        if (has_core) begin
+          core_fall = second_fall;
+          core_rise = second_fall + second_length_ns;
+        end
       end
+      last_rise = (has_core && (!has_fab || core_rise > fab_rise)) ? core_rise : fab_rise;
+      trial_name = $sformatf("trial %0d (%0s, %0.3f ns at %0.3f ns before a clk_fab edge%0s, clk_core %0.3f ns at phase %0.3f ns, %0s)",
+                             trial, case_name(trial_case), first_length_ns, trial_offset_ps / 1000.0,
+                             has_core && has_fab ? $sformatf(", the other %0.3f ns from %0.3f ns later",
+                                                             second_length_ns, trial_delay_ps / 1000.0) : "",
+                             2.0 * core_half_ns, trial_phase_ps / 1000.0,
+                             trial_mode == READY_HELD ? "host_out_tready 1" : trial_mode == READY_TOGGLE
+                             ? "host_out_tready toggling" : "host_out_tready 0 across the fall");
       streaming = 1'b1;
       recording = 1'b1;
 
-      // fall offset ns before the edge at index fall_index
-      while (fab_edge - trial_base != fall_index - 2) begin
-        @(negedge clk_fab);
-      end
-      #(FAB_PERIOD_NS + FAB_HALF_NS - offset);
-      rst_core_n = 1'b0;
-      fall_time  = $realtime;
-      #(length);
-      rst_core_n = 1'b1;
-      rise_time  = $realtime;
-      risen      = 1'b1;
+      fork
+        if (has_core) begin
+          drive_reset(1'b1, core_fall, core_rise);
+        end
+        if (has_fab) begin
+          drive_reset(1'b0, fab_fall, fab_rise);
+        end
+      join
+      risen = 1'b1;
 
-      // tail reads, then the drain
+      // tail packets, then the drain
       while (streaming) begin
         @(negedge clk_fab);
       end
@@ -553,63 +962,131 @@ module host_reset_tb;
       if (fab_edge - trial_base >= MAX_EDGES) begin
         miss($sformatf("%0s: %0d edges, more than the record holds", trial_name, fab_edge - trial_base));
       end
+      if (beats_taken >= beats_total) begin
+        miss($sformatf("%0s: the host stream of %0d beats ran out", trial_name, beats_total));
+      end
 
-      // A fall at an edge is inside its setup and hold window, so the link
-      // may see it at edge 4 or 5. The simulation has no other window.
-      passed_edge = -1;
-      for (seen_edge = SEEN_EDGE; seen_edge <= (offset == 0.0 ? SEEN_EDGE + 1 : SEEN_EDGE); seen_edge = seen_edge + 1) begin
-        check_trial(seen_edge, 1'b0);
-        if (fault_count == 0 && passed_edge < 0) begin
-          passed_edge = seen_edge;
+      check_nets(1'b1);
+
+      // A fall on a clk_fab edge may be captured there or at the next edge
+      passed_core = -1;
+      passed_fab  = -1;
+      for (core_late = 0; core_late <= (has_core && meets_edge(core_fall) ? 1 : 0); core_late = core_late + 1) begin
+        for (fab_late = 0; fab_late <= (has_fab && meets_edge(fab_fall) ? 1 : 0); fab_late = fab_late + 1) begin
+          check_trial(core_late, fab_late, 1'b0);
+          if (fault_count == 0 && passed_core < 0) begin
+            passed_core = core_late;
+            passed_fab  = fab_late;
+          end
         end
       end
-      check_trial(passed_edge < 0 ? SEEN_EDGE : passed_edge, 1'b1);
+      check_trial(passed_core < 0 ? 0 : passed_core, passed_fab < 0 ? 0 : passed_fab, 1'b1);
 
-      exercised = exercised + trial_between;
-      if (trial_cut) begin
-        cut_trials = cut_trials + 1;
-        if (mode == READY_STALL) begin
-          stall_cut_trials = stall_cut_trials + 1;
+      total_trials        = total_trials + 1;
+      case_trials[trial_case] = case_trials[trial_case] + 1;
+      total_lost_beats    = total_lost_beats + trial_lost_beats;
+      total_lost_reads    = total_lost_reads + trial_lost_reads;
+      total_into_reset    = total_into_reset + trial_into_reset;
+      total_release_edges = total_release_edges + trial_release_edges;
+      total_bleed_reads   = total_bleed_reads + trial_bleed_reads;
+      if (trial_cut && trial_aborted) begin
+        total_cut_abort = total_cut_abort + 1;
+        if (trial_mode == READY_STALL) begin
+          total_stall_cut = total_stall_cut + 1;
         end
+      end else if (trial_cut) begin
+        total_cut_plain = total_cut_plain + 1;
       end else begin
-        whole_trials = whole_trials + 1;
+        total_whole = total_whole + 1;
       end
-      $display("%0s: link reset at edge %0d, %0d reads answered of %0d before the fall, %0d taken between the fall and the link reset, %0s, tready back %0d cycles after the release",
-               trial_name, passed_edge < 0 ? SEEN_EDGE : passed_edge, trial_answered, trial_before, trial_between,
-               trial_cut ? "ABORT after a cut response" : "no ABORT", trial_ready_cycles);
+      if (trial_tail == TAIL_DISCARDED) begin
+        total_discarded = total_discarded + 1;
+      end else if (trial_tail == TAIL_PARSED) begin
+        total_parsed = total_parsed + 1;
+      end
+      if (trial_ready_cycles > worst_ready) begin
+        worst_ready = trial_ready_cycles;
+      end
+      $display("%0s: %0d of %0d reads before the fall answered, %0d beats taken at edges 1 and 2 (%0d reads) lost, %0s%0s, %0d transfers into reset, host_in_tready back %0d cycles after the release",
+               trial_name, trial_answered, trial_before, trial_lost_beats, trial_lost_reads,
+               trial_cut && trial_aborted ? "response cut with an ABORT" : trial_cut ? "response cut without an ABORT"
+               : "responses whole",
+               trial_tail == TAIL_DISCARDED ? ", open packet discarded" : trial_tail == TAIL_PARSED
+               ? ", tail of the open packet parsed" : "", trial_into_reset, trial_ready_cycles);
     end
   endtask
 
+  // Both resets overlapping: the second falls delay_ps after the first. In
+  // the nested order the first is released last.
+  task automatic run_overlap(input integer which, input integer delay_ps, input reg nested, input real length_ns);
+    begin
+      trial_case       = which;
+      trial_delay_ps   = delay_ps;
+      second_length_ns = length_ns;
+      first_length_ns  = nested ? delay_ps / 1000.0 + length_ns + 23.8 : length_ns;
+      if (first_length_ns <= delay_ps / 1000.0) begin
+        first_length_ns = delay_ps / 1000.0 + 13.4;
+      end
+      run_trial();
+    end
+  endtask
+
+  integer period_index;
   integer offset_step;
-  integer phase;
-  real    offset;
+  integer phase_step;
+  integer delay_step;
+  integer order;
+  integer which;
+  integer delays [0:4];
+  real    core_period_ns;
+  integer core_period_ps;
 
   initial begin
-    checks           = 0;
-    misses           = 0;
-    trial            = 0;
-    fab_edge         = 0;
-    trial_base       = 0;
-    fall_index       = MAX_EDGES;
-    stall_index      = MAX_EDGES;
-    recording        = 1'b0;
-    streaming        = 1'b0;
-    draining         = 1'b0;
-    risen            = 1'b0;
-    ready_mode       = READY_HELD;
-    pattern          = 16'hACE1;
-    exercised        = 0;
-    cut_trials       = 0;
-    whole_trials     = 0;
-    stall_cut_trials = 0;
-    previous_valid   = 1'b0;
-    previous_ready   = 1'b1;
-    previous_data    = 32'd0;
-    previous_last    = 1'b0;
+    checks              = 0;
+    misses              = 0;
+    trial               = 0;
+    fab_edge            = 0;
+    trial_base          = 0;
+    recording           = 1'b0;
+    streaming           = 1'b0;
+    draining            = 1'b0;
+    risen               = 1'b0;
+    ready_mode          = READY_HELD;
+    pattern             = 16'hACE1;
+    stall_first         = MAX_EDGES;
+    stall_last          = -1;
+    beats_total         = 0;
+    beats_taken         = 0;
+    tail_packets        = 0;
+    out_count           = 0;
+    total_trials        = 0;
+    total_lost_beats    = 0;
+    total_lost_reads    = 0;
+    total_into_reset    = 0;
+    total_release_edges = 0;
+    total_cut_abort     = 0;
+    total_cut_plain     = 0;
+    total_whole         = 0;
+    total_discarded     = 0;
+    total_parsed        = 0;
+    total_stall_cut     = 0;
+    total_bleed_reads   = 0;
+    worst_ready         = 0;
+    for (which = 0; which < 4; which = which + 1) begin
+      case_trials[which] = 0;
+    end
+    delays[0] = 0;
+    delays[1] = 3400;
+    delays[2] = 11800;
+    delays[3] = 26200;
+    delays[4] = 71600;
     host_in_tdata    = 32'd0;
     host_in_tvalid   = 1'b0;
     host_in_tlast    = 1'b0;
     host_out_tready  = 1'b1;
+    trial_mode       = READY_HELD;
+    trial_delay_ps   = 0;
+    second_length_ns = 0.0;
     rst_core_n       = 1'b0;
     rst_fab_n        = 1'b0;
 
@@ -620,44 +1097,115 @@ module host_reset_tb;
     rst_fab_n  = 1'b1;
     repeat (READY_CYCLES + 2) @(negedge clk_fab);
     checks = checks + 1;
-    if (host_in_tready !== 1'b1 || host_out_tvalid !== 1'b0) begin
-      miss($sformatf("after the power-up reset: host_in_tready %b, host_out_tvalid %b", host_in_tready, host_out_tvalid));
+    if (host_in_tready !== 1'b1 || host_out_tvalid !== 1'b0 || path_resets !== {NETS{1'b1}}) begin
+      miss($sformatf("after the power-up reset: host_in_tready %b, host_out_tvalid %b, reset nets %b",
+                     host_in_tready, host_out_tvalid, path_resets));
     end
 
-    // Fall swept across a clk_fab cycle at each clk_core phase, minimum length
-    for (phase = 0; phase < PHASES; phase = phase + 1) begin
+    for (period_index = 0; period_index < 2; period_index = period_index + 1) begin
+      core_period_ns = period_index == 0 ? CORE_PERIOD_144 : CORE_PERIOD_160;
+      core_period_ps = period_index == 0 ? 6944 : 6250;
+      core_half_ns   = core_period_ns / 2.0;
+
+      // Each reset alone at the minimum length, its fall swept across a
+      // clk_fab cycle at each clk_core phase
+      first_length_ns = MIN_RESET_NS;
+      trial_mode      = READY_HELD;
+      trial_delay_ps  = 0;
+      for (phase_step = 0; phase_step < PHASES; phase_step = phase_step + 1) begin
+        trial_phase_ps = ((2 * phase_step + 1) * core_period_ps / (2 * PHASES)) | 1;
+        for (offset_step = 0; offset_step < OFFSETS; offset_step = offset_step + 1) begin
+          trial_offset_ps = (offset_step == 0) ? 0 : 200 + 400 * (offset_step - 1);
+          trial_case = CORE_ALONE;
+          run_trial();
+          trial_case = FAB_ALONE;
+          run_trial();
+        end
+      end
+
+      // Both resets at the minimum length, in either order, the second
+      // falling up to seven clk_fab cycles after the first, released in
+      // the same or the other order
+      trial_mode = READY_HELD;
+      for (offset_step = 0; offset_step < OFFSETS; offset_step = offset_step + 2) begin
+        trial_offset_ps = (offset_step == 0) ? 0 : 200 + 400 * (offset_step - 1);
+        for (delay_step = 0; delay_step < 5; delay_step = delay_step + 1) begin
+          for (order = 0; order < 2; order = order + 1) begin
+            trial_phase_ps = ((2 * ((offset_step + delay_step + order) % PHASES) + 1) * core_period_ps / (2 * PHASES)) | 1;
+            run_overlap(CORE_FIRST, delays[delay_step], order == 1, MIN_RESET_NS);
+            run_overlap(FAB_FIRST, delays[delay_step], order == 1, MIN_RESET_NS);
+          end
+        end
+      end
+
+      // Longer resets, and host_out_tready toggling or held 0 across the fall
       for (offset_step = 0; offset_step < OFFSETS; offset_step = offset_step + 1) begin
-        offset = (offset_step == 0) ? 0.0 : 0.2 + 0.4 * (offset_step - 1);
-        run_trial(offset, phase, MIN_RESET_NS, READY_HELD);
+        trial_offset_ps = (offset_step == 0) ? 0 : 200 + 400 * (offset_step - 1);
+        trial_phase_ps  = ((2 * (offset_step % PHASES) + 1) * core_period_ps / (2 * PHASES)) | 1;
+        for (which = CORE_ALONE; which <= FAB_FIRST; which = which + 1) begin
+          trial_case      = which;
+          trial_delay_ps  = delays[(offset_step + which) % 4];
+          first_length_ns = (offset_step % 2) ? LONG_RESET_NS : MIN_RESET_NS;
+          if (which >= CORE_FIRST) begin
+            run_overlap(which, trial_delay_ps, offset_step % 3 == 0, first_length_ns);
+          end else begin
+            trial_mode = READY_HELD;
+            first_length_ns = LONG_RESET_NS;
+            run_trial();
+          end
+          trial_mode = READY_TOGGLE;
+          if (which >= CORE_FIRST) begin
+            run_overlap(which, trial_delay_ps, offset_step % 3 == 1, MIN_RESET_NS);
+          end else begin
+            first_length_ns = MIN_RESET_NS;
+            run_trial();
+          end
+          trial_mode = READY_STALL;
+          if (which >= CORE_FIRST) begin
+            run_overlap(which, trial_delay_ps, offset_step % 2 == 1, MIN_RESET_NS);
+          end else begin
+            first_length_ns = (offset_step % 2) ? LONG_RESET_NS : MIN_RESET_NS;
+            run_trial();
+          end
+          trial_mode = READY_HELD;
+        end
       end
     end
 
-    // Longer reset, and back-pressure on host_out across the reset
-    for (offset_step = 0; offset_step < OFFSETS; offset_step = offset_step + 1) begin
-      offset = (offset_step == 0) ? 0.0 : 0.2 + 0.4 * (offset_step - 1);
-      run_trial(offset, offset_step % PHASES, LONG_RESET_NS, READY_HELD);
-      run_trial(offset, (offset_step + 2) % PHASES, MIN_RESET_NS, READY_TOGGLE);
-      run_trial(offset, (offset_step + 4) % PHASES, offset_step % 2 ? LONG_RESET_NS : MIN_RESET_NS, READY_STALL);
-    end
-
-    // The sweep must take reads between the fall and the link reset, and
-    // cut responses, or it has not tested the case
+    // The sweep must reach every case it checks, or it has not tested them
     checks = checks + 1;
-    if (exercised == 0) begin
-      miss("no read was taken between the fall and the edge at which the link sees the reset");
+    if (total_lost_reads == 0) begin
+      miss("no read was taken at clk_fab edges 1 and 2 after a fall");
     end
     checks = checks + 1;
-    if (cut_trials == 0 || whole_trials == 0 || stall_cut_trials == 0) begin
-      miss($sformatf("the sweep reached %0d cut responses (%0d with host_out_tready 0) and %0d whole ones",
-                     cut_trials, stall_cut_trials, whole_trials));
+    if (total_release_edges == 0) begin
+      miss("no beat was offered after a release while a reset net of the path was still asserted");
+    end
+    checks = checks + 1;
+    if (total_cut_abort == 0 || total_cut_plain == 0 || total_whole == 0 || total_stall_cut == 0) begin
+      miss($sformatf("the sweep reached %0d responses cut with an ABORT (%0d with host_out_tready 0), %0d cut without one and %0d whole",
+                     total_cut_abort, total_stall_cut, total_cut_plain, total_whole));
+    end
+    checks = checks + 1;
+    if (total_bleed_reads == 0) begin
+      miss("no read of BLEED after a release came before the next write");
+    end
+    checks = checks + 1;
+    if (total_discarded == 0 || total_parsed == 0) begin
+      miss($sformatf("the sweep left %0d open packets discarded after a core reset and %0d parsed after a fab reset",
+                     total_discarded, total_parsed));
     end
 
     // Result
     if (misses != 0) begin
+      $display("%0d transfers into reset over %0d trials", total_into_reset, total_trials);
       $fatal(1, "HOST RESET FAIL %0d of %0d checks missed", misses, checks);
     end
-    $display("%0d checks, %0d trials, %0d reads taken between the fall and the link reset, %0d responses cut with an ABORT (%0d with host_out_tready 0), %0d ended whole",
-             checks, trial, exercised, cut_trials, stall_cut_trials, whole_trials);
+    $display("%0d checks, %0d trials (%0d core reset, %0d fab reset, %0d core then fab, %0d fab then core), %0d transfers into reset, %0d beats offered while the path was in reset after a release, %0d beats lost at edges 1 and 2 (%0d reads), %0d responses cut with an ABORT (%0d with host_out_tready 0), %0d cut without one, %0d whole, %0d open packets discarded, %0d tails parsed, %0d reads of BLEED after a release judged on the writes before it, host_in_tready back at most %0d cycles after the release",
+             checks, total_trials, case_trials[CORE_ALONE], case_trials[FAB_ALONE], case_trials[CORE_FIRST],
+             case_trials[FAB_FIRST], total_into_reset, total_release_edges, total_lost_beats, total_lost_reads,
+             total_cut_abort, total_stall_cut, total_cut_plain, total_whole, total_discarded, total_parsed, total_bleed_reads,
+             worst_ready);
     $display("HOST RESET PASS");
     $finish;
   end

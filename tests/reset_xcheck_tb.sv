@@ -6,7 +6,7 @@ module reset_xcheck_tb;
 
   localparam real    CORE_HALF_NS = 3.472;
   localparam real    FAB_HALF_NS  = 5.0;
-  localparam integer RESET_CYCLES = 4;
+  localparam real    RESET_NS     = 100.0;
   localparam integer WATCH_CYCLES = 200;
 
   // ------------------------------------------------------------------- design
@@ -92,8 +92,8 @@ module reset_xcheck_tb;
     released   = 1'b0;
     unknown    = 0;
 
-    // Both resets held for the minimum length, four cycles of the slower clock
-    #(2.0 * FAB_HALF_NS * RESET_CYCLES);
+    // Both resets held for the minimum length
+    #RESET_NS;
     rst_core_n = 1'b1;
     rst_fab_n  = 1'b1;
     released   = 1'b1;
