@@ -644,7 +644,7 @@ those of the 2.0 layout and its sign-off runs (runs/release_20.rst).
      - test=reset_fab and test=reset_both of the bench; equivalence of the
        RTL; from release 3.0 the own test ``make check-ambient-reset``,
        which places the fab reset on the write's cycle and its neighbours
-       (fault ambient_load_parser_reset)
+       (fault ambient_load_link_reset)
    * - RV2-2
      - The interface described only the 144 MHz part: clk_core at
        6.944 ns, the reset chain of 37.8 ns, and AMBIENT fed to the lanes
@@ -1117,9 +1117,10 @@ and on two planted faults. Rows RV5-1 to RV5-7 are the faults it showed.
        clk_fab phase. The specification 19 row of test reset_core names
        window cycles that the bench no longer aims at.
      - Low
-     - The bench records the window cycle at which core_rst_n falls
-       (spec 19).
-     - test=reset_core
+     - Not changed. The bench also runs on netlists and cannot see the
+       core's reset nets. Specification 19 states that the window cycle is
+       not aimed, and the README lists it as open.
+     - Open
    * - RV5-3
      - Interface 9.2 said both host FIFOs are held empty from clk_fab edge 3,
        but their clk_core sides run on until the core domain takes the

@@ -2512,10 +2512,12 @@ Rovuma-BSE interface given as interface N.
      - Each step uses the whole old copy or the whole new one (interface 8.6,
        8.7)
    * - reset_core
-     - Core resets during a sweep, falling in window cycles 1, 2, 3, 4, 6
-       and 7 at six lanes (seeded, not cycles 0 and 5), with a packet in
-       and a response out, then a reset between packets with a packet and a
-       strobe in the first cycle after it
+     - Core resets during a sweep, the fall at eight clk_core offsets of a
+       window, with a packet in and a response out, then a reset between
+       packets with a packet and a strobe in the first cycle after it. The
+       core domain takes the reset four to seven clk_core edges after the
+       fall, with the clk_fab phase, so the window cycle it reaches is not
+       aimed
      - ABORT beat, SRAM contents of the cut sweep, reset values, first access
        after the reset (interface 9.2, 9.5)
    * - reset_fab
