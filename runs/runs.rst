@@ -23,7 +23,8 @@ command's checks alone on one of them in the rovuma_bse_160
 configuration (V4 in the rovuma_bse_448 configuration). N runs are the
 layouts of the seven-lane derivative of release 3.0, with the flow's
 figures. M5 and N2 are the two layouts built anew from the RTL of the reset
-change (runs/reset_crossings.rst), with the flow's figures after the routed
+change (runs/reset_crossings.rst), and M6 and N3 those of the reset order
+change (runs/reset_order.rst), with the flow's figures after the routed
 repair.
 
 .. list-table::
@@ -901,3 +902,153 @@ repair.
      - 0
      - 2,380,746 (M5), 2,716,964 (N2)
      - reset_crossings.rst
+   * - M6a
+     - engine, routed, repaired, filled (make finish), RTL of commit
+       3936a23 with the reset crossings bounded in func alone and
+       rst_core_n's input delay on clk_core
+     - +0.179
+     - 0
+     - +0.241 / +0.088
+     - not judged
+     - 0
+     - 2,382,189
+     - reset_order.rst
+   * - N3a
+     - derivative, routed, repaired, filled, the same RTL and constraints
+     - +0.240
+     - 0
+     - +0.227 / +0.093
+     - not judged
+     - 0
+     - not judged
+     - reset_order.rst
+   * - V7
+     - M6a, rovuma_bse_160: slack, electrical and crossings checks passed
+     - +0.180
+     - 0
+     - +0.064
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - V8
+     - N3a, rovuma_bse_448: slack failed on hold in shift, clk_fab to
+       clk_core reset crossing (-0.115 ns typical, -0.085 ns fast)
+     - +0.240
+     - 0
+     - -0.173
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - V9
+     - N3a, rovuma_bse_448: slack passed with the shift constraints'
+       bound on the reset crossings
+     - +0.240
+     - 0
+     - +0.093
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - V10
+     - M6a, rovuma_bse: slack passed at 6.944 ns
+     - +0.853
+     - 0
+     - +0.064
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - M6
+     - engine, routed, repaired, filled (make finish) from commit 3936a23;
+       final DEF md5 ff7fa57a
+     - +0.353
+     - 0
+     - +0.246 / +0.092
+     - not judged
+     - 0
+     - 2,381,291
+     - reset_order.rst
+   * - N3
+     - derivative, routed, repaired, filled from commit 3936a23; final DEF
+       md5 2efe8ecb
+     - +0.252
+     - 0
+     - +0.213 / +0.094
+     - not judged
+     - 0
+     - 2,714,520
+     - reset_order.rst
+   * - V11
+     - M6, rovuma_bse_160: slack, electrical and crossings checks passed
+     - +0.355
+     - 0
+     - +0.064
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - V12
+     - N3, rovuma_bse_448: slack, electrical and crossings checks passed
+     - +0.253
+     - 0
+     - +0.093
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - E13
+     - M6 (a GDS built in the working tree from the same DEF), the kit's
+       extra DRC rules: 862 rules, 0 markers, 168 minutes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not judged
+     - reset_order.rst
+   * - E14
+     - N3, the kit's extra DRC rules: stopped after 25 minutes to leave
+       memory for CI and S15, no result
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - S15
+     - clean clone of 37ca697, make signoff --record: M6 and N3 rebuilt
+       byte for byte; rovuma_bse_160 and rovuma_bse 28 checks passed,
+       faults failed (clock_root_downsized no longer a fault), lock not
+       compared; own checks and view checks of both levels passed; the
+       derivative's sign-off stopped
+     - +0.355 (160), +1.028 (144)
+     - 0
+     - +0.234 / +0.064 (160)
+     - not judged
+     - 0
+     - 2,381,512 (M6)
+     - reset_order.rst
+   * - S15f
+     - commit ba0656b on S15's engine build: lock and faults of
+       rovuma_bse_160 and rovuma_bse, 3 of 3 and 14 of 14 each
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not judged
+     - reset_order.rst
+   * - S15d
+     - commit ba0656b on S15's derivative build, every check of
+       rovuma_bse_448 with --record: SIGNOFF PASS, 30 checks, lock and
+       faults 14 of 14 among them
+     - +0.253
+     - 0
+     - +0.213 / +0.093
+     - not judged
+     - 0
+     - 2,714,952 (N3)
+     - reset_order.rst
