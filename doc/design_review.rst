@@ -1137,7 +1137,8 @@ and on two planted faults. Rows RV5-1 to RV5-7 are the faults it showed.
      - Low
      - Not changed. The clear paths of the pin registers are not covered
        by sign-off timing, as for the fab reset before. Listed as open.
-     - Open
+     - Open; measured once on layout M6 with the timer's clear arcs
+       enabled, +2.58 ns and +3.53 ns
    * - RV5-5
      - Interface 9.1 stacked a late capture on each wait for the next
        edge and gave 73.8 ns. The returned link reset falls at most four

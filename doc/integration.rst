@@ -264,8 +264,11 @@ specification, section 13). What the chip sees at the ports is given below
 
 The outline, pins, layers, supplies, clocks, port budgets and scan plan
 stay as they were. The LEF pins and obstructions of both macros compare
-equal with release 3.0's (make compare-views), and the Liberty models keep
-every arc and add none. The figures of the new layouts are given below.
+equal with release 3.0's (make compare-views). The Liberty models add no
+arc and drop two, the setup arcs of rst_core_n and rst_fab_n to clk_core,
+since both ports now reach clk_fab registers alone. The figures of the new
+layouts are given below, from sign-off run S15 for the engine and S15d for
+the derivative, with the insertion delay from the own check of S15.
 
 .. list-table::
    :header-rows: 1
@@ -276,29 +279,29 @@ every arc and add none. The figures of the new layouts are given below.
      - rovuma_bse, 144 MHz part
      - rovuma_bse_448
    * - Setup at slow, hold at slow / fast
-     - +0.268 ns, +0.254 / +0.095 ns
-     - +0.941 ns, +0.254 / +0.095 ns
-     - +0.178 ns, +0.273 / +0.091 ns
+     - +0.355 ns, +0.234 / +0.064 ns
+     - +1.028 ns, +0.234 / +0.064 ns
+     - +0.253 ns, +0.213 / +0.093 ns
    * - Power in the ten-step window, energy per step
-     - 85.60 mW, 385.2 nJ a step
-     - 77.12 mW, 385.6 nJ a step
-     - 98.34 mW, 442.5 nJ a step
+     - 85.87 mW, 386.4 nJ a step
+     - 77.36 mW, 386.8 nJ a step
+     - 98.47 mW, 443.1 nJ a step
    * - Static IR drop, worst rail
-     - 0.638 mV, 0.053%
-     - 0.574 mV, 0.048%
-     - 0.568 mV, 0.047%
+     - 0.628 mV, 0.052%
+     - 0.565 mV, 0.047%
+     - 0.934 mV, 0.078%
    * - Insertion delay clk_core, clk_fab at slow
-     - 2.468, 1.498 ns
-     - 2.468, 1.498 ns
-     - 2.514, 1.578 ns
+     - 2.257, 1.561 ns
+     - 2.257, 1.561 ns
+     - 2.698, 1.446 ns
    * - clk_fab minimum period in the slow Liberty model
-     - 7.57 ns (release 3.0: 7.85 ns)
+     - 8.19 ns (release 3.0: 7.85 ns)
      - the same model
-     - 8.49 ns (release 3.0: 7.00 ns)
+     - 8.09 ns (release 3.0: 7.00 ns)
    * - Cells without SRAMs and fill
-     - 99,516 (layout M5)
+     - 99,685 (layout M6)
      - the same layout
-     - 114,460 (layout N2)
+     - 114,559 (layout N3)
    * - Scan chains
      - 8 chains of 1,899 and 1,900 flops
      - the same layout
