@@ -1101,15 +1101,15 @@ and on two planted faults. Rows RV5-1 to RV5-7 are the faults it showed.
    * - RV5-1
      - A REG_READ at 144 MHz with a pointer crossing of 1.0 ns misses a
        clk_core setup window, and its response is accepted 100 ns after its
-       request, over the 98.6 ns of interface 8.8. At the 5.5 ns pointer
-       bound every read in a 3,000-read simulation misses. The bound counts
-       no time for the two pointer crossings, and the MEM_READ bound has
-       the same two.
+       request, over the 98.6 ns of a bound of 5 clk_fab plus 7 clk_core
+       cycles. At the 5.5 ns pointer bound every read in a 3,000-read
+       simulation misses. That bound counts no time for the two pointer
+       crossings, and the MEM_READ bound of 5 plus 49 has the same two.
      - Medium
-     - Not changed, since the change is held to the reset paths. One more
-       cycle of each clock absorbs each crossing (6 clk_fab plus 8 clk_core
-       cycles for a REG_READ, 6 plus 50 for a MEM_READ). Listed as open.
-     - Open
+     - Fixed in interface 8.8: the bounds count one more cycle of each
+       clock, one for each pointer crossing (6 clk_fab plus 8 clk_core
+       cycles for a REG_READ, 6 plus 50 for a MEM_READ).
+     - Document; no test checks the bounds
    * - RV5-2
      - The testbench times a core reset by clk_core cycle, so a fall at a
        given window cycle no longer gives the core reset there: the fall

@@ -708,9 +708,9 @@ committed.
 -------------------------------------------
 
 With host_out_tready high and no packet ahead of it, the first beat of a
-REG_READ response is accepted at most 5 clk_fab cycles plus 7 clk_core cycles
+REG_READ response is accepted at most 6 clk_fab cycles plus 8 clk_core cycles
 after the clk_fab edge at which the read's tlast beat is accepted. A MEM_READ
-takes at most 5 clk_fab cycles plus 49 clk_core cycles, the wait for a slot in
+takes at most 6 clk_fab cycles plus 50 clk_core cycles, the wait for a slot in
 flight (section 8.2) included.
 
 A read whose response does not fit into the transmit FIFO waits, and every later
